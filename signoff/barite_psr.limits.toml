@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------
+# barite_psr.limits.toml  Barite-PSR Rev A specification limits
+# ------------------------------------------------------------------
+
+kind = "block"
+kit  = "ihp-sg13g2"
+cells = 64000
+
+[timing]
+max_slew_ns = 1.2
+
+# Clocks
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 7.2338
+uncertainty_ns = [0.04, 0.21]
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.04, 0.21]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.04, 0.21]
+
+# Core-clock streams
+[[timing.port]]
+name      = "hist_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "cand_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 3.5]
+
+# APB
+[[timing.port]]
+name      = "apb_*"
+modes     = ["func"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Throughput and latency
+[[goal]]
+figure = "bench_cycles_per_pixel"
+max    = 16.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 20.0
