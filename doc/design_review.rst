@@ -1,0 +1,75 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Barite-PSR plan review findings
+.. ----------------------------------------------------------------
+
+========================
+Barite-PSR design review
+========================
+
+The plan of Barite-PSR was reviewed against the requirements before design
+work and again later, and each fault shown is listed below with its failing
+case, its fix and the run that tests it.
+
+===  ================================================  ========  ============================================  ==============================
+ID   Failing case                                      Severity  Fix                                           Test or run
+===  ================================================  ========  ============================================  ==============================
+R1   Frames follow with no idle cycle, so the next     high      The last line is gathered in the slots of     ``workload`` (three or more
+     frame's second line starts 1,025 cycles after               the next frame's first line with the new      back-to-back frames, the
+     ``hist_eof``. A 64-pixel flush starting two                 frame masked. A slot timer from ``hist_eof``  stream stopping after the
+     cycles after ``hist_eof`` was still reading                 runs only when no pixel follows.              last)
+     then, so ``hist_ready`` fell once a frame and
+     ``cycles_per_pixel`` rose above 16.
+R2   With W = 2 the windows of bins 126 and 127 were   high      The previous-word bins read as zero at word   ``edges`` (bins 0, 1, 2, 125,
+     never formed, and at word 0 the previous-word               0, and W more adders at word 15 complete the  126 and 127)
+     register still held the last word of the tile's             top windows with zeros above bin 127.
+     previous pixel.
+R3   With W = 2, an ambient of 10 and a 30-count       medium    The ambient is multiplied by the number of    ``edges`` (the same bins with
+     return at bin 0 in each neighbour, the net count            window bins inside 0 to 127.                  non-zero ambient)
+     was 60 - 50 = 10 instead of 30, so a threshold
+     of 20 rejected the return.
+R4   After programming, a pulse of ``rst_n`` alone     high      The whole set is sent again after every       ``reset_core``, ``reset_apb``
+     left the core comparing against the reset values            write and after either reset ends, and an
+     while ``apb_prdata`` showed the programmed ones.            APB access completes without waiting for the
+     A write during ``rst_n`` held ``apb_pready`` low            core.
+     until the core left reset.
+R5   A dropped list for (n, 10) paired the list of     medium    A ``cand_sof`` closes the previous candidate  ``framing`` (a dropped list
+     (n, 11) with (n, 10). If ``cand_sof`` realigned             frame. A missing list reads as empty and is   and a short candidate frame,
+     the store instead, the last gathers waited for a            counted, and no gather waits for a list of a  with the watchdog)
+     list that never came while both inputs stopped.             frame whose successor has started.
+R6   With ``res_ready`` low for two line times after   medium    The first beat of a line is held off while a  ``oneline``
+     frame A, a one-line frame B and the first line              pending gather needs the slot that the line
+     of frame C were written into the slot that still            would overwrite.
+     held A's line L-1 for A's pending gathers.
+R7   Gathering (n, 62) and (n, 63) together sent       medium    Pixel p is gathered while pixel p+65          ``workload`` (even spacing and
+     their results 1 and 31 cycles apart instead of              arrives, so (n, 63) runs during (n+2, 0).     equal latency at every line
+     16, so the packer's fixed offset tagged (n, 63)             The second captures go, and the estimate      end)
+     wrongly. Banks 2 and 3 also needed a second set             falls to 31,400 cells at W = 2.
+     of captures, about 3,000 cells.
+R8   The 1,004 macro data and address inputs need      medium    Rev A's hold repair gives these inputs at     first full pass, by the flow's
+     about 1 ns of hold delay at the slow corner.                least 70 ps of hold margin in shared trunk    hold repair at the macro
+     Repaired only to Rev A's 40 ps, each fails at               delay cells, and its slew repair holds the    inputs (Rev A's run record)
+     Rev B's 60 ps and needs about one cell, some                broadcast nets into the channels to 0.8 ns.   and Rev B's run record of
+     1,000 of the roughly 1,700 instances that 4%                Rev A still signs off at its own limits.      added and resized instances
+     allows.
+R9   A 2,480 x 1,550 um core with even margins gives   low       Margins of 16 um east and west and 10 um      ``scripts/check_floorplan`` in
+     a die of 1.592:1, and the spine was quoted as               north and south keep the die at 1.6:1 (2,512  CI
+     870 um where 2,480 - 2 x 784.48 is 911 um.                  x 1,570 um). The spine is 911 um between the
+                                                                 macros, about 870 um inside the halos.
+S1   ``rst_n`` released in mid-frame while that        high      Each ``cand_sof`` falls between its own       ``reset_core``, ``framing``
+     frame's lists were still arriving made the store            frame's ``hist_sof`` and the next frame's.
+     pair them with the first pixels of the next                 After a reset or a framing error, lists are
+     histogram frame. After a framing error the store            discarded until a ``cand_sof`` that follows
+     could wait for a ``cand_sof`` that had already              the ``hist_sof`` at which histograms resume.
+     passed, holding ``hist_ready`` low.
+S2   A set written during frame F was loaded at the    medium    The core loads the set when pixel (0, 0) of   ``thresholds``, ``reset_core``
+     next ``hist_sof``, while the last 65 pixels of F            a frame is judged.
+     were still being judged, so they used it. After
+     ``rst_n``, a ``hist_sof`` that came before the
+     resent set loaded the reset values for a whole
+     frame.
+S3   ``presetn`` asserted while the core was           medium    Crossing data sits in registers without       ``reset_crossing``
+     capturing a threshold set cleared the sending               reset, written only while the handshake is
+     register in that cycle, so the core loaded a mix            idle at both ends.
+     of old and reset values. ``rst_n`` during a
+     counter snapshot did the same on the APB side.
+===  ================================================  ========  ============================================  ==============================

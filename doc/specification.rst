@@ -1,0 +1,635 @@
+.. ----------------------------------------------------------------
+.. specification.rst  Barite-PSR design specification
+.. ----------------------------------------------------------------
+
+===============================
+Barite-PSR design specification
+===============================
+
+Barite-PSR is the spatial peak-support rejector of a scanning lidar receiver.
+It tests the ranked peak candidates of each pixel against the histograms of the
+eight neighbouring pixels and passes on at most two supported returns per
+pixel. The design is one flat level, ``barite_psr``, in IHP SG13G2, with about
+32,000 standard cells and fourteen SRAM macros from the PDK. Its ports,
+registers and the behaviour seen at them are given in the interface
+specification, which this document does not repeat.
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+Histograms enter at the north edge and are written into a line buffer that
+holds three lines. While a new pixel arrives, the histograms of an earlier
+pixel and its neighbours are read back word by word and summed over a small
+window around each candidate bin. Each neighbour's net count is compared with
+a threshold, the candidates with enough support are re-ranked, and one result
+beat per pixel leaves at the north edge. Candidate lists come in on a side
+port and wait in a two-line store until their pixel is judged.
+
+The units are listed below in data-flow order. Each is one module.
+
+====================  =====  ==================================================
+Unit                  Count  Contents
+====================  =====  ==================================================
+``psr_hist_ingress``  1      port register, beat, pixel and line counters,
+                             frame markers, ambient estimate, write and bypass
+                             data
+``psr_sequencer``     1      slot and bank rotation, neighbour roles and edge
+                             masks, gather and timer-slot schedule,
+                             backpressure
+``psr_cand_store``    1      side port, two candidate macros in ping-pong,
+                             prefetch of the next list
+``psr_lb_tile``       12     one line-buffer macro, read capture, bypass
+                             select, window adders, candidate capture, ambient
+                             registers, ambient subtraction, threshold compare
+``psr_support``       1      support count per candidate, keep decision
+``psr_rank``          1      re-ranking of the survivors, result beat
+``psr_result_out``    1      result FIFO and port
+``psr_apb_regs``      1      APB4 slave, threshold registers, reject counters,
+                             crossings
+====================  =====  ==================================================
+
+SRAMs, clock gates and synchronisers are used only through the wrappers
+``psr_sram_256x64``, ``psr_sram_64x64``, ``psr_clock_gate``, ``psr_sync`` and
+``psr_reset_sync``.
+
+1.2 Window sums
+---------------
+
+The window half-width W is the RTL parameter ``WINDOW_HALF_WIDTH``. A tile
+works on one neighbour histogram at a time, one 64-bit word per cycle. At word
+w its adders complete the centred window sums of bins 8w-W to 8w+7-W from the
+current word and the top 2W bins of the previous word. The previous-word bins
+read as zero at word 0. At word 15, W more adders complete the windows of the
+top W bins with zeros above bin 127. The sum at each candidate's bin is
+captured in the cycle in which its window completes.
+
+After the last word the tile subtracts the neighbour's ambient times the
+number of window bins inside the histogram, and compares the net count with
+the adjacent or diagonal threshold according to the neighbour's role. The
+arithmetic is that of section 5.1 of the interface specification. The tile
+returns one support bit per candidate.
+
+1.3 Ambient
+-----------
+
+The ingress sums the eight bins of each beat and keeps the smallest of the
+sixteen sums, from which the ambient of section 2.4 of the interface
+specification is ready two cycles after the pixel's last beat. Each tile keeps
+the ambient of its own 16 pixels in flops, 192 values over the three lines.
+
+1.4 Support and ranking
+-----------------------
+
+``psr_support`` counts the supporting present neighbours of each candidate
+and makes the keep decision. The sequencer supplies the neighbour masks.
+Columns -1 and 64 are always masked, the first line of a frame masks the line
+above, the last line masks the line below, and pixels of another frame are
+masked. ``psr_rank`` orders the survivors, builds the result beat and counts
+rejections by input rank.
+
+2 Pipeline and schedule
+=======================
+
+2.1 Gather schedule
+-------------------
+
+Pixels are numbered in stream order, p = 64n + x, continuing across frames.
+The gather for pixel p runs while pixel p+65 arrives, word by word in
+lockstep with it. In each beat cycle word w of the arriving pixel is written
+into its bank, and word w of each neighbour is read from its bank, or taken
+from the write data through the bypass where the neighbour is the arriving
+pixel itself. The nine histograms pass through the window adders in one pixel
+time, one gather runs per arriving pixel, and each result follows
+the last beat of pixel p+65 by the same number of cycles, line ends included.
+
+2.2 Slot and bank rotation
+--------------------------
+
+Line m, counted without a reset at frame starts, is stored in slot m mod 3,
+and its pixel y in bank y mod 4 at word address 16 (y div 4) + w. The
+accesses during the arrival of pixel (m, y) are given below.
+
+======  ==========  ========================================  ==============================
+Pixel   Gather      Reads                                     Write
+======  ==========  ========================================  ==============================
+y >= 1  (m-1, y-1)  columns y-2 to y of lines m-2 and m-1,    column y of line m, also to
+                    columns y-2 and y-1 of line m             the bypass
+y = 0   (m-2, 63)   columns 62 and 63 of lines m-3 to m-1,    column 0 of line m, bank 0 of
+                    banks 2 and 3                             slot m mod 3
+======  ==========  ========================================  ==============================
+
+Each cycle therefore has at most one write and eight reads, and no macro is
+read and written in the same cycle. Line m-3 shares the slot of line m, but
+only its banks 2 and 3 are read while bank 0 is written.
+
+The first beat of a line is held off while a pending gather, for example one
+delayed by result backpressure, still needs the slot that the line would
+overwrite. This matters for one-line frames, where a slot comes round again
+after three lines whatever the frame boundaries.
+
+The candidate list of line m is written into candidate macro m mod 2. The
+list for (m, x) is accepted only after the list for (m-2, x) has been read.
+Each candidate macro is read and written at most once per pixel, the read
+first, and the list of the next pixel to be gathered is prefetched one pixel
+ahead.
+
+2.3 Latency budget
+------------------
+
+The stages from the last beat of pixel p+65 to the result of pixel p are
+budgeted below, with ``res_ready`` high.
+
+=============================================  ======
+Stage                                          Cycles
+=============================================  ======
+ingress register, spine register to the tiles  2
+last word read or bypassed, captured           2
+window sum, candidate capture                  2
+ambient subtraction, compare                   2
+support count, ranking, result register        4
+named stages                                   12
+=============================================  ======
+
+The fixed latency of section 4.2 of the interface specification is two
+cycles longer than the named stages. The two cycles are kept for transport
+registers that layout may need, on the window sums leaving the channels and
+on the support bits reaching ``psr_support``. Until placement shows where they
+are needed, they stand as a two-stage delay of the result beat, so the latency
+at the port does not depend on where they end up.
+
+2.4 Frame ends
+--------------
+
+Frames can follow each other with no idle cycle, because 64 x 5,400 x 25 x 16
+cycles is 138,240,000 a second. The last line of a frame is gathered
+in the slots of the next frame's first line like any other line, with the
+new frame's data masked, so no cycle is lost at a frame boundary. When no
+pixel follows in time, a slot timer started by ``hist_eof`` supplies the
+slots as though the next frame followed at full rate, and the last line of
+the last frame completes. Each gather runs once, at the earlier of its
+pixel's arrival and its timer slot. How this shows on ``hist_ready`` is given
+in sections 2.2 and 5.3 of the interface specification.
+
+2.5 Frame alignment of candidates
+---------------------------------
+
+Candidate beats carry no pixel index, so the candidate side follows the
+histogram framing by the rules below.
+
+* Each ``cand_sof`` falls between its own frame's ``hist_sof`` and the next
+  frame's ``hist_sof`` (section 3.1 of the interface specification).
+* After a core reset or a framing error, the candidate side discards lists
+  until a ``cand_sof`` that comes after the ``hist_sof`` at which histograms
+  resume (section 3.2).
+* A ``cand_sof`` closes the previous candidate frame. A pixel of that frame
+  whose list never came is judged with an empty list and counted, and no
+  gather waits for a list of a frame whose successor has started.
+
+3 Memories
+==========
+
+The block uses two SRAM macros from the PDK, both placed unrotated (R0 or
+MX), as listed below.
+
+===============  ===================================  =====  ===============  ============================
+Use              Macro                                Count  Size (um)        Organisation
+===============  ===================================  =====  ===============  ============================
+line buffer      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  12     784.48 x 118.78  3 slots x 4 banks, each
+                                                                              16 pixels x 16 words
+candidate store  ``RM_IHPSG13_1P_64x64_c2_bm_bist``   2      784.48 x 64.36   one line of 64 lists each,
+                                                                              ping-pong
+===============  ===================================  =====  ===============  ============================
+
+Each wrapper ties ``A_DLY`` high, as the macro datasheet recommends, and the
+BIST inputs low. The macro pins are on one long edge, in Metal2, spread over
+the whole width, and the macros block Metal1 to Metal4.
+
+3.1 Read capture
+----------------
+
+Every ``A_DOUT`` bit goes straight into a capture flop placed in the channel
+right below its pin, with no logic before it. The budget of this path at the
+slow corner is derived below.
+
+================================================  ========
+Item                                              ns
+================================================  ========
+clock period                                      7.2338
+setup uncertainty                                 -0.21
+clock-to-output, 5.4 ns with 5% derate            -5.67
+left for the capture flop, the wire and the skew  1.354
+================================================  ========
+
+The scan flop needs 0.3 to 0.5 ns of setup at the slow corner over the usual
+slews, which leaves about 0.85 ns for the wire and for the skew between
+``A_CLK`` and the capture clock. The 5.4 ns clock-to-output holds while the
+clock slew at ``A_CLK`` is at most 0.35 ns (the slow-corner Liberty gives
+5.39 ns there at its largest load). The clock tree must therefore hold the
+macro clock pins to 0.35 ns, tighter than the 0.5 ns allowed at other clock
+pins.
+
+3.2 Hold at the macro inputs
+----------------------------
+
+``A_DIN`` and ``A_ADDR`` have long hold times, which grow with the clock slew
+at ``A_CLK``. The slow-corner figures of the Liberty, for a sharp data edge,
+are given below.
+
+==========  ================  ==================
+Pin         Sharp clock edge  0.35 ns clock slew
+==========  ================  ==================
+``A_DIN``   1.05 ns           1.15 ns
+``A_ADDR``  0.85 ns           1.16 ns
+==========  ================  ==================
+
+There are 1,004 such inputs, 12 x (64 + 8) on the line buffer and
+2 x (64 + 6) on the candidate store. The line-buffer write data is one bus
+broadcast to all twelve macros, of which only the addressed one writes, so its
+hold delay sits on the trunk before the bus fans out and one delay chain
+serves twelve pins. The word index in the address is shared in the same way.
+Only the bits that differ between macros get delay cells of their own.
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clock domains
+-----------------
+
+The two clock domains are listed below. Their periods in each mode are those
+of section 1.2 of the interface specification.
+
+========  ===========  ====================================================
+Clock     Reset        Contents
+========  ===========  ====================================================
+``clk``   ``rst_n``    every unit except the APB side of ``psr_apb_regs``,
+                       including the reject counters and the core's
+                       threshold set
+``pclk``  ``presetn``  APB slave, threshold registers, counter snapshot,
+                       synchronised view of ``rst_n``
+========  ===========  ====================================================
+
+Both clocks enter at the west edge. The root of the ``clk`` tree stands in
+the spine (section 7.3).
+
+4.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a
+``psr_reset_sync`` wrapper, a two-flop synchroniser on its own clock. In
+``test_mode`` the wrapper passes the reset pin straight to the flops, so the
+tester controls both resets during scan. What a reset of one domain alone does
+is listed below, with the section of the interface specification that gives
+its minimum length and full behaviour.
+
+===========  =========  ====================================================
+Reset        Section    Effect
+===========  =========  ====================================================
+``rst_n``    7.1        Clears the core. The APB side keeps running, reports
+                        ``CORE_RESET`` from its synchronised view of
+                        ``rst_n`` and sends the set again when the core
+                        leaves reset.
+``presetn``  7.2        Returns the registers to their reset values. The
+                        core keeps running with the set it holds, and the
+                        reset-value set is sent to it after the release.
+both         7.3        The block starts as after power-up.
+===========  =========  ====================================================
+
+The minimum lengths also clear the crossings. Once one end of a handshake is
+reset, the other end must see the request or acknowledge fall and return to
+idle before the reset ends. That takes at most three cycles of the far clock,
+about 60 ns when the far end is on ``pclk`` and 22 ns when it is on ``clk``,
+both within the minimum lengths of section 7.
+
+4.3 Crossings
+-------------
+
+Data crosses between the domains at the points below, all through
+``psr_sync`` wrappers with one synchroniser per handshake.
+
+================  ========  ========  ====  =====================
+Crossing          From      To        Bits  Scheme
+================  ========  ========  ====  =====================
+threshold set     ``pclk``  ``clk``   26    four-phase handshake
+counter snapshot  ``clk``   ``pclk``  224   four-phase handshake
+core reset view   ``clk``   ``pclk``  1     two-flop synchroniser
+================  ========  ========  ====  =====================
+
+In both handshakes the data sits in a holding register on the sending side.
+It has no reset and is written only while the handshake is idle at both
+ends, with the request low and the synchronised acknowledge low. The receiver
+loads the data in the cycle in which it sees the request. An asynchronous
+reset of either domain therefore cannot change the data while the other
+domain captures it, and a new value cannot overtake a transfer in flight.
+
+A four-phase round trip takes about 170 ns (up to three cycles of the far
+clock for each of the four edges). The snapshot handshake runs back to back,
+so the snapshot is renewed well within the age given in section 6.2 of the
+interface specification. A threshold set that finds its handshake idle reaches
+the core about 45 ns after the write. A write that arrives while a set is in
+flight waits for that transfer to finish, and its set can then take about
+210 ns.
+
+4.4 Threshold set in the core
+-----------------------------
+
+The core keeps the set it last received and, separately, the set in use. The
+received set is copied into the set in use when pixel (0, 0) of a frame is
+judged, not at ``hist_sof``. A set written during the last 65 pixels of a
+frame therefore does not reach those pixels, and a set sent again after
+``rst_n`` is in place before the first frame after the reset is judged
+(section 5.4 of the interface specification).
+
+5 Scan and clock gating
+=======================
+
+Scan insertion replaces the flops with scan flops and builds the eight
+chains with the clock assignment of section 1.2 of the interface
+specification. No chain mixes the two clocks, so no lockup latches are
+needed. The ``clk`` chains are balanced to within one flop.
+
+Registers that share a load enable are clock-gated through
+``psr_clock_gate``, a wrapper of the PDK's ``sg13g2_slgcp_1``. The test
+enable of each gate is driven by ``scan_en``, which keeps the gates open
+during shift.
+
+6 Size
+======
+
+6.1 Estimate
+------------
+
+The estimate below is for flat synthesis, without buffers and tie cells. It
+is an estimate only and will be replaced by the counts of the first synthesis.
+
+===================================  ======  ======  ======
+Unit                                 W = 1   W = 2   W = 3
+===================================  ======  ======  ======
+12 tiles                             19,300  27,500  33,000
+window adders of one tile            640     1,300   1,700
+ingress, sequencer, candidate store  1,500   1,500   1,500
+support, ranking, result FIFO        1,300   1,300   1,300
+APB registers, counters, crossings   1,100   1,100   1,100
+total                                23,200  31,400  36,900
+===================================  ======  ======  ======
+
+The window-adder row is part of the tile row and is not added into the total.
+About 5,500 of the cells are flops. With scan flops and 15% for the clock tree
+and repair, the standard cells take about 0.78 mm2. The macros take
+12 x 784.48 x 118.78 + 2 x 784.48 x 64.36 um2, or 1.22 mm2.
+
+6.2 Window half-width
+---------------------
+
+W sets the width of the window adders in all twelve tiles and moves the size
+more than anything else. It is planned at 2, and any value from 1 to 3 is
+acceptable at the same throughput. After the first synthesis W is set to the
+value whose cell count comes nearest 32,000. If that is not 2, section 5.1 of
+the interface specification changes with it.
+
+.. note::
+
+   W is not yet set. The cell counts of the first synthesis at each W follow
+   in section 6.3 once measured.
+
+6.3 Measured counts
+-------------------
+
+Not yet measured. The run record of the first synthesis in ``runs/`` will
+give the counts, and the README the measured area.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline follows from the area estimate. Cells and macros take
+0.78 + 1.22 = 2.00 mm2, which at 52% utilisation needs a core of 3.85 mm2.
+At 1.6:1 that is a core of 2,480 x 1,550 um. Margins of 16 um east and west
+and 10 um north and south, in the same ratio, make the die 2,512 x 1,570 um,
+which is exactly 1.6:1 with the long edge north. Even margins would give
+1.592:1. The final outline follows from the measured area at RTL freeze, and
+the die, not the core, keeps the 1.6:1 ratio.
+
+7.2 Macro columns
+-----------------
+
+The twelve line-buffer macros stand in two columns of six, flush with the
+south edge of the core and with its west and east edges. Each column is three
+facing pairs, the upper macro in R0 and the lower in MX, so that both pin
+edges face a channel between them. The west column holds banks 0 and 2 and
+the east column banks 1 and 3, and channel k from the north holds slot k.
+The backs of adjacent pairs are 10 um apart and carry only the power grid.
+
+The column height follows from the stack below.
+
+=================  =====  ===========  ==========
+Item               Count  Height (um)  Total (um)
+=================  =====  ===========  ==========
+line-buffer macro  6      118.78       712.68
+channel            3      170          510
+gap between backs  2      10           20
+column                                 1,242.68
+=================  =====  ===========  ==========
+
+The north band above the columns needs about 300 um for a candidate macro
+row and the logic under the north pins. That leaves
+(1,550 - 300 - 712.68 - 20) / 3 = 172 um for each channel, taken as 170 um,
+and a north band of 1,550 - 1,243 = 307 um.
+
+A channel holds the read side of its two tiles (read capture, bypass select,
+window adders and candidate captures). This is estimated at 47% to 64% of the
+channel area, depending on W and the cell mix, and the first placement
+measures it. The 768 bits of read data thus stay within 170 um of their pins.
+Only the captured sums (four per tile, once a pixel) and the broadcast write
+data, word index and candidate bins cross the channel mouth.
+
+7.3 Spine and north band
+------------------------
+
+The spine between the columns is 2,480 - 2 x 784.48 = 911 um wide, or about
+870 um inside 20 um macro halos. It holds the tiles' ambient registers and
+compares at the channel mouths, the sequencer, support and ranking, and the
+root of the clock tree. It carries all north-south signal traffic, because
+Metal1 to Metal4 cannot cross a macro and Metal5 runs east-west.
+
+The two candidate macros stand in the north band in MX, one over each column,
+with their pins facing north. Between them and the north edge are the
+ingress, candidate control, result FIFO and APB block.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as below, each group in the order of the port
+list in section 1.1 of the interface specification.
+
+=====  ====  ==============================================================
+Edge   Pins  Groups
+=====  ====  ==============================================================
+north  203   ``hist_*``, ``cand_*``, ``res_*`` from west to east, least
+             significant bit west
+west   110   APB, clocks and resets, scan from north to south, within the
+             north band part of the edge
+=====  ====  ==============================================================
+
+The 110 west pins in about 300 um leave close to 3 um per pin.
+
+7.5 Power grid
+--------------
+
+The grid uses the layers below. Signals route on Metal1 to Metal5.
+
+==========  ==================================================================
+Layer       Use
+==========  ==================================================================
+Metal1      standard-cell rails
+Metal5      east-west straps, crossing the macros' Metal4 supply pins, with
+            straps in both the VDD and the VDDARRAY regions
+TopMetal1   north-south straps, which are the block's supply pins
+TopMetal2   nothing, because it belongs to the chip
+==========  ==================================================================
+
+The static IR drop is held to 3% of the supply on each rail, 32 mV at
+1.08 V. The block is one level, so it takes the whole limit.
+
+8 Sign-off
+==========
+
+8.1 Configurations
+------------------
+
+The two revisions are signed off under the configurations below, each
+including the locked limits file of its name.
+
+================================  ===========================  ===========  =========  ==========  ===========
+Configuration                     Design                       Hold         Data slew  Clock slew  Static IR
+                                                               uncertainty                         drop
+================================  ===========================  ===========  =========  ==========  ===========
+``signoff/barite_psr.toml``       Rev A, RTL to GDS            40 ps        1.2 ns     0.5 ns      3% per rail
+``signoff/barite_psr_revb.toml``  Rev B, an ECO on Rev A's     60 ps        0.8 ns     0.5 ns      3% per rail
+                                  routed database
+================================  ===========================  ===========  =========  ==========  ===========
+
+8.2 Rev B
+---------
+
+Rev B is a script on Rev A's routed database with no functional change. Rev
+A's RTL and scripts stay as they are, so make rebuilds that database before
+the ECO runs. The ``[frozen]`` table of the Rev B configuration holds the
+clock tree, the macros, the pins and the power grid. Existing cells keep their
+placement except for legalisation beside inserted cells. At most 4% of the
+instances may be added or resized, hold buffers stay below 10% of the
+standard-cell area, and setup slack stays at zero or better in both modes.
+Rev B is proven equivalent to the frozen RTL.
+
+8.3 Preparing Rev A for Rev B
+-----------------------------
+
+Repaired only to Rev A's 40 ps, each of the 1,004 macro data and address
+inputs of section 3.2 would fail at 60 ps and need about one added cell, which
+is most of Rev B's 4% allowance. Rev A's hold repair therefore gives these
+inputs at least 70 ps of hold margin, which is Rev B's 60 ps plus 10 ps, in
+the shared trunk delay cells of section 3.2. Its slew repair holds the
+broadcast nets into the channels to 0.8 ns. Rev A still signs off at its own
+limits, and its placement leaves room in the channels for the cells that
+Rev B adds. Rev A's run record gives the hold slack at the macro inputs under
+Rev B's uncertainty, and Rev B's run record gives its added and resized
+instances against the 4%.
+
+9 Verification
+==============
+
+9.1 Reference model
+-------------------
+
+The reference model, ``model/psr_model.py``, is written from the interface
+specification before the RTL. Its generator, ``model/gen_cases.py``, writes
+the stimulus and the expected results into ``tests/cases/``.
+
+9.2 Testbench
+-------------
+
+The self-checking testbench is written from the interface specification by
+someone other than the RTL's author. It reads the cases, adds its own random
+stalls and backpressure, and checks each result beat and register read. A
+watchdog fails any run that stops making progress. Every run ends with the
+stream stopping after a frame, so the timer slots run. The twelve runs are
+listed below.
+
+==================  ===========================================================
+Run                 Content
+==================  ===========================================================
+``workload``        full-rate traffic over at least three back-to-back frames,
+                    checking the throughput, an equal latency for every result
+                    and an even spacing of results across line and frame ends.
+                    It gives the activity for power.
+``stalls``          random gaps on both inputs and random ``res_ready``, with
+                    seed 1 and with seed 2 (two runs)
+``edges``           candidates and returns at bins 0, 1, 2, 125, 126 and 127
+                    with non-zero ambient, and returns in the first and last
+                    lines and columns
+``oneline``         back-to-back one-line frames under result backpressure
+                    lasting two line times
+``framing``         misplaced ``hist_sof`` and ``hist_eof``, a dropped list,
+                    short and long candidate frames and a repeated ``cand_sof``
+``apb``             each register and each kind of access of section 6.2 of
+                    the interface specification
+``thresholds``      sets written just before and after a frame's ``hist_sof``
+                    and around the arrival of its pixel 65
+``reset_core``      ``rst_n`` alone in mid-traffic after programming, with APB
+                    accesses during it and an access in the first cycle after it
+``reset_apb``       ``presetn`` alone in mid-traffic, with an access in the
+                    first cycle after it
+``reset_both``      both resets, in either order, from a random start state,
+                    with an access in the first cycle after
+``reset_crossing``  each reset at its minimum length, alone and together,
+                    starting in each cycle of a threshold-set and of a
+                    snapshot transfer
+==================  ===========================================================
+
+The testbench prints ``FIGURE cycles_per_pixel`` from the workload run, and
+``FIGURE latency_cycles``, the worst latency of the run, in each run in which
+``res_ready`` stays high. The sign-off configurations bound them as
+``bench_cycles_per_pixel`` and ``bench_max_latency_cycles`` by the limits of
+sections 2.2 and 4.2 of the interface specification.
+
+9.3 Mutants and coverage
+------------------------
+
+Mutants and coverage run through the ``signoff`` command, mutants from the
+first landing whose testbench passes and coverage from RTL freeze. A
+surviving mutant is answered with a better test. CI runs
+``signoff run --only lock,design,bench`` on every landing, with the flow
+through global placement and ``signoff run --early`` on the placed database.
+
+9.4 Project scripts
+-------------------
+
+The checks that the ``signoff`` command does not make are done by the
+project's own scripts, listed below. Each fails when its tool, input file or
+report section is missing.
+
+==========================================================================  ================
+Check                                                                       Runs in
+==========================================================================  ================
+scan shift simulation through every chain                                   ``make signoff``
+four-state simulation (Icarus), with no control output unknown after reset  ``make signoff``
+floorplan and scan settings (``scripts/check_floorplan``)                   CI
+clock-tree slew at every pin of the tree, at each corner and mode           ``make signoff``
+clock skew and insertion delay                                              ``make signoff``
+utilisation                                                                 ``make signoff``
+no shape on TopMetal2                                                       ``make signoff``
+Rev B instances added or resized, and hold-buffer area                      ``make signoff``
+==========================================================================  ================
+
+The floorplan check covers the die ratio, utilisation, keep-outs, macro
+positions and orientations, pin sides, scan chains and routing layers. The
+clock-tree check reads the slew at each buffer, gate, mux and clock pin of
+the tree.
+
+Barite-PSR is one flat level, so there is no hierarchy to time flat and no
+script for it. Measured figures go into the run records in ``runs/`` and the
+table of targets in the README.

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# barite_psr.toml  Rev A sign-off configuration
+# ------------------------------------------------------------------
+
+include  = "signoff/barite_psr.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/barite_psr/1_synth.v"
+odb   = "build/barite_psr/6_final.odb"
+gds   = "build/barite_psr/6_final.gds"
+
+# ------------------------------------------------------------------
+# Kit macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Scan added by the flow
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
