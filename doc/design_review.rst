@@ -7,7 +7,7 @@ Barite-PSR design review
 ========================
 
 The plan of Barite-PSR was reviewed against the requirements before design
-work and again later, and each fault shown is listed below with its failing
+work and again during design, and each fault shown is listed below with its failing
 case, its fix and the run that tests it.
 
 ===  ================================================  ========  ============================================  ==============================
@@ -72,4 +72,10 @@ S3   ``presetn`` asserted while the core was           medium    Crossing data s
      register in that cycle, so the core loaded a mix            idle at both ends.
      of old and reset values. ``rst_n`` during a
      counter snapshot did the same on the APB side.
+S4   A histogram frame of more than 65 pixels whose    high      A pixel is never held back for its list. A    ``framing`` (short candidate
+     candidate frame was short or absent held                    list must arrive 16 cycles before pixel       frame and a histogram frame
+     ``hist_ready`` low at the first pixel without a             p+65, and a later one is discarded and the    without one), ``stalls``
+     list, waiting for a ``cand_sof`` that could only            pixel counted in ``MISSING_LISTS``.
+     come after the next ``hist_sof``. The block
+     stopped for good.
 ===  ================================================  ========  ============================================  ==============================
