@@ -266,7 +266,7 @@ asserted are lost.
 5.1 Support test
 ----------------
 
-Let W be the window half-width, 2 in this design. For a candidate at bin c
+Let W be the window half-width, 1 in this design. For a candidate at bin c
 and a neighbour j with histogram h_j and ambient a_j:
 
 .. code-block:: text
@@ -351,7 +351,9 @@ Offset    Name                      Access  Reset         Description
 
 Unused bits read 0. ``CORE_RESET`` reads 1 while the core is in reset and
 for a few ``pclk`` cycles after. ``SET_BUSY`` reads 1 while a threshold set
-is waiting to be sent or is on its way to the core.
+is waiting to be sent or is on its way to the core. Because the set is sent
+again when either reset ends, ``SET_BUSY`` reads 1 in the first accesses after
+``presetn`` or ``rst_n`` ends, until that set has reached the core.
 
 6.2 Access rules
 ----------------

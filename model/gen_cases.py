@@ -63,7 +63,7 @@ def check_waits(outcome):
 
 def write_case(case, root):
     model.check_order(case.hist, case.cand)
-    outcome = model.run(case.hist, case.cand, case.threshold_sets)
+    outcome = model.run(case.hist, case.cand, case.threshold_sets, width=model.DESIGN_WIDTH)
     if outcome.pending:
         raise ValueError(f"{case.name}: {outcome.pending} pixels never get a result")
     check_waits(outcome)

@@ -9,6 +9,9 @@ BEATS = 16
 COLUMNS = 64
 LOOKAHEAD = COLUMNS + 1
 DEFAULT_WIDTH = 2
+
+# Window half-width of the design, chosen after the first synthesis
+DESIGN_WIDTH = 1
 MASK32 = 0xFFFF_FFFF
 
 
