@@ -9,8 +9,9 @@ Barite-PSR design specification
 Barite-PSR is the spatial peak-support rejector of a scanning lidar receiver.
 It tests the ranked peak candidates of each pixel against the histograms of the
 eight neighbouring pixels and passes on at most two supported returns per
-pixel. The design is one flat level, ``barite_psr``, in IHP SG13G2, with about
-32,000 standard cells and fourteen SRAM macros from the PDK. Its ports,
+pixel. The design is one flat level, ``barite_psr``, in IHP SG13G2, with
+about 52,500 logic cells (section 6.3) and fourteen SRAM macros from the
+PDK. Its ports,
 registers and the behaviour seen at them are given in the interface
 specification, which this document does not repeat.
 
@@ -108,9 +109,15 @@ the last beat of pixel p+65 by the same number of cycles, line ends included.
 2.2 Slot and bank rotation
 --------------------------
 
-Line m, counted without a reset at frame starts, is stored in slot m mod 3,
-and its pixel y in bank y mod 4 at word address 16 (y div 4) + w. The
-accesses during the arrival of pixel (m, y) are given below.
+Every slot of the schedule, a complete pixel or a timer slot after a frame
+end, takes one place of the line buffer. Place s is in slot (s div 64) mod 3
+and bank s mod 4, at word address 16 ((s mod 64) div 4) + w. For full-rate
+streams of whole lines this is the same as storing line m, counted without a
+reset at frame starts, in slot m mod 3 and its pixel y in bank y mod 4. A
+frame that ends early, or a timer slot, moves the later lines along with the
+slots, so the judged pixel is always exactly 65 places behind the written one
+and its nine neighbour places fall in nine different tiles. The accesses
+during the arrival of pixel (m, y) of a full-rate stream are given below.
 
 ======  ==========  ========================================  ==============================
 Pixel   Gather      Reads                                     Write
@@ -123,18 +130,24 @@ y = 0   (m-2, 63)   columns 62 and 63 of lines m-3 to m-1,    column 0 of line m
 
 Each cycle therefore has at most one write and eight reads, and no macro is
 read and written in the same cycle. Line m-3 shares the slot of line m, but
-only its banks 2 and 3 are read while bank 0 is written.
+only its banks 2 and 3 are read while bank 0 is written. Each slot leaves a
+two-bit record (empty, pixel with its frame continuing, pixel followed by a
+frame break, pixel with ``hist_eof``), and a neighbour below or to the right
+is present when the records between it and the judged pixel all say that the
+frame continues.
 
-The first beat of a line is held off while a pending gather, for example one
-delayed by result backpressure, still needs the slot that the line would
-overwrite. This matters for one-line frames, where a slot comes round again
-after three lines whatever the frame boundaries.
+A pixel is written in the same slot in which pixel p-65 is judged, and a
+slot starts only when that judgement can start, so result backpressure holds
+the writes back with it and no place is overwritten while a pending judgement
+still needs it. This covers one-line frames, where a slot of the line buffer
+comes round again after three lines whatever the frame boundaries.
 
-The candidate list of line m is written into candidate macro m mod 2. The
-list for (m, x) is accepted only after the list for (m-2, x) has been read.
-Each candidate macro is read and written at most once per pixel, the read
-first, and the list of the next pixel to be gathered is prefetched one pixel
-ahead.
+The list of pixel k of a frame goes to store entry (f + k) mod 128, where f is
+the place of the frame's first pixel, in candidate macro (entry div 64) and
+word entry mod 64. The entries that hold a list are kept as ranges, one open
+and up to three closed. Each candidate macro is read at most once per slot,
+for the prefetch of the next list to be judged, and ``cand_ready`` is low in
+the cycle before that read.
 
 2.3 Latency budget
 ------------------
@@ -384,21 +397,49 @@ and repair, the standard cells take about 0.78 mm2. The macros take
 ---------------------
 
 W sets the width of the window adders in all twelve tiles and moves the size
-more than anything else. It is planned at 2, and any value from 1 to 3 is
-acceptable at the same throughput. After the first synthesis W is set to the
-value whose cell count comes nearest 32,000. If that is not 2, section 5.1 of
-the interface specification changes with it.
-
-.. note::
-
-   W is not yet set. The cell counts of the first synthesis at each W follow
-   in section 6.3 once measured.
+more than anything else. It was planned at 2, and any value from 1 to 3 is
+acceptable at the same throughput. After the first synthesis W was set to the
+value whose cell count comes nearest 32,000, which is 1. Section 5.1 of the
+interface specification states it.
 
 6.3 Measured counts
 -------------------
 
-Not yet measured. The run record of the first synthesis in ``runs/`` will
-give the counts, and the README the measured area.
+The first synthesis of the full RTL (commit 8ffe7c7, ``flow/synth.tcl`` with
+its delay-driven mapping) gave the flat counts below, without buffers and tie
+cells. The tie cells (about 8,800) hold the reset pins of the flops that have
+no reset and the test inputs of the macros.
+
+=====  ============  ======  ================
+W      Logic cells   Flops   Cell area (um2)
+=====  ============  ======  ================
+1      52,500        5,400   813,000
+2      63,500        5,680   928,000
+3      74,200        5,960   1,038,000
+=====  ============  ======  ================
+
+The count per unit at W = 1 is given below, each unit mapped on its own.
+
+====================  =========  ======  ======
+Unit                  Instances  Cells   Flops
+====================  =========  ======  ======
+``psr_lb_tile``       12         39,828  3,084
+``psr_sequencer``     1          3,008   613
+``psr_cand_store``    1          2,938   300
+``psr_apb_regs``      1          2,187   798
+``psr_hist_ingress``  1          1,126   306
+``psr_rank``          1          1,076   182
+``psr_support``       1          709     25
+``psr_result_out``    1          556     78
+wrappers              82         82      14
+total                            51,513  5,400
+====================  =========  ======  ======
+
+Every W gives more than the estimate. The tiles take 3,300 cells each at
+W = 1 against the 1,600 estimated, mostly in the candidate capture, the
+ambient product and subtraction for four candidates, and the inverters that
+the delay-driven mapping adds. The locked sign-off limits plan 64,000 cells,
+which the counts at every W meet.
 
 7 Floorplan
 ===========
