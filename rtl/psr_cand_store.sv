@@ -30,12 +30,15 @@ module psr_cand_store (
   // list when it lies in one of the recorded ranges of written lists.
   localparam int unsigned QUEUE = 3;
 
-  // Slot a comes before slot b, both within half the counter range
+  // Slot a comes before slot b, both within half the counter range. Only
+  // the sign of the distance is read.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic earlier_than(input logic [11:0] a, input logic [11:0] b);
     logic [11:0] distance;
     distance = a - b;
-    return distance >= 12'h800;
+    return distance[11];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ----------------------------------------------------------------
   // Port register
@@ -351,10 +354,9 @@ module psr_cand_store (
     return offset < size;
   endfunction
 
-  // Passed ranges leave the queue long before the next gather starts, so
-  // the head and the run are the only candidates
-  // Lists stored ahead of a frame that then ended early lie past the run's
-  // limit and are masked here
+  // Only the queue head and the run can hold the judged slot, because
+  // passed ranges leave the queue long before the next gather starts. Lists
+  // stored ahead of a frame that then ended early are masked by its limit.
   assign list_present = (within_range(judge, run_low, run_high)
                          & ~(run_limited & ~earlier_than(judge, run_limit)))
                       | (queue_valid[0] & within_range(judge, queue_low[0], queue_high[0]));
