@@ -175,8 +175,10 @@ of pixel (0, 0) of a frame. A frame's ``cand_sof`` must be sent after the
 same frame's ``hist_sof`` has been accepted and before the next frame's
 ``hist_sof``. The list of pixel p must be accepted at least 16 cycles before
 the first beat of pixel p+65 is accepted, or before the slot that stands in
-for that pixel begins (section 5.3). A list that comes later is too late: the
-pixel is judged with an empty list and the late list is discarded.
+for that pixel begins (section 5.3). A list accepted after that point is too
+late: the pixel is judged with an empty list and the list is discarded. A
+list accepted within the 16 cycles before that point may be used or may be
+taken as too late.
 
 3.2 Pairing with histograms
 ---------------------------

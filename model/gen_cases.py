@@ -390,9 +390,10 @@ def case_framing():
     case.beats(junk[3:7])
     case.lists(1, lists)
 
-    # Frame 2 carries hist_eof on beat 15 of pixel (0, 40).
-    histograms, lists = pixels(41)
-    case.beats(words(histograms), sof_at=0, eof_at=41 * 16 - 1)
+    # Frame 2 carries hist_eof on beat 15 of pixel (0, 31). Column 31 is the one
+    # that reads as 63 if bit 5 of the column count sticks high.
+    histograms, lists = pixels(32)
+    case.beats(words(histograms), sof_at=0, eof_at=32 * 16 - 1)
     case.lists(2, lists)
 
     # Frame 3 ends normally, then three stray beats count one error.
@@ -531,7 +532,7 @@ Frame  Pixels  Fault                                              Outcome
 0      67      ``hist_sof`` on beat 6 of pixel (1, 3)             1 framing error, no ``res_eof``
 1      20      ``hist_eof`` on beat 9 of pixel (0, 20), then      1 framing error, no ``res_eof``
                four stray beats
-2      41      ``hist_eof`` on beat 15 of pixel (0, 40)           1 framing error, no ``res_eof``
+2      32      ``hist_eof`` on beat 15 of pixel (0, 31)           1 framing error, no ``res_eof``
 3      64      three stray beats after a normal end, list of      1 framing error, 1 missing list
                pixel 63 never sent
 4      64      six lists too many                                 extra lists discarded

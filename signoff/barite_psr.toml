@@ -34,6 +34,19 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------
+
+# A buf_4 stands for the neighbouring block's output stage and 20 fF for one
+# receiving input with about 100 um of route, as constraints/barite_psr.sdc sets.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------
 # Scan added by the flow
 # ------------------------------------------------------------------
 

@@ -47,6 +47,10 @@ module psr_tb;
   localparam logic [31:0] DIAG_MASK   = 32'h0000_07FF;
   localparam logic [31:0] MIN_MASK    = 32'h0000_000F;
 
+  localparam logic [31:0] STOPPED_ADJ  = 32'h0000_07FF;
+  localparam logic [31:0] STOPPED_DIAG = 32'h0000_0010;
+  localparam logic [31:0] STOPPED_MIN  = 32'h0000_000F;
+
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD   = 2;
@@ -145,6 +149,7 @@ module psr_tb;
   longint      pclk_phase_ps   = 3300;
   real         core_drive_ns   = 0.9;
   bit          clk_run         = 1'b1;
+  bit          pclk_run        = 1'b1;
 
   int unsigned rng_state [4];
 
@@ -582,6 +587,8 @@ module psr_tb;
   longint seg_first_edge   = -1;
   longint seg_last_edge    = -1;
 
+  bit  seg_lead_lists     = 1'b0;
+
   int  result_index       = 0;
   int  results_taken      = 0;
   bit  abort_traffic      = 1'b0;
@@ -700,10 +707,8 @@ module psr_tb;
     int sofs_sent;
     int gap;
     int pixel;
-    bit lead_lists;
     logic [67:0] beat;
     sofs_sent  = 0;
-    lead_lists = opt_random_flow && (seg_beat_last - seg_beat_first == 16 * seg_list_line.size());
     for (int i = seg_beat_first; i < seg_beat_last && !abort_traffic; i++) begin
       beat = hist_mem[i];
       if (beat[65] && sofs_sent > 0) begin
@@ -711,7 +716,7 @@ module psr_tb;
                (seg_set_needed[sofs_sent] && !seg_set_written[sofs_sent])))
           core_step();
       end
-      if (lead_lists) begin
+      if (seg_lead_lists) begin
         pixel = (i - seg_beat_first) / 16;
         while (!abort_traffic && (((i - seg_beat_first) % 16 == 0 && !list_in_time(pixel - JUDGE_LAG)) ||
                                   (beat[64] && !list_in_time(pixel))))
@@ -742,6 +747,31 @@ module psr_tb;
     drive_idle_histogram();
   endtask
 
+  function automatic int beat_frame(input int beat);
+    int frame;
+    frame = -1;
+    for (int f = 0; f < case_frames; f++)
+      if (frame_beat_start[f] <= beat)
+        frame = f;
+    return frame;
+  endfunction
+
+  // Holds the list of pixel p back until the first beat of pixel p + 64
+  // is taken, and up to three cycles more. Its place is then the next one
+  // to be judged, and the prefetch read of that place may still be in
+  // flight. A list whose pixel p + 64 is in a later frame is not held,
+  // because that frame's hist_sof may be waiting for it.
+  task automatic hold_list_late(input int list_index);
+    int beat;
+    beat = 16 * (list_index + JUDGE_LAG - 1);
+    if (seg_beat_first + beat >= seg_beat_last ||
+        beat_frame(seg_beat_first + 16 * list_index) != beat_frame(seg_beat_first + beat))
+      return;
+    while (!abort_traffic && seg_beats_taken <= beat)
+      core_step();
+    core_steps(random_range(RNG_CAND, 0, 3));
+  endtask
+
   task automatic drive_lists();
     int gap;
     logic [71:0] line;
@@ -749,6 +779,8 @@ module psr_tb;
       line = cand_mem[seg_list_line[j]];
       while (!abort_traffic && seg_sofs_taken <= seg_list_wait[j])
         core_step();
+      if (seg_lead_lists && !line[64] && random_range(RNG_CAND, 0, 3) == 0)
+        hold_list_late(j);
       if (opt_random_flow) begin
         gap = list_gap();
         if (gap > 0) begin
@@ -796,6 +828,7 @@ module psr_tb;
       for (int r = 1; r < seg_frame_count; r++)
         seg_set_needed[r] = (first + r < set_total);
     end
+    seg_lead_lists = opt_random_flow && (seg_beat_last - seg_beat_first == 16 * seg_list_line.size());
     core_align();
     reset_segment_counts();
     abort_traffic      = 1'b0;
@@ -1201,6 +1234,24 @@ module psr_tb;
     core_aligned_at = $realtime;
   endtask
 
+  // Same pulse with pclk halted from the release on, before the APB
+  // side can see the core leave reset
+  task automatic pulse_core_reset_stop_pclk();
+    longint start;
+    start = reset_start_after(now_ps());
+    if (start < 0)
+      fatal("no reset moment clear of the clock edges");
+    wait_until_ps(start);
+    rst_n = 1'b0;
+    wait_until_ps(start + RESET_PS);
+    pclk_run = 1'b0;
+    rst_n    = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #(core_drive_ns);
+    core_aligned_at = $realtime;
+  endtask
+
   // Asserts presetn for exactly 100 ns; returns aligned for an APB
   // setup phase in the first pclk cycle after the synchroniser.
   task automatic pulse_apb_reset(input longint from_ps, input bit try_access);
@@ -1300,9 +1351,40 @@ module psr_tb;
     run_whole_case("oneline");
   endtask
 
+  // Lists past the end of the last frame, offered with the core idle.
+  // Nothing is stored or read then, so each list must be taken at once.
+  task automatic offer_extra_lists(input int count);
+    int low_cycles;
+    bit taken;
+    core_align();
+    low_cycles = 0;
+    for (int i = 0; i < count && low_cycles < IDLE_LIMIT; i++) begin
+      cand_valid = 1'b1;
+      cand_sof   = 1'b0;
+      cand_data  = {random_word(RNG_TEST), random_word(RNG_TEST)} | 64'h8000_8000_8000_8000;
+      do begin
+        @(negedge clk);
+        taken = (cand_ready === 1'b1);
+        low_cycles += int'(!taken);
+        core_step();
+      end while (!taken && low_cycles < IDLE_LIMIT);
+    end
+    drive_idle_list();
+    $display("INFO case %s: %0d extra lists offered with the core idle, cand_ready low in %0d cycles",
+             case_name, count, low_cycles);
+    if (low_cycles > 0)
+      fail($sformatf("case %s: cand_ready low in %0d cycles while extra lists were offered to an idle core",
+                     case_name, low_cycles));
+    core_steps(64);
+  endtask
+
   task automatic test_framing();
     set_flow(1'b0, READY_HIGH, 1'b1);
     run_whole_case("framing");
+
+    // extra lists of the last frame
+    offer_extra_lists(256);
+    check_counters();
   endtask
 
   task automatic test_thresholds();
@@ -1463,7 +1545,8 @@ module psr_tb;
                      traffic_read_rounds, traffic_changes));
   endtask
 
-  // Core reset in mid-traffic, with APB accesses during it
+  // Core reset in mid-traffic, with APB accesses during it, then a
+  // core reset with pclk stopped
   task automatic test_reset_core();
     longint start;
     set_flow(1'b0, READY_HIGH, 1'b1);
@@ -1492,6 +1575,24 @@ module psr_tb;
     check_counters();
     expect_status(32'h0, "after the core reset");
     reg_expect(ADDR_MIN_SUPPORT, set_field(0, 2), 1'b0, "MIN_SUPPORT after the core reset");
+
+    // pclk stopped from the release of rst_n, so the set is not sent again
+    // and the core judges with the reset values
+    load_case("defaults");
+    if (set_total > 0 && (set_field(0, 0) != ADJ_RESET || set_field(0, 1) != DIAG_RESET ||
+                          set_field(0, 2) != MIN_RESET))
+      fatal("case defaults is not judged with the reset-value set");
+    write_set(STOPPED_ADJ, STOPPED_DIAG, STOPPED_MIN);
+    #(SNAPSHOT_NS);
+    pulse_core_reset_stop_pclk();
+    run_segment(0, case_frames, 1'b0);
+
+    pclk_run = 1'b1;
+    for (int i = 0; i < 7; i++)
+      counter_baseline[i] = 32'h0;
+    check_counters();
+    expect_status(32'h0, "after pclk restarted");
+    reg_expect(ADDR_THRESH_DIAG, STOPPED_DIAG, 1'b0, "THRESH_DIAG after pclk restarted");
   endtask
 
   // APB reset in mid-traffic; the core keeps its set for the frame
@@ -1680,7 +1781,8 @@ module psr_tb;
       begin
         #(real'(pclk_phase_ps) / 1000.0);
         forever begin
-          pclk = 1'b1;
+          if (pclk_run)
+            pclk = 1'b1;
           #(real'(PCLK_HALF_PS) / 1000.0);
           pclk = 1'b0;
           #(real'(PCLK_HALF_PS) / 1000.0);
