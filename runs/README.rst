@@ -1,0 +1,20 @@
+.. ----------------------------------------------------------------
+.. README.rst  Run records of Barite-PSR
+.. ----------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner in mode ``func`` unless the row says
+otherwise, WNS and TNS in ns, hold as the worst hold slack in ns. Before the
+clock tree the clocks are ideal and hold is not meaningful. Overflow is the
+global router's total. Records of the runs that decided something are in the
+files named in the last column.
+
+==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
+Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
+==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
+2026-12-25  8ffe7c7   synthesis   --        --        --       --        --     813,000      2026-12-25-synthesis-window.rst
+==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
