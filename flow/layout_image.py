@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (2000, 1280)
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
@@ -34,4 +35,4 @@ view.set_config("text-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 2000, 1280)
+view.save_image(png_file, width, height)

@@ -37,6 +37,14 @@ sdc  = ["constraints/shift.sdc"]
 # Port drivers and loads
 # ------------------------------------------------------------------
 
+# The scan ports are timed only in shift mode, where the tester takes a fifth of
+# the 50 ns period on either side. In func they keep the same fraction of the
+# core period so that every input has a clock.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 1.4]
+output_ns = [0.0, 1.4]
+
 # A buf_4 stands for the neighbouring block's output stage and 20 fF for one
 # receiving input with about 100 um of route, as constraints/barite_psr.sdc sets.
 [[timing.port]]
