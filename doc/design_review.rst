@@ -55,12 +55,13 @@ R9   A 2,480 x 1,550 um core with even margins gives   low       Margins of 16 u
      a die of 1.592:1, and the spine was quoted as               north and south keep the die at 1.6:1 (2,512  CI
      870 um where 2,480 - 2 x 784.48 is 911 um.                  x 1,570 um). The spine is 911 um between the
                                                                  macros, about 870 um inside the halos.
-S1   ``rst_n`` released in mid-frame while that        high      Each ``cand_sof`` falls between its own       ``reset_core``, ``framing``
-     frame's lists were still arriving made the store            frame's ``hist_sof`` and the next frame's.
-     pair them with the first pixels of the next                 After a reset or a framing error, lists are
-     histogram frame. After a framing error the store            discarded until a ``cand_sof`` that follows
-     could wait for a ``cand_sof`` that had already              the ``hist_sof`` at which histograms resume.
-     passed, holding ``hist_ready`` low.
+S1   ``rst_n`` released in mid-frame while that        high      Each ``cand_sof`` falls between its own       ``reset_core`` (reset between
+     frame's lists were still arriving made the store            frame's ``hist_sof`` and the next frame's. A  ``hist_sof`` and
+     pair them with the first pixels of the next                 ``cand_sof`` that finds no histogram frame    ``cand_sof``), ``framing``
+     histogram frame. After a framing error the store            started since ``rst_n`` is discarded with
+     could wait for a ``cand_sof`` that had already              its lists. A frame cut by a framing error
+     passed, holding ``hist_ready`` low.                         keeps the lists of its complete pixels and
+                                                                 discards the rest.
 S2   A set written during frame F was loaded at the    medium    The core loads the set when pixel (0, 0) of   ``thresholds``, ``reset_core``
      next ``hist_sof``, while the last 65 pixels of F            a frame is judged.
      were still being judged, so they used it. After

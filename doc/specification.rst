@@ -447,13 +447,31 @@ which the counts at every W meet.
 7.1 Outline
 -----------
 
-The outline follows from the area estimate. Cells and macros take
-0.78 + 1.22 = 2.00 mm2, which at 52% utilisation needs a core of 3.85 mm2.
-At 1.6:1 that is a core of 2,480 x 1,550 um. Margins of 16 um east and west
-and 10 um north and south, in the same ratio, make the die 2,512 x 1,570 um,
-which is exactly 1.6:1 with the long edge north. Even margins would give
-1.592:1. The final outline follows from the measured area at RTL freeze, and
-the die, not the core, keeps the 1.6:1 ratio.
+The outline follows from the synthesised area, which ``flow/floorplan.tcl``
+reads from the netlist. The standard cells of the netlist are grown by
+14.5 um2 for each flop (the scan flop is larger) and then by 15% for the clock
+tree and repair. With the macros, 12 x 784.48 x 118.78 + 2 x 784.48 x 64.36
+um2 or 1.22 mm2, the sum at 52% utilisation gives the core area. The die
+height h then solves (1.6 h - 2 m_x)(h - 2 m_y) = core area, with margins m_x
+and m_y of 16 and 10 um rounded up to the site and row grid (16.32 and
+11.34 um), and is rounded to a whole number of rows. So the die, not the
+core, keeps exactly 1.6:1 with the long edge north.
+
+For the netlist of commit e7007f8 (826,185 um2 of standard cells with 7,285
+flops) this gives the figures below. The plan's estimate of 2,512 x 1,570 um
+rested on 0.78 mm2 of standard cells.
+
+=========================  =======================
+Quantity                   Value
+=========================  =======================
+grown standard cells       1,071,590 um2
+core at 52%                4,405,260 um2
+die                        2,691.36 x 1,682.10 um
+core                       2,658.72 x 1,659.42 um
+macro column height        1,242.68 um
+north band                 416.74 um
+spine between columns      1,089.76 um
+=========================  =======================
 
 7.2 Macro columns
 -----------------
@@ -491,8 +509,9 @@ data, word index and candidate bins cross the channel mouth.
 7.3 Spine and north band
 ------------------------
 
-The spine between the columns is 2,480 - 2 x 784.48 = 911 um wide, or about
-870 um inside 20 um macro halos. It holds the tiles' ambient registers and
+The spine between the columns is the core width less two macro widths, 911 um
+in the plan's outline and 2,658.72 - 2 x 784.48 = 1,089.76 um in the measured
+one (section 7.1), 40 um less inside the 20 um macro halos. It holds the tiles' ambient registers and
 compares at the channel mouths, the sequencer, support and ranking, and the
 root of the clock tree. It carries all north-south signal traffic, because
 Metal1 to Metal4 cannot cross a macro and Metal5 runs east-west.
