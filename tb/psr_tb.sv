@@ -16,14 +16,15 @@ module psr_tb;
   localparam int MAX_CONFIG    = 256;
   localparam int MAX_FRAMES    = 256;
 
-  localparam int LATENCY       = 14;
-  localparam int JUDGE_LAG     = 65;
-  localparam int SLOT_CYCLES   = 16;
-  localparam int LIST_LEAD     = 16;
-  localparam int HOLD_CYCLES   = 2 * 64 * 16;
-  localparam int IDLE_LIMIT    = 20000;
-  localparam int DRAIN_LIMIT   = 40000;
-  localparam int SWEEP_OFFSETS = 41;
+  localparam int LATENCY            = 14;
+  localparam int JUDGE_LAG          = 65;
+  localparam int SLOT_CYCLES        = 16;
+  localparam int LIST_LEAD          = 16;
+  localparam int HOLD_CYCLES        = 2 * 64 * 16;
+  localparam int IDLE_LIMIT         = 20000;
+  localparam int DRAIN_LIMIT        = 40000;
+  localparam int SWEEP_OFFSETS      = 41;
+  localparam int BEATS_BEFORE_RESET = 40;
 
   localparam longint RESET_PS     = 100000;
   localparam longint PCLK_HALF_PS = 10000;
@@ -588,6 +589,7 @@ module psr_tb;
   longint seg_last_edge    = -1;
 
   bit  seg_lead_lists     = 1'b0;
+  bit  lists_held         = 1'b0;
 
   int  result_index       = 0;
   int  results_taken      = 0;
@@ -777,7 +779,7 @@ module psr_tb;
     logic [71:0] line;
     for (int j = 0; j < seg_list_line.size() && !abort_traffic; j++) begin
       line = cand_mem[seg_list_line[j]];
-      while (!abort_traffic && seg_sofs_taken <= seg_list_wait[j])
+      while (!abort_traffic && (seg_sofs_taken <= seg_list_wait[j] || lists_held))
         core_step();
       if (seg_lead_lists && !line[64] && random_range(RNG_CAND, 0, 3) == 0)
         hold_list_late(j);
@@ -1234,6 +1236,23 @@ module psr_tb;
     core_aligned_at = $realtime;
   endtask
 
+  // Same pulse with the streams left running through it, so that the
+  // upstream carries on across the reset
+  task automatic pulse_core_reset_in_traffic();
+    longint start;
+    start = reset_start_after(now_ps());
+    if (start < 0)
+      fatal("no reset moment clear of the clock edges");
+    wait_until_ps(start);
+    rst_n = 1'b0;
+    wait_until_ps(start + RESET_PS);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #(core_drive_ns);
+    core_aligned_at = $realtime;
+  endtask
+
   // Same pulse with pclk halted from the release on, before the APB
   // side can see the core leave reset
   task automatic pulse_core_reset_stop_pclk();
@@ -1545,10 +1564,16 @@ module psr_tb;
                      traffic_read_rounds, traffic_changes));
   endtask
 
-  // Core reset in mid-traffic, with APB accesses during it, then a
-  // core reset with pclk stopped
+  // Core reset in mid-traffic, with APB accesses during it, a core
+  // reset between a frame's hist_sof and its cand_sof, then a core
+  // reset with pclk stopped
   task automatic test_reset_core();
     longint start;
+    int     hist_stalls;
+    int     list_stalls;
+    int     results_before;
+    longint cycles_before;
+    longint beats_before;
     set_flow(1'b0, READY_HIGH, 1'b1);
     load_case("random");
     if (set_total < 1 || (set_field(0, 0) == ADJ_RESET && set_field(0, 1) == DIAG_RESET &&
@@ -1575,6 +1600,57 @@ module psr_tb;
     check_counters();
     expect_status(32'h0, "after the core reset");
     reg_expect(ADDR_MIN_SUPPORT, set_field(0, 2), 1'b0, "MIN_SUPPORT after the core reset");
+
+    // reset after hist_sof of frame 0, before its cand_sof
+    if (result_frames != case_frames || case_frames < 3)
+      fatal("case random cannot be split by frame");
+    results_before = results_taken;
+    cycles_before  = cpp_cycles;
+    beats_before   = cpp_beats;
+    lists_held     = 1'b1;
+    fork
+      run_segment(0, case_frames, 1'b0);
+      begin
+        // The segment counts are stale until run_segment clears them, so
+        // the beats are counted only once the traffic is active.
+        wait (traffic_active);
+        while (seg_beats_taken < BEATS_BEFORE_RESET)
+          core_step();
+        seg_result_first  = frame_result_start[1];
+        result_index      = seg_result_first;
+        expect_first_beat = 1'b1;
+        pulse_core_reset_in_traffic();
+        lists_held = 1'b0;
+
+        // Frame 1's lists wait for its hist_sof, so up to that beat only
+        // frame 0's lists are offered and the store stays empty.
+        hist_stalls = 0;
+        list_stalls = 0;
+        while (traffic_active && seg_sofs_taken < 2) begin
+          @(negedge clk);
+          hist_stalls += int'(hist_valid && !hist_ready);
+          list_stalls += int'(cand_valid && !cand_ready);
+        end
+        if (hist_stalls > 0 || list_stalls > 0)
+          fail($sformatf("case %s: hist_ready low in %0d cycles, cand_ready low in %0d cycles while frame 0 was discarded after rst_n",
+                         case_name, hist_stalls, list_stalls));
+      end
+    join
+
+    // The reset gap would distort the throughput figure, so this
+    // segment is taken out of it.
+    cpp_cycles = cycles_before;
+    cpp_beats  = beats_before;
+
+    #(SNAPSHOT_NS);
+    read_counters();
+    for (int i = 4; i < 7; i++)
+      if (counter_values[i] !== 32'h0)
+        fail($sformatf("case %s: %s reads %0d after a reset before cand_sof of frame 0, expected 0",
+                       case_name, counter_name(i), counter_values[i]));
+    if (results_taken - results_before != expect_total - frame_result_start[1])
+      fail($sformatf("case %s: %0d results after a reset before cand_sof of frame 0, expected %0d of frames 1 and 2",
+                     case_name, results_taken - results_before, expect_total - frame_result_start[1]));
 
     // pclk stopped from the release of rst_n, so the set is not sent again
     // and the core judges with the reset values
