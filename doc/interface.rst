@@ -212,8 +212,8 @@ the two streams can stop the block.
 3.3 Store
 ---------
 
-The store holds 128 lists, two lines. ``cand_ready`` is low during ``rst_n``,
-when the store is full, and in a cycle in which the store's macro for the next
+The store holds 128 lists, two lines, and one more in its port register.
+``cand_ready`` is low during ``rst_n``, when the store is full, and in a cycle in which the store's macro for the next
 list is being read. The candidate port must be able to advance while
 ``hist_ready`` is low. A list can be accepted once the pixel 128 places before it
 has been gathered, so at full rate the candidate stream may lead the

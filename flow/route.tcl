@@ -14,7 +14,10 @@ set_dont_use $dont_use
 # Global route and repair
 # ------------------------------------------------------------------
 
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/7_route.congestion.rpt -verbose
+# A few hundred gcells still overflow at the channel mouths and over the macros
+# after the tree and hold buffers. The detailed router is left to clear them.
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $report_dir/7_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 7_route_global
 
@@ -22,7 +25,8 @@ global_route -start_incremental
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_route.congestion_after_repair.rpt
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/7_route.congestion_after_repair.rpt
 estimate_parasitics -global_routing
 
 repair_antennas -iterations 5
@@ -37,6 +41,12 @@ global_connect
 # ------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/7_route.drc.rpt -verbose 1
+
+# Diodes added after routing need another detailed route each round
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas]} break
+    detailed_route -output_drc $report_dir/7_route.drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/7_route.antenna.rpt
 
 # ------------------------------------------------------------------

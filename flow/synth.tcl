@@ -50,6 +50,11 @@ if {[info exists ::env(UNIT_REPORT)]} {
 # Flatten and map
 # ------------------------------------------------------------------
 
+# Flops stay in their own tile. Flat synthesis would otherwise merge equal
+# registers of different tiles (index_last of all three slots, for one) and send
+# one flop's output from its channel across the macro column to the others.
+setattr -set keep 1 {psr_lb_tile*/t:$*dff*}
+
 flatten
 opt -purge
 synth -top $::env(RTL_TOP) -noabc -run fine:check

@@ -46,30 +46,42 @@ module psr_cand_store (
 
   logic        ready_q;
   logic        take;
+  logic        hold;
+  logic        port_valid;
+  logic        port_sof;
+  logic [63:0] port_data;
   logic        list_valid;
   logic        list_sof;
   logic [63:0] list_word;
 
-  // The reset only gates the port output, as for hist_ready
+  // The reset only gates the port output, as for hist_ready. Ready is never
+  // high while a list is held, so it alone loads the port register.
   assign take       = cand_valid & ready_q;
   assign cand_ready = ready_q & rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= 1'b0;
-      list_sof   <= 1'b0;
+      port_valid <= 1'b0;
+      port_sof   <= 1'b0;
     end else begin
-      list_valid <= take;
-      list_sof   <= cand_sof;
+      port_valid <= take | hold;
+      if (ready_q) begin
+        port_sof <= cand_sof;
+      end
     end
   end
 
-  // No reset, read only behind list_valid
+  // No reset, read only behind port_valid
   always_ff @(posedge clk) begin
-    if (take) begin
-      list_word <= cand_data;
+    if (ready_q) begin
+      port_data <= cand_data;
     end
   end
+
+  // A held list is paired in a later cycle
+  assign list_valid = port_valid & ~hold;
+  assign list_sof   = port_sof;
+  assign list_word  = port_data;
 
   // ----------------------------------------------------------------
   // Histogram frame of the open candidate frame
@@ -286,7 +298,6 @@ module psr_cand_store (
   logic             read_due;
   logic             read_now;
   logic [1:0][63:0] half_data;
-  logic             read_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic write_here;
@@ -306,8 +317,27 @@ module psr_cand_store (
   end
 
   // ----------------------------------------------------------------
+  // DOUT capture
+  // ----------------------------------------------------------------
+
+  // DOUT settles late in the cycle, so nothing stands in front of these
+  // registers. DOUT changes only after a read, so they load every cycle.
+  // No reset: they are read only behind read_held.
+  logic [1:0][63:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_word <= half_data;
+  end
+
+  // ----------------------------------------------------------------
   // Prefetch of the next judged list
   // ----------------------------------------------------------------
+
+  logic read_done;
+  logic read_held;
+  logic read_half;
+  logic list_fresh;
+  logic list_bypass;
 
   // The port is closed for one cycle, so the read finds the macro free
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,6 +345,8 @@ module psr_cand_store (
       judge     <= 12'hFBF;
       read_due  <= 1'b0;
       read_now  <= 1'b0;
+      read_done <= 1'b0;
+      read_held <= 1'b0;
       read_half <= 1'b0;
     end else begin
       if (slot_advance) begin
@@ -322,26 +354,32 @@ module psr_cand_store (
       end
       read_due  <= slot_advance;
       read_now  <= read_due;
+      read_done <= read_now;
+      read_held <= read_done;
       read_half <= judge[6];
     end
   end
 
-  logic captured;
+  // A list stored for the judged slot goes straight to list_data. It must
+  // not be overwritten by the older word still on its way from the macro.
+  assign list_bypass = store & (list_slot == judge);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured <= 1'b0;
-    end else begin
-      captured <= read_now;
+      list_fresh <= 1'b0;
+    end else if (slot_advance) begin
+      list_fresh <= 1'b0;
+    end else if (list_bypass) begin
+      list_fresh <= 1'b1;
     end
   end
 
   // No reset, read only behind list_present
   always_ff @(posedge clk) begin
-    if (store && list_slot == judge) begin
+    if (list_bypass) begin
       list_data <= list_word;
-    end else if (captured) begin
-      list_data <= half_data[read_half];
+    end else if (read_held && !list_fresh) begin
+      list_data <= read_word[read_half];
     end
   end
 
@@ -367,12 +405,14 @@ module psr_cand_store (
 
   logic [11:0] queued_slot;
   logic        full_held;
-  logic        full_taken;
   logic        queue_full;
+  logic        port_beyond;
 
   // The store is full when the next list would reach 128 slots past the
-  // judged one. Both outcomes of the current cycle are prepared, so the
-  // port input only selects between them.
+  // judged one. Ready is set from the registers alone, so a list taken in
+  // the cycle the store fills lies beyond it and is held in the port
+  // register until the judgement frees its entry. That list is never a
+  // cand_sof list.
   function automatic logic beyond_store(input logic [11:0] slot);
     logic [11:0] ahead;
     ahead = slot - judge;
@@ -380,16 +420,23 @@ module psr_cand_store (
          & ~earlier_than(slot, judge) & (ahead >= 12'd128);
   endfunction
 
-  assign queued_slot = run_next + {11'd0, list_valid};
+  assign queued_slot = run_next + {11'd0, port_valid};
   assign full_held   = beyond_store(queued_slot);
-  assign full_taken  = beyond_store(queued_slot + 12'd1);
   assign queue_full  = queue_valid[QUEUE-1] & (run_high != run_low);
+
+  // Whether the list in the port register lies beyond the store is found a
+  // cycle ahead, which keeps the slot compares out of the write path. The
+  // judgement only moves on meanwhile, so a list is at worst held one cycle
+  // longer than needed.
+  assign hold = port_valid & ~port_sof & (port_beyond | read_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q <= 1'b1;
+      ready_q     <= 1'b1;
+      port_beyond <= 1'b0;
     end else begin
-      ready_q <= ~slot_advance & ~(take ? full_taken : full_held) & ~queue_full;
+      ready_q     <= ~slot_advance & ~full_held & ~queue_full & ~hold;
+      port_beyond <= hold ? beyond_store(run_next) : full_held;
     end
   end
 

@@ -43,8 +43,9 @@ module psr_lb_tile #(
   output logic [3:0]                support
 );
 
-  localparam int unsigned SPAN  = 2 * WINDOW_HALF_WIDTH;
-  localparam int unsigned LANES = 8 + 3 * WINDOW_HALF_WIDTH;
+  localparam int unsigned SPAN      = 2 * WINDOW_HALF_WIDTH;
+  localparam int unsigned LANES     = 8 + 3 * WINDOW_HALF_WIDTH;
+  localparam int unsigned HALF_BITS = $clog2(15 * (SPAN + 1) + 1);
 
   // ----------------------------------------------------------------
   // Macro and access pipeline
@@ -126,12 +127,17 @@ module psr_lb_tile #(
   // Window sums
   // ----------------------------------------------------------------
 
-  logic [63:0]            window_word;
-  logic [7:0]             previous [SPAN];
-  logic [7:0]             lane     [LANES];
-  logic [8:0]             pair     [LANES-1];
-  logic [10:0]            sum_next [SUMS];
-  logic [SUMS-1:0][10:0]  window_sum;
+  // Each window sum is kept as two partial sums, one of the low and one of
+  // the high nibbles of its bins, and the subtraction stage adds them. This
+  // keeps the adders behind the bypass select short, because the bypass
+  // data arrives late over the channel.
+  logic [63:0]                     window_word;
+  logic [7:0]                      previous  [SPAN];
+  logic [7:0]                      lane      [LANES];
+  logic [4:0]                      pair      [2][LANES-1];
+  logic [HALF_BITS-1:0]            part_next [2][SUMS];
+  logic [SUMS-1:0][HALF_BITS-1:0]  window_low;
+  logic [SUMS-1:0][HALF_BITS-1:0]  window_high;
 
   assign window_word = bypass_capture ? bypass_data : capture;
 
@@ -146,16 +152,20 @@ module psr_lb_tile #(
     end
   end
 
-  for (genvar m = 0; m < LANES - 1; m++) begin : g_pair
-    assign pair[m] = {1'b0, lane[m]} + {1'b0, lane[m+1]};
+  for (genvar h = 0; h < 2; h++) begin : g_nibble
+    for (genvar m = 0; m < LANES - 1; m++) begin : g_pair
+      assign pair[h][m] = {1'b0, lane[m][4*h +: 4]} + {1'b0, lane[m+1][4*h +: 4]};
+    end
   end
 
   // Sum i is centred on bin 8w - W + i
   always_comb begin
-    for (int i = 0; i < SUMS; i++) begin
-      sum_next[i] = {3'd0, lane[i+SPAN]};
-      for (int j = 0; j < WINDOW_HALF_WIDTH; j++) begin
-        sum_next[i] = sum_next[i] + {2'd0, pair[i+2*j]};
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < SUMS; i++) begin
+        part_next[h][i] = HALF_BITS'(lane[i+SPAN][4*h +: 4]);
+        for (int j = 0; j < WINDOW_HALF_WIDTH; j++) begin
+          part_next[h][i] = part_next[h][i] + HALF_BITS'(pair[h][i+2*j]);
+        end
       end
     end
   end
@@ -172,7 +182,8 @@ module psr_lb_tile #(
   // Datapath without reset, read only behind window_valid
   always_ff @(posedge window_clk) begin
     for (int i = 0; i < SUMS; i++) begin
-      window_sum[i] <= sum_next[i];
+      window_low[i]  <= part_next[0][i];
+      window_high[i] <= part_next[1][i];
     end
     for (int m = 0; m < SPAN; m++) begin
       previous[m] <= window_word[8*(8-SPAN+m) +: 8];
@@ -183,20 +194,26 @@ module psr_lb_tile #(
   // Candidate capture
   // ----------------------------------------------------------------
 
-  logic [3:0][10:0] candidate_sum;
-  logic [3:0][10:0] selected_sum;
-  logic [10:0]      sum_by_place [16];
+  logic [3:0][HALF_BITS-1:0] candidate_low;
+  logic [3:0][HALF_BITS-1:0] candidate_high;
+  logic [3:0][HALF_BITS-1:0] selected_low;
+  logic [3:0][HALF_BITS-1:0] selected_high;
+  logic [HALF_BITS-1:0]      low_by_place  [16];
+  logic [HALF_BITS-1:0]      high_by_place [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_place
     if (i < SUMS) begin : g_sum
-      assign sum_by_place[i] = window_sum[i];
+      assign low_by_place[i]  = window_low[i];
+      assign high_by_place[i] = window_high[i];
     end else begin : g_none
-      assign sum_by_place[i] = 11'd0;
+      assign low_by_place[i]  = '0;
+      assign high_by_place[i] = '0;
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_select
-    assign selected_sum[k] = sum_by_place[capture_select[k]];
+    assign selected_low[k]  = low_by_place[capture_select[k]];
+    assign selected_high[k] = high_by_place[capture_select[k]];
   end
 
   // Candidate sums without reset, read only after the last word of a
@@ -204,7 +221,8 @@ module psr_lb_tile #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (window_valid & capture_enable[k]) begin
-        candidate_sum[k] <= selected_sum[k];
+        candidate_low[k]  <= selected_low[k];
+        candidate_high[k] <= selected_high[k];
       end
     end
   end
@@ -225,7 +243,7 @@ module psr_lb_tile #(
                 + ({12{bins_in_window[k][1]}} & {3'd0, ambient_selected, 1'b0})
                 + ({12{bins_in_window[k][2]}} & {2'd0, ambient_selected, 2'b0});
       end else if (difference_load & active_last) begin
-        net[k] <= {1'b0, candidate_sum[k]} - net[k];
+        net[k] <= 12'({candidate_high[k], 4'd0}) + 12'(candidate_low[k]) - net[k];
       end
     end
   end
