@@ -147,7 +147,19 @@ the place of the frame's first pixel, in candidate macro (entry div 64) and
 word entry mod 64. The entries that hold a list are kept as ranges, one open
 and up to three closed. Each candidate macro is read at most once per slot,
 for the prefetch of the next list to be judged, and ``cand_ready`` is low in
-the cycle before that read.
+the cycle before that read. The word read is captured under its macro in the
+next cycle and selected one cycle later, so the list is ready five cycles after
+the slot start, while the next slot start is at least 16 cycles away. A list
+stored for the judged place after the read goes to the judgement directly,
+and the older word still on its way from the macro is then dropped.
+
+Candidate beats enter a port register, and ``cand_ready`` is set from the
+registers of the store alone, never from ``cand_valid``. It therefore falls one
+cycle after the store fills, and a list taken in that cycle lies one place
+beyond the store. Such a list waits in the port register, with ``cand_ready``
+low, until the judgement frees its entry, so the block can hold 129 lists. A
+list with ``cand_sof`` never waits, because its place lies in the frame that
+has just started.
 
 2.3 Latency budget
 ------------------
@@ -165,6 +177,11 @@ ambient subtraction, compare                   2
 support count, ranking, result register        4
 named stages                                   12
 =============================================  ======
+
+Each window sum leaves the window stage as two partial sums, one over the low
+and one over the high nibbles of its bins, and the ambient subtraction adds
+the two. This keeps the adders behind the bypass select short, because the
+bypass data comes from the spine and arrives late in the cycle.
 
 The fixed latency of section 4.2 of the interface specification is two
 cycles longer than the named stages. The two cycles are kept for transport
@@ -457,20 +474,20 @@ and m_y of 16 and 10 um rounded up to the site and row grid (16.32 and
 11.34 um), and is rounded to a whole number of rows. So the die, not the
 core, keeps exactly 1.6:1 with the long edge north.
 
-For the netlist of commit e7007f8 (826,185 um2 of standard cells with 7,285
+For the netlist of commit 9d53a8e (874,405 um2 of standard cells with 7,748
 flops) this gives the figures below. The plan's estimate of 2,512 x 1,570 um
 rested on 0.78 mm2 of standard cells.
 
 =========================  =======================
 Quantity                   Value
 =========================  =======================
-grown standard cells       1,071,590 um2
-core at 52%                4,405,260 um2
-die                        2,691.36 x 1,682.10 um
-core                       2,658.72 x 1,659.42 um
+grown standard cells       1,134,763 um2
+core at 52%                4,526,746 um2
+die                        2,721.60 x 1,701.00 um
+core                       2,688.96 x 1,678.32 um
 macro column height        1,242.68 um
-north band                 416.74 um
-spine between columns      1,089.76 um
+north band                 435.64 um
+spine between columns      1,120.00 um
 =========================  =======================
 
 7.2 Macro columns
@@ -510,7 +527,7 @@ data, word index and candidate bins cross the channel mouth.
 ------------------------
 
 The spine between the columns is the core width less two macro widths, 911 um
-in the plan's outline and 2,658.72 - 2 x 784.48 = 1,089.76 um in the measured
+in the plan's outline and 2,688.96 - 2 x 784.48 = 1,120.00 um in the measured
 one (section 7.1), 40 um less inside the 20 um macro halos. It holds the tiles' ambient registers and
 compares at the channel mouths, the sequencer, support and ranking, and the
 root of the clock tree. It carries all north-south signal traffic, because

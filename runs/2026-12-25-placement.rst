@@ -61,3 +61,15 @@ for the next runs: a bare capture register behind the candidate macros' read
 data, a port register on the candidate port, whose compares set the worst path
 after the clock tree (-1.2 ns in a trial tree), and the depth of the reset
 tree, which repair buffers 14 levels deep.
+
+Commit 9d53a8e then put a bare register behind the candidate macros' read
+data, a register on the candidate port and split the tiles' window sums into
+two partial sums, and synthesis kept each tile's flops in its own tile instead
+of merging equal ones across the die. A second clean-clone run of
+``.ci/run`` placed it with 0.010 ns of slack at the slow corner, no negative
+slack and no global-route overflow, on a die of 2,721.60 x 1,701.00 um
+(50.7% of the core). The netlist grew from 52,500 to 58,300 logic cells and
+from 7,285 to 7,748 flops between the two runs. The two changes that grew it,
+the split window sums and the tile flops kept apart, were not counted
+separately.
+

@@ -19,4 +19,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-25  8ffe7c7   synthesis   --        --        --       --        --     813,000      2026-12-25-synthesis-window.rst
 2026-12-25  8ffe7c7   placement   -0.363    -7.004    --       13        --     2,466,006    2026-12-25-placement.rst
 2026-12-25  e7007f8   placement   -0.013    -0.013    --       0         --     2,231,197    2026-12-25-placement.rst
+2026-12-25  9d53a8e   placement   +0.010    0.000     --       0         --     2,289,800    2026-12-25-placement.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

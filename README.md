@@ -17,22 +17,21 @@ SRAMs from the kit.
 ## Targets and results
 
 The figures below come from one run of `.ci/run` on a clean clone of commit
-e7007f8 with the port entries of `signoff/barite_psr.toml` as now committed
-(`make ci`, 2026-12-25). Slack is at the slow corner (1.08 V, 125 C) with 5%
+9d53a8e (`make ci`, 2026-12-25). Slack is at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.21 ns setup uncertainty, after placement with ideal clocks and
 estimated wires, so it is not a sign-off figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 138.24 MHz (7.2338 ns) | placed WNS -0.013 ns, TNS -0.013 ns | `reports/5_place.summary.txt` |
-| APB clock | 50 MHz | placed WNS +3.756 ns | `reports/5_place.summary.txt` |
+| core clock | 138.24 MHz (7.2338 ns) | placed WNS +0.010 ns, TNS 0 | `reports/5_place.summary.txt` |
+| APB clock | 50 MHz | placed WNS +3.624 ns | `reports/5_place.summary.txt` |
 | throughput | 16 cycles a pixel | 16.0 (`workload`) | `bench_cycles_per_pixel` |
 | latency | at most 20 cycles | 14 in every run | `bench_max_latency_cycles` |
-| outline | 1.6:1, long edge north | 2,691.36 x 1,682.10 um, 1.600000:1 | `scripts/check_floorplan.tcl` |
-| utilisation | 52% | 50.6% of the core after placement | `scripts/check_floorplan.tcl` |
+| outline | 1.6:1, long edge north | 2,721.60 x 1,701.00 um, 1.600000:1 | `scripts/check_floorplan.tcl` |
+| utilisation | 52% | 50.7% of the core after placement | `scripts/check_floorplan.tcl` |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | as specified, global route overflow 0 | `check_floorplan`, `logs/5_place.log` |
-| size | about 32,000 cells | 52,500 logic cells at W = 1 | `runs/2026-12-25-synthesis-window.rst` |
-| coverage | 90% of lines and branches | 98.8% and 98.7% | `signoff` coverage |
+| size | about 32,000 cells | 58,300 logic cells at W = 1 (52,500 at the first synthesis) | `reports/synth_stat.txt`, `runs/2026-12-25-synthesis-window.rst` |
+| coverage | 90% of lines and branches | 98.8% and 98.8% | `signoff` coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
 | hold uncertainty, data slew (Rev A) | 40 ps, 1.2 ns | not measured: no clock tree yet | |
 | clock slew | 0.5 ns | not measured: no clock tree yet | |
