@@ -39,3 +39,12 @@ ci-flow: place
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/5_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The whole flow to GDS from the stages' stamps, then every check of the
+# command. Run it from a clean build for a sign-off.
+signoff: $(BUILD_DIR)/8_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/barite_psr/1_synth.v"
-odb   = "build/barite_psr/6_final.odb"
-gds   = "build/barite_psr/6_final.gds"
+odb   = "build/barite_psr/8_final.odb"
+gds   = "build/barite_psr/8_final.gds"
 
 # ------------------------------------------------------------------
 # Kit macros
