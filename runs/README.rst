@@ -11,7 +11,8 @@ something. Slack is at the slow corner in mode ``func`` unless the row says
 otherwise, WNS and TNS in ns, hold as the worst hold slack in ns. Before the
 clock tree the clocks are ideal and hold is not meaningful. Overflow is the
 global router's total. Records of the runs that decided something are in the
-files named in the last column.
+files named in the last column. A commit of ``trial`` marks a run on an
+uncommitted intermediate RTL.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -20,4 +21,6 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-25  8ffe7c7   placement   -0.363    -7.004    --       13        --     2,466,006    2026-12-25-placement.rst
 2026-12-25  e7007f8   placement   -0.013    -0.013    --       0         --     2,231,197    2026-12-25-placement.rst
 2026-12-25  9d53a8e   placement   +0.010    0.000     --       0         --     2,289,800    2026-12-25-placement.rst
+2026-12-25  trial     clock tree  +0.006    0.000     +0.009   --        --     --           2026-12-25-clock-tree-trial.rst
+2026-12-25  trial     global rt   -1.60     --        -3.06    432       --     --           2026-12-25-clock-tree-trial.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
