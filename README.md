@@ -33,8 +33,8 @@ estimated wires, so it is not a sign-off figure.
 | size | about 32,000 cells | 58,300 logic cells at W = 1 (52,500 at the first synthesis) | `reports/synth_stat.txt`, `runs/2026-12-25-synthesis-window.rst` |
 | coverage | 90% of lines and branches | 98.8% and 98.8% | `signoff` coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
-| hold uncertainty, data slew (Rev A) | 40 ps, 1.2 ns | not measured: no clock tree yet | |
-| clock slew | 0.5 ns | not measured: no clock tree yet | |
+| hold uncertainty, data slew (Rev A) | 40 ps, 1.2 ns | not measured on a committed design; a trial tree closed hold with 30 ps of margin | `runs/2026-12-25-clock-tree-trial.rst` |
+| clock slew | 0.5 ns | not measured | |
 | static IR drop | 3% per rail | not measured: no routed database yet | |
 | Rev B (60 ps, 0.8 ns, 4% of instances) | | not started | |
 
