@@ -261,6 +261,32 @@ foreach inst [$block getInsts] {
 puts "clock fanout: split $split clock buffers"
 global_connect
 
+# ------------------------------------------------------------------
+# Gated trees' roots beside their gates
+# ------------------------------------------------------------------
+
+# sg13g2_slgcp_1, the kit's only clock gate with a test enable, drives
+# weakly. The tree builder put each gated tree's root buffer (and a split
+# root's twin) at the centre of its registers, up to 260 um from the gate,
+# which gave 1.12 to 1.59 ns of slew at the gate's output in the first full
+# pass. Each buffer on a gate's output moves beside the gate, so the gate
+# drives a short net and the buffer the long one.
+set gate_roots 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lassign [inst_xy $inst] gx gy
+    foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
+        set load [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+        lassign [inst_xy $load] x y
+        if {abs($x - $gx) + abs($y - $gy) < [ord::microns_to_dbu 20]} continue
+        set box [$inst getBBox]
+        $load setLocation [$box xMax] [$box yMin]
+        incr gate_roots
+    }
+}
+puts "gated trees: moved $gate_roots root buffers beside their gates"
+
 # The clk port stands on the west edge, far from the tree's root buffer
 repair_clock_nets
 global_connect

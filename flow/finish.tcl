@@ -3,10 +3,9 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
-read_checkpoint 7_route
-set ::clock_tree_built 1
-read_constraints
+read_checkpoint 7_eco
 
 # Metal fill by the kit's rules, from a run-time copy without TopMetal2, which
 # belongs to the chip
@@ -31,11 +30,14 @@ write_def $build_dir/8_final.def
 # Parasitics
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
+# The kit's cut resistances and both corners' capacitance (extract.tcl),
+# ahead of the constraints, whose platform RC script would set the cuts to
+# the platform's values.
+extract_corners 8_final
+set ::clock_tree_built 1
+read_constraints
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/8_final.spef
+    read_spef -corner $corner $build_dir/8_final.$corner.spef
 }
 
 # ------------------------------------------------------------------
@@ -44,3 +46,26 @@ foreach corner $corners {
 
 report_stage 8_final
 report_clock_skew > $report_dir/8_final.skew.txt
+
+# Design review R8: hold slack at the macro inputs. The flow's constraints
+# hold the macro clock pins to 0.08 ns of hold uncertainty where sign-off's
+# SDC has 0.04, so the margin over sign-off is this slack plus 0.04 ns.
+set macro_hold {}
+foreach macro [get_cells -hierarchical *u_macro] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            lappend macro_hold [list [get_full_name $pin] $slack]
+        }
+    }
+}
+if {![llength $macro_hold]} { error "no timed macro input found for the R8 report" }
+set out [open $report_dir/8_final.macro_hold.txt w]
+puts $out "worst hold slack at macro inputs, flow constraints (0.08 ns hold uncertainty at A_CLK), both corners"
+puts $out [format "%-70s %9s %16s" pin "slack ns" "over sign-off ns"]
+foreach pair [lrange [lsort -real -index 1 $macro_hold] 0 19] {
+    lassign $pair pin slack
+    puts $out [format "%-70s %9.3f %16.3f" $pin $slack [expr {$slack + 0.04}]]
+}
+puts $out "[llength $macro_hold] timed macro inputs"
+close $out

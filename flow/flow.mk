@@ -43,7 +43,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_JOBS)
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth synth-units floorplan scan pdn place cts groute route finish flow-clean check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place cts groute route eco finish flow-clean check-floorplan FORCE
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -53,6 +53,7 @@ place:     $(BUILD_DIR)/5_place.odb
 cts:       $(BUILD_DIR)/6_cts.odb
 groute:    $(BUILD_DIR)/7_groute.odb
 route:     $(BUILD_DIR)/7_route.odb
+eco:       $(BUILD_DIR)/7_eco.odb
 finish:    $(BUILD_DIR)/8_final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -87,7 +88,18 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/4_pdn.odb,place.tcl,$(FLOW_DIR)/
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/5_place.odb,cts.tcl,,6_cts.odb))
 $(eval $(call openroad_stage,groute,$(BUILD_DIR)/6_cts.odb,groute.tcl,,7_groute.odb))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/7_groute.odb,route.tcl,,7_route.odb))
-$(eval $(call openroad_stage,finish,$(BUILD_DIR)/7_route.odb,finish.tcl,,8_final.odb))
+
+# The routed database is extracted in a session of its own, since extraction
+# drops the router's patches from the database in memory.
+$(STAMPS)/extract_route.sha: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_route.odb $(FLOW_DIR)/extract.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/7_route.spef: $(STAMPS)/extract_route.sha
+	@mkdir -p $(LOGS)
+	EXTRACT_STAGE=7_route $(OPENROAD_RUN) $(FLOW_DIR)/extract.tcl > $(LOGS)/7_route_extract.log 2>&1 || (tail -30 $(LOGS)/7_route_extract.log; exit 1)
+
+$(eval $(call openroad_stage,eco,$(BUILD_DIR)/7_route.spef,eco.tcl,$(BUILD_DIR)/7_route.odb $(FLOW_DIR)/extract.tcl,7_eco.odb))
+$(eval $(call openroad_stage,finish,$(BUILD_DIR)/7_eco.odb,finish.tcl,$(FLOW_DIR)/extract.tcl,8_final.odb))
 
 $(STAMPS)/gds.sha: $(BUILD_DIR)/8_final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/8_final.def $(FLOW_DIR)/klayout_gds.py)

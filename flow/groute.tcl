@@ -23,8 +23,11 @@ report_stage 7_groute_initial
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
+# Routed wires read longer than these estimates: after the first full pass,
+# 167 pins were over their slew limit on the extracted layout, most of them
+# macro inputs (0.595 ns at the slow corner). Repair here keeps 20% in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion \

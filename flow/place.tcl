@@ -26,6 +26,51 @@ scan_stitch_chains
 global_connect
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Sign-off's electrical group wants a buffer at every port that switches.
+# buffer_ports leaves out the clock ports, whose trees start there, and
+# inputs under case analysis (test_mode), which get theirs by insert_buffer.
+set port_buffer sg13g2_buf_4
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set port_buffers_added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {clk pclk}} continue
+    set others [$net getITerms]
+    if {![llength $others]} continue
+    set buffered [expr {[llength $others] == 1 &&
+        [string match sg13g2_buf_* [[[[lindex $others 0] getInst] getMaster] getName]]}]
+    if {$buffered} continue
+    set tied 0
+    foreach iterm $others {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "output port [$bterm getName] has no buffer after buffer_ports"
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$name]
+    set load_net [odb::dbNet_create $block port_net_$name]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers_added
+}
+puts "port buffers: $port_buffers_added inserted after buffer_ports"
+global_connect
+
+# ------------------------------------------------------------------
 # Repair and legalisation
 # ------------------------------------------------------------------
 

@@ -20,7 +20,7 @@ write_checkpoint 7_route_first
 
 # Diodes need free sites beside the gates, so the fill cells come out for
 # each round and go back after the last detailed route.
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
     remove_fillers
     repair_antennas -ratio_margin 10

@@ -5,7 +5,12 @@
 # Standalone or included from the Makefile, from the project root:
 #   make -f scripts/layout_checks.mk check-layout
 #   make -f scripts/layout_checks.mk check-clock-tree ODB=build/flow-dev/final3/6_cts.odb SPEF=placement
+#
+# SPEF names the extracted parasitics of each corner, with CORNER standing
+# for the corner's name (finish.tcl writes 8_final.slow.spef and
+# 8_final.fast.spef), or is 'placement' for placement estimates.
 
+SHELL := /bin/bash
 LAYOUT_CHECKS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ifeq ($(.DEFAULT_GOAL),)
 .DEFAULT_GOAL := check-layout
@@ -13,7 +18,7 @@ endif
 
 BUILD_DIR ?= build/barite_psr
 ODB       ?= $(BUILD_DIR)/8_final.odb
-SPEF      ?= $(BUILD_DIR)/8_final.spef
+SPEF      ?= $(BUILD_DIR)/8_final.CORNER.spef
 GDS       ?= $(BUILD_DIR)/8_final.gds
 CHECK_DIR ?= $(BUILD_DIR)/checks
 
@@ -50,12 +55,12 @@ need_tool = command -v $(1) > /dev/null || { echo "FAIL $(1) not found"; exit 1;
 
 # One openroad session for each mode and corner
 check-clock-tree:
-	@$(call need_tool,$(OPENROAD)); mkdir -p $(CHECK_DIR); status=0; \
+	@$(call need_tool,$(OPENROAD)); mkdir -p $(CHECK_DIR); status=0; spef_pattern='$(SPEF)'; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	    report=$(CHECK_DIR)/clock_tree_$${mode}_$${corner}.rpt; \
 	    log=$(CHECK_DIR)/clock_tree_$${mode}_$${corner}.log; \
 	    rm -f $$report; \
-	    CHECK_ODB=$(ODB) CHECK_SPEF=$(SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$$report \
+	    CHECK_ODB=$(ODB) CHECK_SPEF=$${spef_pattern//CORNER/$$corner} CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$$report \
 	    CHECK_THREADS=$(CHECK_THREADS) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	    PORT_SKEW_PCT=$(PORT_SKEW_PCT) PORT_SKEW_NS=$(PORT_SKEW_NS) \
 	    MACRO_SKEW_PCT=$(MACRO_SKEW_PCT) MACRO_SKEW_NS=$(MACRO_SKEW_NS) \
