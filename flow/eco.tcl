@@ -6,7 +6,9 @@
 # (extract.tcl: the kit's cut resistances, capacitance scaled by 1.12 at the
 # slow corner and 0.88 at the fast one). Slew, capacitance, setup and hold
 # are repaired on those parasitics; only new and resized cells move, and only
-# the nets that touch them are routed again.
+# the nets that touch them are routed again. The routed result is extracted
+# again in a session of its own, and a second pass repairs what the new wires
+# still miss.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -23,49 +25,34 @@ report_stage 7_eco_extracted
 
 set block [ord::get_db_block]
 set antenna_cell sg13g2_antennanp
+set eco_passes 2
 
 # ------------------------------------------------------------------
-# Repair
+# Antenna diodes
 # ------------------------------------------------------------------
-
-remove_fillers
 
 # The timer counts an antenna diode as a load, so nets with diodes read over
 # the kit's fanout limit of 8 that sign-off, which leaves diodes aside, does
 # not see. Repaired with them, such nets got fanout buffers with 400 to
 # 670 um of wire. The diodes go for the repair, their nets are routed again,
-# and the antenna rounds below put diodes back where they are needed.
-set diodes 0
-set diode_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $antenna_cell} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend diode_nets $net }
+# and the antenna rounds put diodes back where they are needed.
+proc diodes_out {} {
+    global block antenna_cell
+    set diodes 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $antenna_cell} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        }
+        odb::dbInst_destroy $inst
+        incr diodes
     }
-    odb::dbInst_destroy $inst
-    incr diodes
+    set nets [lsort -unique $nets]
+    puts "eco: $diodes antenna diodes taken out of [llength $nets] nets"
+    return $nets
 }
-set diode_nets [lsort -unique $diode_nets]
-puts "eco: $diodes antenna diodes taken out of [llength $diode_nets] nets"
-
-# Master of every cell before the repair, fill cells aside
-array set master_before {}
-foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-
-# The incremental global route records every net that the repair touches.
-# It needs a global route to start from, which the database does not keep.
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $report_dir/7_eco.congestion.rpt
-global_route -start_incremental
-
-# Nets that the repair changes get placement estimates; all others keep the
-# extracted parasitics. Estimates from the incremental global route updated
-# the route after every few buffers, which made hold repair at global route
-# too slow to finish (runs/2026-12-26-first-full-pass.rst).
-est::set_parasitics_src placement
 
 # New and resized cells since the start of the repair, and the unchanged
 # cells, which are held in place while the new ones are legalised.
@@ -105,43 +92,159 @@ proc legalise_changed {} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# Slew and capacitance first: the first full pass ended with 167 pins over
-# their slew limit and 10 macro outputs over their load limit on the
-# extracted layout. Then setup, and hold at both corners with the extra 30 ps
-# everywhere and the flow's 40 ps more at the macro inputs (read_constraints):
-# at least 70 ps there. The new wires are estimates, so 10% of slew and load
-# stays in hand.
-#
-# The repair places its buffers where the timing wants them, and legalising
-# them moved some by up to 130 um, so a second round repairs again on the
-# legal placement.
-for {set round 1} {$round <= 2} {incr round} {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-    repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
-    legalise_changed
-    report_stage 7_eco_round$round
-}
-check_placement -verbose
-global_connect
-lassign [changed_cells] changed unchanged
+# ------------------------------------------------------------------
+# Buffers beside the macro pins of long nets
+# ------------------------------------------------------------------
 
-# The wires of every net on a new or resized cell go, and the incremental
-# global route gives those nets new guides.
-set destroyed 0
-array set done {}
-foreach net $diode_nets {
-    set done([$net getId]) 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+# The macros' Liberty limits (0.595 ns of slew at the slow corner and
+# 0.38 ns at the fast one on every input, 64 fF on A_DOUT) stood after a
+# trial of the repair below: an A_DIN net of 424 um from a buf_2, shared by
+# a facing pair, kept 0.89 ns at both pins. Each macro input whose driver
+# stands more than macro_pin_reach away gets a buffer of its own beside the
+# pin, and each macro output whose farthest load does gets one that drives
+# the whole net. The macro inputs keep about 4 ns of setup slack; the
+# buffer's delay at an output replaces most of the macro's own delay into
+# the long net.
+set macro_pin_buffer sg13g2_buf_4
+set macro_pin_reach  [ord::microns_to_dbu 100]
+set row_height       [ord::microns_to_dbu 3.78]
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+
+# Beside the pin, outside the macro, on the side of the macro's pin edge
+proc beside_macro_pin {iterm} {
+    global row_height
+    lassign [iterm_centre $iterm] px py
+    set box [[$iterm getInst] getBBox]
+    if {$py < ([$box yMin] + [$box yMax]) / 2} {
+        return [list $px [expr {[$box yMin] - 2 * $row_height}]]
+    }
+    return [list $px [expr {[$box yMax] + $row_height}]]
+}
+
+proc macro_pin_buffer_add {name iterm location} {
+    global block macro_pin_buffer
+    set old_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] macro_pin_buffer_$name]
+    set new_net [odb::dbNet_create $block macro_pin_net_$name]
+    $iterm disconnect
+    $iterm connect $new_net
+    if {[$iterm isInputSignal]} {
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $new_net
+    } else {
+        [$buffer findITerm A] connect $new_net
+        [$buffer findITerm X] connect $old_net
+    }
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
+
+proc macro_pin_buffers {pass} {
+    global block macro_pin_reach
+    set macro_pin_index 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+            lassign [iterm_centre $iterm] px py
+            if {[$iterm isInputSignal]} {
+                set far 0
+                foreach other [$net getITerms] {
+                    if {![$other isOutputSignal]} continue
+                    if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
+                    lassign [iterm_centre $other] x y
+                    if {abs($x - $px) + abs($y - $py) > $macro_pin_reach} { set far 1 }
+                }
+                if {!$far} continue
+                macro_pin_buffer_add ${pass}_$macro_pin_index $iterm [beside_macro_pin $iterm]
+                incr macro_pin_index
+            } elseif {[$iterm isOutputSignal]} {
+                set far 0
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm || ![$other isInputSignal]} continue
+                    lassign [iterm_centre $other] x y
+                    if {abs($x - $px) + abs($y - $py) > $macro_pin_reach} { set far 1 }
+                }
+                if {!$far} continue
+                macro_pin_buffer_add ${pass}_$macro_pin_index $iterm [beside_macro_pin $iterm]
+                incr macro_pin_index
+            }
+        }
+    }
+    puts "eco: $macro_pin_index buffers beside macro pins"
+}
+
+# ------------------------------------------------------------------
+# One pass: repair, legalisation, routing of the touched nets, antennas
+# ------------------------------------------------------------------
+
+proc eco_pass {pass} {
+    global block master_before report_dir
+
+    remove_fillers
+    set diode_nets [diodes_out]
+    array unset master_before
+    foreach inst [$block getInsts] {
+        set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+
+    # The incremental global route records every net that the repair
+    # touches. It needs a global route to start from, which the database
+    # does not keep; the second pass starts from the first pass's.
+    if {$pass == 1} {
+        global_route -congestion_iterations 50 -allow_congestion \
+            -congestion_report_file $report_dir/7_eco.congestion.rpt
+    }
+    global_route -start_incremental
+
+    # Nets that the repair changes get placement estimates; all others keep
+    # the extracted parasitics. Estimates from the incremental global route
+    # updated the route after every few buffers, which made hold repair at
+    # global route too slow to finish (runs/2026-12-26-first-full-pass.rst).
+    est::set_parasitics_src placement
+
+    macro_pin_buffers $pass
+
+    # Slew and capacitance first: the first full pass ended with 167 pins
+    # over their slew limit and 10 macro outputs over their load limit on
+    # the extracted layout. Then setup, and hold at both corners with the
+    # extra 30 ps everywhere and the flow's 40 ps more at the macro inputs
+    # (read_constraints): at least 70 ps there. The new wires are estimates,
+    # so 10% of slew and load stays in hand.
+    #
+    # The repair places its buffers where the timing wants them, and
+    # legalising them moved some by up to 130 um, so a second round repairs
+    # again on the legal placement.
+    for {set round 1} {$round <= 2} {incr round} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+        repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+        legalise_changed
+        report_stage 7_eco_pass${pass}_round$round
+    }
+    check_placement -verbose
+    global_connect
+    lassign [changed_cells] changed unchanged
+
+    # The wires of every net on a new or resized cell, and of the nets that
+    # lost their diodes, go; the incremental global route gives the touched
+    # nets new guides.
+    set destroyed 0
+    array set done {}
+    set nets $diode_nets
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        }
+    }
+    foreach net $nets {
         set id [$net getId]
         if {[info exists done($id)]} continue
         set done($id) 1
@@ -151,30 +254,52 @@ foreach inst $changed {
             incr destroyed
         }
     }
-}
-puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/7_eco.congestion_after.rpt
+    puts "eco: pass $pass, wires of $destroyed nets destroyed"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/7_eco.congestion_pass$pass.rpt
 
-# ------------------------------------------------------------------
-# Detailed route and antennas
-# ------------------------------------------------------------------
-
-detailed_route -output_drc $report_dir/7_eco.drc.rpt -verbose 1
-for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas -ratio_margin 10
-    global_connect
     detailed_route -output_drc $report_dir/7_eco.drc.rpt -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas -ratio_margin 10
+        global_connect
+        detailed_route -output_drc $report_dir/7_eco.drc.rpt -verbose 1
+    }
+    check_antennas -report_file $report_dir/7_eco.antenna.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
 }
-check_antennas -report_file $report_dir/7_eco.antenna.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+
+# ------------------------------------------------------------------
+# Passes
+# ------------------------------------------------------------------
+
+# After each pass the routed database is extracted in a session of its own
+# (extraction drops the router's patches from the database in memory), and
+# its parasitics replace the estimates here. A pass that leaves setup and
+# hold met at both corners is the last.
+set flow_dir [file dirname [file normalize [info script]]]
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    eco_pass $pass
+    set stage 7_eco_pass$pass
+    write_db $build_dir/$stage.odb
+    exec env EXTRACT_STAGE=$stage openroad -exit -no_init -no_splash -threads $threads \
+        $flow_dir/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/$stage.$corner.spef
+    }
+    report_stage ${stage}_extracted
+    set met 1
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { set met 0 }
+    }
+    puts "eco: pass $pass ends with setup and hold [expr {$met ? {met} : {missed}}] on its extraction"
+    if {$met} break
+}
 
 # ------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------
 
 write_checkpoint 7_eco
-estimate_parasitics -global_routing
-report_stage 7_eco
