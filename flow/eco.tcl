@@ -34,24 +34,57 @@ set eco_passes 2
 # The timer counts an antenna diode as a load, so nets with diodes read over
 # the kit's fanout limit of 8 that sign-off, which leaves diodes aside, does
 # not see. Repaired with them, such nets got fanout buffers with 400 to
-# 670 um of wire. The diodes go for the repair, their nets are routed again,
-# and the antenna rounds put diodes back where they are needed.
+# 670 um of wire. The diodes leave for the repair and come back after it, at
+# their places, on the net of the gate that each stood beside. Taking them
+# out for good and letting the antenna rounds put in new ones cost 348 new
+# diodes on a pass that had also buffered every long macro net, and the
+# router then stopped on congested guides (DRT-0352).
 proc diodes_out {} {
     global block antenna_cell
-    set diodes 0
-    set nets {}
+    set diodes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $antenna_cell} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        set iterm [lindex [$inst getITerms] 0]
+        foreach candidate [$inst getITerms] {
+            if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] ni {POWER GROUND}} { set iterm $candidate }
         }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "antenna diode [$inst getName] is on no net"
+        }
+        # The gate that the diode protects is the nearest other input pin
+        lassign [iterm_centre $iterm] dx dy
+        set gate ""
+        set best 0
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal] || [[[$other getInst] getMaster] getName] eq $antenna_cell} continue
+            lassign [iterm_centre $other] x y
+            set d [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$gate eq "" || $d < $best} { set gate $other; set best $d }
+        }
+        if {$gate eq ""} { error "antenna diode [$inst getName] guards no gate on [$net getName]" }
+        lassign [$inst getLocation] x y
+        lappend diodes [list [$inst getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient] \
+            [[$gate getInst] getName] [[$gate getMTerm] getName]]
         odb::dbInst_destroy $inst
-        incr diodes
     }
-    set nets [lsort -unique $nets]
-    puts "eco: $diodes antenna diodes taken out of [llength $nets] nets"
-    return $nets
+    puts "eco: [llength $diodes] antenna diodes out for the repair"
+    return $diodes
+}
+
+proc diodes_back {diodes} {
+    global block antenna_cell
+    set master [[ord::get_db] findMaster $antenna_cell]
+    foreach diode $diodes {
+        lassign $diode name pin x y orient gate_inst gate_pin
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set gate [[$block findInst $gate_inst] findITerm $gate_pin]
+        [$inst findITerm $pin] connect [$gate getNet]
+    }
+    puts "eco: [llength $diodes] antenna diodes back at their places"
 }
 
 # New and resized cells since the start of the repair, and the unchanged
@@ -72,7 +105,7 @@ proc changed_cells {} {
         }
     }
     foreach name [array names master_before] {
-        if {![info exists seen($name)]} { incr removed }
+        if {![info exists seen($name)] && $master_before($name) ne $::antenna_cell} { incr removed }
     }
     if {$removed} { error "the repair removed $removed cells; their nets cannot be traced for routing" }
     return [list $changed $unchanged]
@@ -99,12 +132,13 @@ proc legalise_changed {} {
 # The macros' Liberty limits (0.595 ns of slew at the slow corner and
 # 0.38 ns at the fast one on every input, 64 fF on A_DOUT) stood after a
 # trial of the repair below: an A_DIN net of 424 um from a buf_2, shared by
-# a facing pair, kept 0.89 ns at both pins. Each macro input whose driver
-# stands more than macro_pin_reach away gets a buffer of its own beside the
-# pin, and each macro output whose farthest load does gets one that drives
-# the whole net. The macro inputs keep about 4 ns of setup slack; the
-# buffer's delay at an output replaces most of the macro's own delay into
-# the long net.
+# a facing pair, kept 0.89 ns at both pins. Each macro pin over its slew or
+# load limit on the current parasitics, on a net that reaches more than
+# macro_pin_reach, gets a buffer of its own beside it: an input is then
+# driven over a short wire, and an output drives only the buffer, which
+# drives the net. The macro inputs keep about 4 ns of setup slack. A first
+# version buffered every macro pin on a long net (977 buffers); their
+# upstream nets then ended on gates and needed 348 antenna diodes.
 set macro_pin_buffer sg13g2_buf_4
 set macro_pin_reach  [ord::microns_to_dbu 100]
 set row_height       [ord::microns_to_dbu 3.78]
@@ -143,8 +177,23 @@ proc macro_pin_buffer_add {name iterm location} {
     $buffer setPlacementStatus PLACED
 }
 
+# Pins over their slew or load limit at some corner, by name
+proc limit_violators {} {
+    global report_dir
+    set file $report_dir/7_eco.limit_violators.txt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { dict set pins $pin 1 }
+    }
+    close $in
+    return $pins
+}
+
 proc macro_pin_buffers {pass} {
     global block macro_pin_reach
+    set violators [limit_violators]
     set macro_pin_index 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -152,6 +201,8 @@ proc macro_pin_buffers {pass} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+            set pin_name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+            if {![dict exists $violators $pin_name]} continue
             lassign [iterm_centre $iterm] px py
             if {[$iterm isInputSignal]} {
                 set far 0
@@ -177,7 +228,7 @@ proc macro_pin_buffers {pass} {
             }
         }
     }
-    puts "eco: $macro_pin_index buffers beside macro pins"
+    puts "eco: $macro_pin_index buffers beside macro pins, of [dict size $violators] pins over a limit"
 }
 
 # ------------------------------------------------------------------
@@ -188,11 +239,11 @@ proc eco_pass {pass} {
     global block master_before report_dir
 
     remove_fillers
-    set diode_nets [diodes_out]
     array unset master_before
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
     }
+    set diodes [diodes_out]
 
     # The incremental global route records every net that the repair
     # touches. It needs a global route to start from, which the database
@@ -225,6 +276,7 @@ proc eco_pass {pass} {
         repair_design -slew_margin 10 -cap_margin 10
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+        if {$round == 2} { diodes_back $diodes }
         legalise_changed
         report_stage 7_eco_pass${pass}_round$round
     }
@@ -232,12 +284,11 @@ proc eco_pass {pass} {
     global_connect
     lassign [changed_cells] changed unchanged
 
-    # The wires of every net on a new or resized cell, and of the nets that
-    # lost their diodes, go; the incremental global route gives the touched
-    # nets new guides.
+    # The wires of every net on a new or resized cell go; the incremental
+    # global route gives the touched nets new guides.
     set destroyed 0
     array set done {}
-    set nets $diode_nets
+    set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
