@@ -65,26 +65,37 @@ proc diodes_out {} {
         if {$gate eq ""} { error "antenna diode [$inst getName] guards no gate on [$net getName]" }
         lassign [$inst getLocation] x y
         lappend diodes [list [$inst getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient] \
-            [[$gate getInst] getName] [[$gate getMTerm] getName]]
+            [$net getName] [[$gate getInst] getName] [[$gate getMTerm] getName]]
         odb::dbInst_destroy $inst
     }
     puts "eco: [llength $diodes] antenna diodes out for the repair"
     return $diodes
 }
 
+# A diode goes back on its own net, whose wire still reaches the diode's pin.
+# Only where the repair left no net of that name does it join the net of its
+# gate, and that net is routed again. Joining the gate's net every time left
+# a diode on a net whose wire did not reach it while the old net's wire still
+# touched its pin (sign-off's parasitics check: net31519, partial).
 proc diodes_back {diodes} {
     global block antenna_cell
     set master [[ord::get_db] findMaster $antenna_cell]
+    set reroute {}
     foreach diode $diodes {
-        lassign $diode name pin x y orient gate_inst gate_pin
+        lassign $diode name pin x y orient net_name gate_inst gate_pin
         set inst [odb::dbInst_create $block $master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set gate [[$block findInst $gate_inst] findITerm $gate_pin]
-        [$inst findITerm $pin] connect [$gate getNet]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [[[$block findInst $gate_inst] findITerm $gate_pin] getNet]
+            lappend reroute $net
+        }
+        [$inst findITerm $pin] connect $net
     }
-    puts "eco: [llength $diodes] antenna diodes back at their places"
+    puts "eco: [llength $diodes] antenna diodes back at their places, [llength $reroute] on the net of their gate"
+    return $reroute
 }
 
 # New and resized cells since the start of the repair, and the unchanged
@@ -276,7 +287,7 @@ proc eco_pass {pass} {
         repair_design -slew_margin 10 -cap_margin 10
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
-        if {$round == 2} { diodes_back $diodes }
+        if {$round == 2} { set diode_nets [diodes_back $diodes] }
         legalise_changed
         report_stage 7_eco_pass${pass}_round$round
     }
@@ -288,7 +299,7 @@ proc eco_pass {pass} {
     # global route gives the touched nets new guides.
     set destroyed 0
     array set done {}
-    set nets {}
+    set nets $diode_nets
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
