@@ -616,6 +616,18 @@ Rev B adds. Rev A's run record gives the hold slack at the macro inputs under
 Rev B's uncertainty, and Rev B's run record gives its added and resized
 instances against the 4%.
 
+8.4 RTL freeze
+--------------
+
+RTL freeze is declared on the RTL of commit 9d53a8e: the files under
+``rtl/`` and ``design.json`` as that commit left them, unchanged since. The
+first full pass to GDS and the whole sign-off run on it
+(``runs/2026-12-26-first-full-pass.rst``), and the second pass with the
+routed ECO (``runs/2026-12-26-eco-pass.rst``), ran on this RTL. Each of
+their misses was traced to the flow, none to the RTL, and coverage was
+98.8% of lines and branches. From here on an RTL change needs a reason from
+a report, a review or a failing test, written in its commit message.
+
 9 Verification
 ==============
 

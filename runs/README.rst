@@ -14,7 +14,11 @@ clock tree the clocks are ideal and hold is not meaningful. Overflow is the
 global router's total. Records of the runs that decided something are in the
 files named in the last column. A commit of ``trial`` marks a run on an
 uncommitted intermediate RTL or flow script. Area is that of cells and
-macros, fill aside. ``signoff.csv`` holds the figures of the last whole
+macros, fill aside. From commit 089051e on, route and ECO rows are timed on
+the flow's own extraction (``flow/extract.tcl``), which gave the sign-off
+figures of 4189761 within 2 ps; earlier route rows are on global-route
+estimates. A trial ECO row ran on a copy of 4189761's routed database.
+``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
 
@@ -34,4 +38,13 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  5f44a30   global rt   -0.238    -1.160    -0.734   0         --     2,385,162    2026-12-26-first-full-pass.rst
 2026-12-26  4189761   route       -0.346    -2.260    -0.786   0         0      2,387,758    2026-12-26-first-full-pass.rst
 2026-12-26  4189761   sign-off    -0.502    -7.001    -1.161   --        --     2,387,758    2026-12-26-first-full-pass.rst
+2026-12-26  trial     ECO         -1.120    -21.576   -0.082   --        0      2,396,284    2026-12-26-eco-pass.rst
+2026-12-26  trial     ECO         -0.346    -1.388    -0.015   --        0      2,392,960    2026-12-26-eco-pass.rst
+2026-12-26  089051e   placement   +0.013    0.000     --       --        --     2,302,193    2026-12-26-eco-pass.rst
+2026-12-26  089051e   clock tree  -0.069    -0.096    +0.015   --        --     2,380,462    2026-12-26-eco-pass.rst
+2026-12-26  089051e   global rt   -0.172    -1.341    -0.455   0         --     2,390,266    2026-12-26-eco-pass.rst
+2026-12-26  089051e   route       -0.752    -11.339   -0.304   0         0      2,392,470    2026-12-26-eco-pass.rst
+2026-12-26  07cb545   ECO         failed    --        --       --        --     --           2026-12-26-eco-pass.rst
+2026-12-26  b57d0f3   ECO         -0.110    -0.377    +0.017   --        0      2,398,884    2026-12-26-eco-pass.rst
+2026-12-26  b57d0f3   sign-off    -0.110    -0.376    +0.014   --        0      2,398,884    2026-12-26-eco-pass.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
