@@ -34,68 +34,35 @@ set eco_passes 2
 # The timer counts an antenna diode as a load, so nets with diodes read over
 # the kit's fanout limit of 8 that sign-off, which leaves diodes aside, does
 # not see. Repaired with them, such nets got fanout buffers with 400 to
-# 670 um of wire. The diodes leave for the repair and come back after it, at
-# their places, on the net of the gate that each stood beside. Taking them
-# out for good and letting the antenna rounds put in new ones cost 348 new
-# diodes on a pass that had also buffered every long macro net, and the
-# router then stopped on congested guides (DRT-0352).
+# 670 um of wire. The diodes' pins leave their nets while the timer repairs
+# and join them again after it; the diodes keep their places, and the wires
+# keep their own record of the pins they reach. Diodes that were taken out
+# for good cost 348 new diodes and congested guides (DRT-0352); diodes that
+# were deleted and made again at their places left each new pin outside its
+# net's wire record (sign-off's parasitics check: net31519, partial).
 proc diodes_out {} {
     global block antenna_cell
     set diodes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $antenna_cell} continue
-        set iterm [lindex [$inst getITerms] 0]
-        foreach candidate [$inst getITerms] {
-            if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] ni {POWER GROUND}} { set iterm $candidate }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend diodes [list $iterm $net]
+            $iterm disconnect
         }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            error "antenna diode [$inst getName] is on no net"
-        }
-        # The gate that the diode protects is the nearest other input pin
-        lassign [iterm_centre $iterm] dx dy
-        set gate ""
-        set best 0
-        foreach other [$net getITerms] {
-            if {![$other isInputSignal] || [[[$other getInst] getMaster] getName] eq $antenna_cell} continue
-            lassign [iterm_centre $other] x y
-            set d [expr {abs($x - $dx) + abs($y - $dy)}]
-            if {$gate eq "" || $d < $best} { set gate $other; set best $d }
-        }
-        if {$gate eq ""} { error "antenna diode [$inst getName] guards no gate on [$net getName]" }
-        lassign [$inst getLocation] x y
-        lappend diodes [list [$inst getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient] \
-            [$net getName] [[$gate getInst] getName] [[$gate getMTerm] getName]]
-        odb::dbInst_destroy $inst
     }
-    puts "eco: [llength $diodes] antenna diodes out for the repair"
+    puts "eco: [llength $diodes] antenna diode pins off their nets for the repair"
     return $diodes
 }
 
-# A diode goes back on its own net, whose wire still reaches the diode's pin.
-# Only where the repair left no net of that name does it join the net of its
-# gate, and that net is routed again. Joining the gate's net every time left
-# a diode on a net whose wire did not reach it while the old net's wire still
-# touched its pin (sign-off's parasitics check: net31519, partial).
 proc diodes_back {diodes} {
-    global block antenna_cell
-    set master [[ord::get_db] findMaster $antenna_cell]
-    set reroute {}
     foreach diode $diodes {
-        lassign $diode name pin x y orient net_name gate_inst gate_pin
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [[[$block findInst $gate_inst] findITerm $gate_pin] getNet]
-            lappend reroute $net
-        }
-        [$inst findITerm $pin] connect $net
+        lassign $diode iterm net
+        $iterm connect $net
     }
-    puts "eco: [llength $diodes] antenna diodes back at their places, [llength $reroute] on the net of their gate"
-    return $reroute
+    puts "eco: [llength $diodes] antenna diode pins back on their nets"
+    return {}
 }
 
 # New and resized cells since the start of the repair, and the unchanged
