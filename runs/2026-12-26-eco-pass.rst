@@ -249,11 +249,29 @@ clocks       188.27 ps against 150 at the typical corner at
              ``u_cand_store.read_word[5]/CLK``, a flop on the branch net
              ``clknet_7_32_0_clk_regs`` that also feeds two macro clock buffers 250 to
              400 um away; port-register skew 0.460 ns at slow against 0.5
-parasitics   ``net31519`` partial at every corner: 9 diodes went back on the net of
-             their gate (a three-macro ``A_DIN[50]`` broadcast) after the repair; LVS
-             and routing passed
+parasitics   ``net31519`` partial at every corner, a three-macro ``A_DIN[50]``
+             broadcast with 9 antenna diodes; LVS and routing passed (cause below)
 ===========  =============================================================================
 
-Commit 4b71211 puts each diode back on its own net. A trial of that stage on
-a copy of the routed database of 089051e is recorded below; it has not been
-through a sign-off run.
+Partial parasitics on net31519
+==============================
+
+The first reading was that a diode had gone back on the net of its gate
+rather than its own. Commit 4b71211 put each diode back on its own net, and
+a trial of that stage (both passes and the finish stage, four threads, on a
+copy of the routed database of 089051e) was checked with ``signoff run
+--only parasitics,slack,electrical,clocks`` on a configuration that named the
+trial's database. It still found ``net31519`` partial, so that reading was
+wrong. The SPEF of the trial lists all 14 pins of the net, 9 of them diodes.
+The ECO had deleted each diode and made it again at its place: the new pin is
+a new object, and the net's wire, which was not routed again, records the
+connection to the old one. Commit c2a592a keeps the diodes in place and
+only takes their pins off their nets while the timer repairs.
+
+The trial of 4b71211 gave, on its own database: setup -0.1683 ns at slow
+(12 endpoints, TNS -0.761 ns), hold met, ``A_DIN[33]`` of
+``g_slot[0].g_bank[3]`` at 0.6724 ns and ``A_ADDR[2]`` of
+``g_slot[1].g_bank[3]`` at 0.6301 ns against 0.5952, ``A_DOUT[3]`` of
+``g_slot[2].g_bank[0]`` at 71.09 fF against 64, and 199.35 ps at
+``u_cand_store.read_word[5]/CLK`` at typical. Its setup is 0.06 ns worse
+than that of b57d0f3; the cause was not read.

@@ -37,7 +37,7 @@ hold at every corner included. RTL freeze is declared (below).
 | macro pin limits | the kit's Liberty slew and load | one pin over its slew (`A_DIN[33]`, 0.6725 ns against 0.5952) and one over its load (`A_DOUT[43]`, 64.88 fF against 64), at slow; 167 and 10 in the first pass | open | `make signoff`, b57d0f3 (electrical) |
 | port buffers | a buffer at every switching port | every port | closed | `make signoff`, b57d0f3 (electrical) |
 | clock-pin slew at typical | 150 ps | 188.27 ps at one flop (`u_cand_store.read_word[5]`), on a branch net that also feeds two macro clock buffers | open | `make signoff`, b57d0f3 (clocks) |
-| parasitics | every loaded net annotated | one net (`net31519`) partial: a diode put back on another net by the ECO | open | `make signoff`, b57d0f3 (parasitics); fix in 4b71211, not yet signed off |
+| parasitics | every loaded net annotated | one net (`net31519`) partial: the ECO made its antenna diodes again, and the net's wire records the old pins | open | `make signoff`, b57d0f3 (parasitics); c2a592a keeps the diodes, not yet signed off |
 | antenna | ratio 200 | no net over | closed | `make signoff`, b57d0f3 |
 | throughput | 16 cycles a pixel | 16.0 (`workload`) | closed | `make signoff`, b57d0f3 |
 | latency | at most 20 cycles | 14 in every run | closed | `make signoff`, b57d0f3 |
@@ -53,7 +53,7 @@ hold at every corner included. RTL freeze is declared (below).
 | size | about 32,000 cells | 58,241 logic cells at W = 1, buffers and ties aside (the command's bound 96,000); the locked limit plans 64,000 | open (`lock-cells`) | `make signoff`, b57d0f3 (size) |
 | coverage | 90% of lines and branches | 98.8% and 98.8% | closed | `make signoff`, b57d0f3 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closed | `make signoff`, b57d0f3 |
-| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | closed | this commit |
+| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | closed | 462ecf7 |
 | Rev B (60 ps, 0.8 ns, 4% of instances) |  | not started | open | -- |
 
 ## Status
