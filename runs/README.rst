@@ -17,7 +17,9 @@ uncommitted intermediate RTL or flow script. Area is that of cells and
 macros, fill aside. From commit 089051e on, route and ECO rows are timed on
 the flow's own extraction (``flow/extract.tcl``), which gave the sign-off
 figures of 4189761 within 2 ps; earlier route rows are on global-route
-estimates. A trial ECO row ran on a copy of 4189761's routed database.
+estimates. A trial ECO row ran on a copy of a routed database (4189761's, or
+089051e's where the commit is named), outside the stamped build; its hold is
+sign-off's where ``signoff run --only`` checked it.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -47,4 +49,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  07cb545   ECO         failed    --        --       --        --     --           2026-12-26-eco-pass.rst
 2026-12-26  b57d0f3   ECO         -0.110    -0.377    +0.017   --        0      2,398,884    2026-12-26-eco-pass.rst
 2026-12-26  b57d0f3   sign-off    -0.110    -0.376    +0.014   --        0      2,398,884    2026-12-26-eco-pass.rst
+2026-12-26  4b71211   ECO, trial  -0.168    -0.761    +0.021   --        0      2,398,904    2026-12-26-eco-pass.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
