@@ -256,17 +256,25 @@ parasitics   ``net31519`` partial at every corner, a three-macro ``A_DIN[50]``
 Partial parasitics on net31519
 ==============================
 
-The first reading was that a diode had gone back on the net of its gate
-rather than its own. Commit 4b71211 put each diode back on its own net, and
-a trial of that stage (both passes and the finish stage, four threads, on a
-copy of the routed database of 089051e) was checked with ``signoff run
---only parasitics,slack,electrical,clocks`` on a configuration that named the
-trial's database. It still found ``net31519`` partial, so that reading was
-wrong. The SPEF of the trial lists all 14 pins of the net, 9 of them diodes.
-The ECO had deleted each diode and made it again at its place: the new pin is
-a new object, and the net's wire, which was not routed again, records the
-connection to the old one. Commit c2a592a keeps the diodes in place and
-only takes their pins off their nets while the timer repairs.
+Two readings of this miss were tried and both were wrong. The first was that
+a diode had gone back on the net of its gate rather than its own; commit
+4b71211 put each diode back on its own net. The second was that a diode
+deleted and made again at its place is a new pin that the net's wire does
+not record; commit c2a592a keeps the diodes and takes only their pins off
+their nets during the repair. A trial of each (both passes and the finish
+stage, on a copy of the routed database of 089051e) was checked with
+``signoff run --only parasitics,slack,electrical,clocks`` on a configuration
+that named the trial's database, and each still found ``net31519`` partial.
+The same check on the routed database itself, before the ECO
+(``build/barite_psr/7_route.odb``), found it too::
+
+    fail slow_1p08V_125C: 1 of 82710 loaded nets have no or partial parasitics (unrouted or open?): net31519
+
+So the cause lies in the route stage or before it, on a net that the global
+route's repair buffered (``wire31519``, a ``buf_8`` driving three macros'
+``A_DIN[50]``) and that took 9 diodes at global route. It was not read
+further; LVS and routing pass on the final layout. Both ECO changes stay:
+the trial of c2a592a measured better than the run of b57d0f3 (below).
 
 The trial of 4b71211 gave, on its own database: setup -0.1683 ns at slow
 (12 endpoints, TNS -0.761 ns), hold met, ``A_DIN[33]`` of
@@ -275,3 +283,11 @@ The trial of 4b71211 gave, on its own database: setup -0.1683 ns at slow
 ``g_slot[2].g_bank[0]`` at 71.09 fF against 64, and 199.35 ps at
 ``u_cand_store.read_word[5]/CLK`` at typical. Its setup is 0.06 ns worse
 than that of b57d0f3; the cause was not read.
+
+The trial of c2a592a (eight threads, 43 minutes for the stage) gave: setup
+-0.063081 ns at slow (5 endpoints, TNS -0.225 ns), hold met (the flow's
+fast-corner figure -0.002 ns under its own 0.08 ns at the macro clocks),
+``A_DIN[33]`` of ``g_slot[0].g_bank[3]`` at 0.6713 ns against 0.5952 as the
+only pin over a limit, 199.69 ps at ``u_cand_store.read_word[5]/CLK`` at
+typical, and ``net31519`` partial. Neither trial has been through a whole
+sign-off run.

@@ -50,4 +50,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  b57d0f3   ECO         -0.110    -0.377    +0.017   --        0      2,398,884    2026-12-26-eco-pass.rst
 2026-12-26  b57d0f3   sign-off    -0.110    -0.376    +0.014   --        0      2,398,884    2026-12-26-eco-pass.rst
 2026-12-26  4b71211   ECO, trial  -0.168    -0.761    +0.021   --        0      2,398,904    2026-12-26-eco-pass.rst
+2026-12-26  c2a592a   ECO, trial  -0.063    -0.225    +0.022   --        0      --           2026-12-26-eco-pass.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

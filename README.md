@@ -26,7 +26,12 @@ signed off: setup misses by 0.110 ns at the slow corner, one macro pin is
 over its slew limit and one over its load limit, one clock pin is over the
 typical-corner clock slew limit and one net has partial parasitics. Each
 stands in `signoff/pending` with its figure. Everything else passes,
-hold at every corner included. RTL freeze is declared (below).
+hold at every corner included. RTL freeze is declared (below). The ECO stage
+was changed twice after that run; a trial of the committed stage (c2a592a)
+on a copy of the same routed database, checked by `signoff run --only
+parasitics,slack,electrical,clocks`, read setup -0.063 ns with one macro pin
+over its slew limit. The committed flow has not been through a whole
+`make signoff` run.
 
 | Target | Specification | Measured | State | Commit and run |
 |---|---|---|---|---|
@@ -37,7 +42,7 @@ hold at every corner included. RTL freeze is declared (below).
 | macro pin limits | the kit's Liberty slew and load | one pin over its slew (`A_DIN[33]`, 0.6725 ns against 0.5952) and one over its load (`A_DOUT[43]`, 64.88 fF against 64), at slow; 167 and 10 in the first pass | open | `make signoff`, b57d0f3 (electrical) |
 | port buffers | a buffer at every switching port | every port | closed | `make signoff`, b57d0f3 (electrical) |
 | clock-pin slew at typical | 150 ps | 188.27 ps at one flop (`u_cand_store.read_word[5]`), on a branch net that also feeds two macro clock buffers | open | `make signoff`, b57d0f3 (clocks) |
-| parasitics | every loaded net annotated | one net (`net31519`) partial: the ECO made its antenna diodes again, and the net's wire records the old pins | open | `make signoff`, b57d0f3 (parasitics); c2a592a keeps the diodes, not yet signed off |
+| parasitics | every loaded net annotated | one net (`net31519`) partial, already so after the route stage; cause not read | open | `make signoff`, b57d0f3 (parasitics); `signoff run --only parasitics` on `7_route.odb` |
 | antenna | ratio 200 | no net over | closed | `make signoff`, b57d0f3 |
 | throughput | 16 cycles a pixel | 16.0 (`workload`) | closed | `make signoff`, b57d0f3 |
 | latency | at most 20 cycles | 14 in every run | closed | `make signoff`, b57d0f3 |
