@@ -291,3 +291,25 @@ fast-corner figure -0.002 ns under its own 0.08 ns at the macro clocks),
 only pin over a limit, 199.69 ps at ``u_cand_store.read_word[5]/CLK`` at
 typical, and ``net31519`` partial. Neither trial has been through a whole
 sign-off run.
+
+Report excerpts of b57d0f3
+==========================
+
+``build/barite_psr/reports/8_final.summary.txt`` (finish stage, the flow's
+per-corner extraction, flow constraints)::
+
+    slow  setup WNS   -0.110 TNS     -0.377   hold WNS    0.054 TNS      0.000
+    fast  setup WNS    2.550 TNS      0.000   hold WNS    0.017 TNS      0.000
+    area 2398884 um2 of cells and macros, 53.2 % of the core
+
+``build/barite_psr/reports/8_final.macro_hold.txt``, first rows::
+
+    pin                                                  slack ns  over sign-off ns
+    g_slot[0].g_bank[0].u_tile.u_sram.u_macro/A_DIN[53]     0.017             0.057
+    g_slot[0].g_bank[1].u_tile.u_sram.u_macro/A_DIN[5]      0.017             0.057
+    u_cand_store.g_half[1].u_sram.u_macro/A_DIN[7]          0.018             0.058
+
+``signoff`` clocks, port-register skew at slow on ``clk``::
+
+    port_skew/func/slow_1p08V_125C/clk pass 0.45992 ns (at most 0.5),
+    g_slot[2].g_bank[3].u_tile.capture[9]$_DFF_P_/CLK at 2.607, mean 3.067

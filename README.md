@@ -59,7 +59,7 @@ over its slew limit. The committed flow has not been through a whole
 | coverage | 90% of lines and branches | 98.8% and 98.8% | closed | `make signoff`, b57d0f3 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closed | `make signoff`, b57d0f3 |
 | RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | closed | 462ecf7 |
-| Rev B (60 ps, 0.8 ns, 4% of instances) |  | not started | open | -- |
+| Rev B | 60 ps hold, 0.8 ns slew, at most 4% of instances added or resized | not started, no run | open | -- |
 
 ## Status
 
