@@ -25,7 +25,8 @@ report_stage 7_eco_extracted
 
 set block [ord::get_db_block]
 set antenna_cell sg13g2_antennanp
-set eco_passes 2
+set eco_passes 3
+set flow_dir [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------
 # Antenna diodes
@@ -210,13 +211,252 @@ proc macro_pin_buffers {pass} {
 }
 
 # ------------------------------------------------------------------
+# Delay cells that the routed clock no longer needs
+# ------------------------------------------------------------------
+
+# Hold repair at the clock-tree stage sized its delay cells on placement
+# estimates of the tree. On the extracted tree of the first full pass the
+# five setup misses (-0.063 ns) each ran through a 0.68 to 0.72 ns
+# sg13g2_dlygate4sd3_1 at a bypass_data register's output, with 0.36 to
+# 0.79 ns of hold slack left through it. Each delay cell on a path with less
+# than recover_setup of setup slack takes the smallest of recover_masters
+# that still leaves hold_recover_margin of hold slack through it at both
+# corners; the timer's margins of read_constraints stay in place.
+set recover_setup       0.1
+set hold_recover_margin 0.03
+set recover_masters     {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc hold_cell_recovery {} {
+    global recover_setup hold_recover_margin recover_masters
+    set paths [find_timing_paths -path_delay max -slack_max $recover_setup \
+        -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    set cells {}
+    array set seen {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {![string match sg13g2_dlygate* [get_property $cell ref_name]]} continue
+            set name [get_full_name $cell]
+            if {[info exists seen($name)]} continue
+            set seen($name) 1
+            lappend cells $cell
+        }
+    }
+    set resized 0
+    foreach cell $cells {
+        set name   [get_full_name $cell]
+        set before [get_property $cell ref_name]
+        set out    [get_pins $name/X]
+        set chosen $before
+        foreach master $recover_masters {
+            if {$master eq $before} break
+            replace_cell $cell $master
+            # Timing after replace_cell read stale required times in a trial
+            # (a setup slack of -3.9 ns that no path had) until all delays
+            # were found again.
+            sta::delays_invalid
+            if {[get_property $out slack_min] >= $hold_recover_margin} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq $before} {
+            replace_cell $cell $before
+            sta::delays_invalid
+            continue
+        }
+        puts [format "eco: %s %s -> %s, hold slack through it %.3f ns" \
+            $name $before $chosen [get_property $out slack_min]]
+        incr resized
+    }
+    puts "eco: $resized of [llength $cells] delay cells on paths under $recover_setup ns made smaller"
+}
+
+# ------------------------------------------------------------------
+# Clock pins with slow edges
+# ------------------------------------------------------------------
+
+# Sign-off holds the clock pins of the registers to 150 ps of slew at the
+# typical corner. In the first full pass one register read 199.69 ps there
+# (0.297 ns at the slow corner): its clock buffer, a sg13g2_buf_8, also drove
+# two of the macros' clock buffers 140 and 360 um away. The driver of each
+# register clock pin over clock_pin_slew at the slow corner becomes the kit's
+# sg13g2_buf_16.
+set clock_pin_slew   0.22
+set clock_pin_driver sg13g2_buf_16
+
+proc clock_pin_slew_repair {} {
+    global clock_pin_slew clock_pin_driver
+    array set done {}
+    set over 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+        incr over
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[info exists done($name)]} continue
+        set done($name) 1
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_buf_* $master] || $master eq $clock_pin_driver} {
+            puts "eco: clock pin [get_full_name $pin] at [get_property $pin slew_max] ns, driver $name ($master) left as it is"
+            continue
+        }
+        replace_cell $cell $clock_pin_driver
+        puts "eco: clock driver $name $master -> $clock_pin_driver for [get_full_name $pin] at [get_property $pin slew_max] ns"
+    }
+    sta::delays_invalid
+    puts "eco: $over register clock pins over $clock_pin_slew ns, [array size done] drivers"
+}
+
+# ------------------------------------------------------------------
+# Nets in pieces
+# ------------------------------------------------------------------
+
+# The first full pass routed net31519 (a sg13g2_buf_8 to three macros'
+# A_DIN[50], with nine antenna diodes) in two pieces joined only through one
+# diode's pin shape; the extraction tagged one piece with that pin, and
+# sign-off read the net as partly unextracted. split_net_names lists such
+# nets from the current extraction. Their diodes go and their wires are routed
+# again; the antenna repair after routing adds diodes where they are needed.
+# The net list comes from a Python reader of the SPEF, kept here so that the
+# stage's content stamp covers it. It prints each net with two or more
+# connection points (*CONN) that its resistors (*RES) do not join into one
+# piece, and fails on a file it cannot read or a line it cannot parse.
+set split_nets_py {
+import sys
+
+
+def find(parent, node):
+    while parent[node] != node:
+        parent[node] = parent[parent[node]]
+        node = parent[node]
+    return node
+
+
+def union(parent, a, b):
+    for node in (a, b):
+        if node not in parent:
+            parent[node] = node
+    ra, rb = find(parent, a), find(parent, b)
+    if ra != rb:
+        parent[ra] = rb
+
+
+def main(path):
+    names = {}
+    split = []
+    nets = 0
+    section = None
+    net = None
+    conn = []
+    parent = {}
+
+    def close_net():
+        if net is None or len(conn) < 2:
+            return
+        for node in conn:
+            if node not in parent:
+                parent[node] = node
+        roots = {find(parent, node) for node in conn}
+        if len(roots) > 1:
+            split.append(names.get(net, net))
+
+    with open(path) as spef:
+        for number, line in enumerate(spef, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if key == '*NAME_MAP':
+                section = 'map'
+                continue
+            if section == 'map' and key.startswith('*') and key[1:].isdigit():
+                names[key] = fields[1]
+                continue
+            if key == '*D_NET':
+                close_net()
+                nets += 1
+                net = fields[1]
+                conn = []
+                parent = {}
+                section = 'net'
+                continue
+            if net is None:
+                continue
+            if key in ('*CONN', '*CAP', '*RES'):
+                section = key
+                continue
+            if key == '*END':
+                close_net()
+                net = None
+                section = None
+                continue
+            if section == '*CONN':
+                if key in ('*I', '*P') and len(fields) >= 3:
+                    conn.append(fields[1])
+                    continue
+                raise ValueError(f'{path}:{number}: unparsed *CONN line: {line.strip()}')
+            if section == '*RES':
+                if len(fields) == 4 and fields[0].isdigit():
+                    union(parent, fields[1], fields[2])
+                    continue
+                raise ValueError(f'{path}:{number}: unparsed *RES line: {line.strip()}')
+    if nets == 0:
+        raise ValueError(f'{path}: no *D_NET section')
+    for name in split:
+        print(name)
+    print(f'split_nets: {len(split)} of {nets} nets in pieces', file=sys.stderr)
+
+
+if __name__ == '__main__':
+    if len(sys.argv) != 2:
+        sys.exit('usage: python3 - FILE.spef')
+    try:
+        main(sys.argv[1])
+    except (OSError, ValueError) as error:
+        sys.exit(f'split_nets: {error}')
+}
+
+proc split_net_names {spef} {
+    global split_nets_py
+    set names {}
+    foreach line [split [exec python3 - $spef << $split_nets_py 2>@1] "\n"] {
+        if {$line eq "" || [string match split_nets:* $line]} continue
+        lappend names $line
+    }
+    return $names
+}
+
+proc split_nets_out {spef} {
+    global block antenna_cell
+    set nets {}
+    foreach name [split_net_names $spef] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "the SPEF reader named $name, which is not a net" }
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $antenna_cell} continue
+            odb::dbInst_destroy $inst
+            incr diodes
+        }
+        puts "eco: net $name was extracted in pieces; $diodes diodes taken off, wires to be routed again"
+        lappend nets $net
+    }
+    return $nets
+}
+
+# ------------------------------------------------------------------
 # One pass: repair, legalisation, routing of the touched nets, antennas
 # ------------------------------------------------------------------
 
-proc eco_pass {pass} {
+proc eco_pass {pass spef} {
     global block master_before report_dir
 
     remove_fillers
+    set split_nets [split_nets_out $spef]
     array unset master_before
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -238,6 +478,7 @@ proc eco_pass {pass} {
     # global route too slow to finish (runs/2026-12-26-first-full-pass.rst).
     est::set_parasitics_src placement
 
+    clock_pin_slew_repair
     macro_pin_buffers $pass
 
     # Slew and capacitance first: the first full pass ended with 167 pins
@@ -252,6 +493,7 @@ proc eco_pass {pass} {
     # again on the legal placement.
     for {set round 1} {$round <= 2} {incr round} {
         repair_design -slew_margin 10 -cap_margin 10
+        if {$round == 1} { hold_cell_recovery }
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
         if {$round == 2} { set diode_nets [diodes_back $diodes] }
@@ -266,7 +508,7 @@ proc eco_pass {pass} {
     # global route gives the touched nets new guides.
     set destroyed 0
     array set done {}
-    set nets $diode_nets
+    set nets [concat $diode_nets $split_nets]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -306,10 +548,32 @@ proc eco_pass {pass} {
 # After each pass the routed database is extracted in a session of its own
 # (extraction drops the router's patches from the database in memory), and
 # its parasitics replace the estimates here. A pass that leaves setup and
-# hold met at both corners is the last.
-set flow_dir [file dirname [file normalize [info script]]]
+# hold met at both corners, no pin over its slew or load limit, no register
+# clock pin over clock_pin_slew and no net in pieces is the last.
+proc pass_misses {spef} {
+    global corners clock_pin_slew
+    set misses {}
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene max] < 0} { lappend misses "setup at $corner" }
+        if {[sta::worst_slack_scene $scene min] < 0} { lappend misses "hold at $corner" }
+    }
+    set violators [dict size [limit_violators]]
+    if {$violators} { lappend misses "$violators pins over a slew or load limit" }
+    set slow_clock_pins 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] &&
+            [get_property $pin slew_max] > $clock_pin_slew} { incr slow_clock_pins }
+    }
+    if {$slow_clock_pins} { lappend misses "$slow_clock_pins register clock pins over $clock_pin_slew ns" }
+    set pieces [llength [split_net_names $spef]]
+    if {$pieces} { lappend misses "$pieces nets in pieces" }
+    return $misses
+}
+
+set spef $build_dir/7_route.spef
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-    eco_pass $pass
+    eco_pass $pass $spef
     set stage 7_eco_pass$pass
     write_db $build_dir/$stage.odb
     exec env EXTRACT_STAGE=$stage openroad -exit -no_init -no_splash -threads $threads \
@@ -317,14 +581,14 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$stage.$corner.spef
     }
+    set spef $build_dir/$stage.spef
     report_stage ${stage}_extracted
-    set met 1
-    foreach corner $corners {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { set met 0 }
+    set misses [pass_misses $spef]
+    if {![llength $misses]} {
+        puts "eco: pass $pass ends clean on its extraction"
+        break
     }
-    puts "eco: pass $pass ends with setup and hold [expr {$met ? {met} : {missed}}] on its extraction"
-    if {$met} break
+    puts "eco: pass $pass ends with [join $misses {, }] on its extraction"
 }
 
 # ------------------------------------------------------------------
