@@ -15,6 +15,16 @@ source [file join [file dirname [info script]] common.tcl]
 read_checkpoint 7_route
 set ::clock_tree_built 1
 read_constraints
+
+# Design review R8 asks for at least 70 ps of hold slack over sign-off's
+# 0.04 ns at the macro inputs. With the flow's 0.08 ns there
+# (read_constraints) and the repair's 30 ps, the first full pass still ended
+# at 57 ps (reports/8_final.macro_hold.txt), since the last repair counted
+# estimates for its new wires. The ECO holds the macro clock pins to 0.10 ns.
+set eco_macro_hold_uncertainty 0.10
+foreach macro [get_cells -hierarchical *u_macro] {
+    set_clock_uncertainty -hold $eco_macro_hold_uncertainty [get_pins [get_full_name $macro]/A_CLK]
+}
 set_route_layers
 set_dont_use $dont_use
 
