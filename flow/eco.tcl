@@ -328,8 +328,9 @@ proc clock_pin_slew_repair {} {
 # A_DIN[50], with nine antenna diodes) in two pieces joined only through one
 # diode's pin shape; the extraction tagged one piece with that pin, and
 # sign-off read the net as partly unextracted. split_net_names lists such
-# nets from the current extraction. Their diodes go and their wires are routed
-# again; the antenna repair after routing adds diodes where they are needed.
+# nets from the current extraction, and their wires are routed again. A
+# trial that also deleted their diodes crashed the antenna repair after the
+# first pass's detailed route (signal 11 in RepairAntennas::setDiodeLoc).
 # The net list comes from a Python reader of the SPEF, kept here so that the
 # stage's content stamp covers it. It prints each net with two or more
 # connection points (*CONN) that its resistors (*RES) do not join into one
@@ -440,19 +441,12 @@ proc split_net_names {spef} {
 }
 
 proc split_nets_out {spef} {
-    global block antenna_cell
+    global block
     set nets {}
     foreach name [split_net_names $spef] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "the SPEF reader named $name, which is not a net" }
-        set diodes 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] ne $antenna_cell} continue
-            odb::dbInst_destroy $inst
-            incr diodes
-        }
-        puts "eco: net $name was extracted in pieces; $diodes diodes taken off, wires to be routed again"
+        puts "eco: net $name was extracted in pieces; its wires are to be routed again"
         lappend nets $net
     }
     return $nets
