@@ -51,4 +51,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  b57d0f3   sign-off    -0.110    -0.376    +0.014   --        0      2,398,884    2026-12-26-eco-pass.rst
 2026-12-26  4b71211   ECO, trial  -0.168    -0.761    +0.021   --        0      2,398,904    2026-12-26-eco-pass.rst
 2026-12-26  c2a592a   ECO, trial  -0.063    -0.225    +0.022   --        0      --           2026-12-26-eco-pass.rst
+2026-12-26  886931b   ECO         failed    --        --       --        --     --           2026-12-26-eco-recovery.rst
+2026-12-26  d9b4518   ECO         +0.008    0.000     +0.020   --        0      2,398,978    2026-12-26-eco-recovery.rst
+2026-12-26  d9b4518   sign-off    +0.008    0.000     +0.005   --        0      2,398,978    2026-12-26-eco-recovery.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

@@ -16,61 +16,60 @@ SRAMs from the kit.
 
 ## Targets and results
 
-The design has been taken to GDS twice. The second pass (flow commits
-089051e to b57d0f3 on the RTL of 9d53a8e, 2026-12-26,
-`runs/2026-12-26-eco-pass.rst`) added port buffers, moved the gated trees'
-roots beside their gates and repairs slew, setup and hold on the routed and
-extracted database in a new ECO stage. `make signoff SIGNOFF_FLAGS=--record`
-ran whole on commit b57d0f3 (figures in `runs/signoff.csv`). That run is not
-signed off: setup misses by 0.110 ns at the slow corner, one macro pin is
-over its slew limit and one over its load limit, one clock pin is over the
-typical-corner clock slew limit and one net has partial parasitics. Each
-stands in `signoff/pending` with its figure. Everything else passes,
-hold at every corner included. RTL freeze is declared (below). The ECO stage
-was changed twice after that run; a trial of the committed stage (c2a592a)
-on a copy of the same routed database, checked by `signoff run --only
-parasitics,slack,electrical,clocks`, read setup -0.063 ns with one macro pin
-over its slew limit. The committed flow has not been through a whole
-`make signoff` run.
+The design has been taken to GDS three times. The third pass (ECO stage
+commits 0cf0130 to d9b4518 on the RTL of 9d53a8e and the routed database of
+flow commit 089051e, 2026-12-26, `runs/2026-12-26-eco-recovery.rst`)
+recovers the clock-tree stage's oversized hold delay cells on setup-critical
+paths, strengthens the drivers of slow register clock pins, routes again
+the nets that the extraction finds in pieces and runs up to three ECO
+passes. `make signoff SIGNOFF_FLAGS=--record` ran whole on commit d9b4518
+(figures in `runs/signoff.csv`). That run is not signed off: setup, hold and
+parasitics now pass, and what stays open is one register clock pin at
+152.25 ps against the typical-corner limit of 150 ps and two macro pins
+over their Liberty slew and load limits (`signoff/pending`), with one
+clock-tree pin at 0.528 ns in the project's own 0.5 ns clock-tree check.
+RTL freeze is declared (below).
 
 | Target | Specification | Measured | State | Commit and run |
 |---|---|---|---|---|
-| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | -0.110 ns at the slow corner in `func` (10 endpoints, TNS -0.376 ns), broadcasts of `bypass_data` into gated tile trees; met at typical and fast and in `shift` | open | `make signoff`, b57d0f3 |
-| hold | slack 0 at every corner, 40 ps uncertainty | met at slow, typical and fast in `func` and `shift` | closed | `make signoff`, b57d0f3 |
-| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 57 ps at the worst macro input, on the flow's extraction (`reports/8_final.macro_hold.txt`) | open | finish stage, b57d0f3 |
-| APB clock | 50 MHz | met at every corner | closed | `make signoff`, b57d0f3 |
-| macro pin limits | the kit's Liberty slew and load | one pin over its slew (`A_DIN[33]`, 0.6725 ns against 0.5952) and one over its load (`A_DOUT[43]`, 64.88 fF against 64), at slow; 167 and 10 in the first pass | open | `make signoff`, b57d0f3 (electrical) |
-| port buffers | a buffer at every switching port | every port | closed | `make signoff`, b57d0f3 (electrical) |
-| clock-pin slew at typical | 150 ps | 188.27 ps at one flop (`u_cand_store.read_word[5]`), on a branch net that also feeds two macro clock buffers | open | `make signoff`, b57d0f3 (clocks) |
-| parasitics | every loaded net annotated | one net (`net31519`) partial, already so after the route stage; cause not read | open | `make signoff`, b57d0f3 (parasitics); `signoff run --only parasitics` on `7_route.odb` |
-| antenna | ratio 200 | no net over | closed | `make signoff`, b57d0f3 |
-| throughput | 16 cycles a pixel | 16.0 (`workload`) | closed | `make signoff`, b57d0f3 |
-| latency | at most 20 cycles | 14 in every run | closed | `make signoff`, b57d0f3 |
+| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.008 ns at the slow corner in `func`, +1.764 typical, +2.668 fast; met in `shift` (-0.110 ns in the second pass) | closed | `make signoff`, d9b4518 |
+| hold | slack 0 at every corner, 40 ps uncertainty | +0.040, +0.005 and +0.025 ns at slow, typical and fast, in `func` and `shift` | closed | `make signoff`, d9b4518 |
+| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 80 ps at the worst macro input, on the flow's extraction (`reports/8_final.macro_hold.txt`); 57 ps in the second pass | closed | finish stage, d9b4518 |
+| APB clock | 50 MHz | met at every corner | closed | `make signoff`, d9b4518 |
+| macro pin limits | the kit's Liberty slew and load | one pin over its slew (`A_DIN[33]` of `g_slot[0].g_bank[3]`, 0.6714 ns against 0.5952) and one over its load (`A_DOUT[1]` of `g_slot[2].g_bank[0]`, 65.68 fF against 64), at slow; 167 and 10 in the first pass | open | `make signoff`, d9b4518 (electrical) |
+| port buffers | a buffer at every switching port | every port | closed | `make signoff`, d9b4518 (electrical) |
+| clock-pin slew at typical | 150 ps | 152.25 ps at one flop (`u_cand_store.read_word[5]`) after its driver became a `sg13g2_buf_16`, on a branch net that also feeds two macro clock buffers (188.27 ps in the second pass) | open | `make signoff`, d9b4518 (clocks) |
+| parasitics | every loaded net annotated | every net at every corner; `net31519`, routed in two pieces joined only through a diode's pin, is routed again by the ECO | closed | `make signoff`, d9b4518 (parasitics) |
+| antenna | ratio 200 | no net over | closed | `make signoff`, d9b4518 |
+| throughput | 16 cycles a pixel | 16.0 (`workload`) | closed | `make signoff`, d9b4518 |
+| latency | at most 20 cycles | 14 in every run | closed | `make signoff`, d9b4518 |
 | outline | 1.6:1, long edge north | 2,721.60 x 1,701.00 um, 1.600000:1 | closed | `.ci/run` on a clean clone of 089051e, `check_floorplan` |
-| utilisation | 52% | 53.08% of the core in cells and macros after routing | closed | `make signoff`, b57d0f3 (`check-utilisation`) |
-| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape | closed | `make signoff`, b57d0f3 (routing, `check-gds-layers`) |
-| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (862 rules, 2,646 s) | closed | `make signoff`, b57d0f3 |
-| clock slew | 0.5 ns at every tree pin | every pin at or under 0.5 ns, both corners and modes (1.12 ns in the first pass) | closed | `make signoff`, b57d0f3 (`check-clock-tree`) |
-| port-register skew | 3% of the period or 500 ps with macros | 0.460 ns at slow on `clk` (439 port registers), 0.036 ns on `pclk`; `check-clock-tree` measures and lists them | closed | `make signoff`, b57d0f3 (clocks) |
-| static IR drop | 3% per rail | 0.62% on VDD and 0.60% on VSS at 115.6 mW, fed only at the ends of the TopMetal1 straps | closed | `make signoff`, b57d0f3 (ir) |
-| scan, reset | every chain shifts, no unknown control output | 8 chains shift, no control output unknown after reset | closed | `make signoff`, b57d0f3 (`check-scan-shift`, `check-x-reset`) |
-| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass | closed | `make signoff`, b57d0f3 |
-| size | about 32,000 cells | 58,241 logic cells at W = 1, buffers and ties aside (the command's bound 96,000); the locked limit plans 64,000 | open (`lock-cells`) | `make signoff`, b57d0f3 (size) |
-| coverage | 90% of lines and branches | 98.8% and 98.8% | closed | `make signoff`, b57d0f3 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closed | `make signoff`, b57d0f3 |
+| utilisation | 52% | 53.08% of the core in cells and macros after routing | closed | `make signoff`, d9b4518 (`check-utilisation`) |
+| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape | closed | `make signoff`, d9b4518 (routing, `check-gds-layers`) |
+| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (DRC 2,818 s) | closed | `make signoff`, d9b4518 |
+| clock slew | 0.5 ns at every tree pin | 0.528 ns at one buffer input (`clkbuf_leaf_8_clk/A`) at slow; every pin under it at fast; 0.430 ns worst in the second pass, 1.12 ns in the first | open | `make signoff`, d9b4518 (`check-clock-tree`) |
+| port-register skew | 3% of the period or 500 ps with macros | 0.413 ns at slow on `clk` (439 port registers), 0.036 ns on `pclk`; `check-clock-tree` measures and lists them | closed | `make signoff`, d9b4518 (clocks) |
+| static IR drop | 3% per rail | 0.62% at 115.6 mW, fed only at the ends of the TopMetal1 straps | closed | `make signoff`, d9b4518 (ir) |
+| scan, reset | every chain shifts, no unknown control output | 8 chains shift, no control output unknown after reset | closed | `make signoff`, d9b4518 (`check-scan-shift`, `check-x-reset`) |
+| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass | closed | `make signoff`, d9b4518 |
+| size | about 32,000 cells | 58,241 logic cells at W = 1, buffers and ties aside (the command's bound 96,000); the locked limit plans 64,000 | open (`lock-cells`) | `make signoff`, d9b4518 (size) |
+| coverage | 90% of lines and branches | 98.8% and 98.8% | closed | `make signoff`, d9b4518 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closed | `make signoff`, d9b4518 |
 | RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | closed | 462ecf7 |
 | Rev B | 60 ps hold, 0.8 ns slew, at most 4% of instances added or resized | not started, no run | open | -- |
 
 ## Status
 
-The design is **not signed off**. Both passes to GDS ran the whole
+The design is **not signed off**. All three passes to GDS ran the whole
 `signoff` run in modes `func` and `shift`; `signoff/pending` lists every
-miss of the second with its figure, and `runs/2026-12-26-eco-pass.rst`
-gives the causes read from the reports. The setup miss is clock skew on the
-`bypass_data` broadcasts: the register tree clocks the broadcast registers
-at 3.32 ns and the gated tile trees their loads at 2.56 ns, and a 0.70 ns
-hold delay cell sits at the broadcast's root. The next pass balances the
-gated trees against the register tree, which the tree builder does not do.
+miss of the third with its figure, and `runs/2026-12-26-eco-recovery.rst`
+gives the causes read from the reports. The setup miss of the second pass
+was a 0.70 ns hold delay cell at each `bypass_data` broadcast's root, sized
+by the clock-tree stage on estimates of the tree; on the routed tree those
+paths had up to 0.79 ns of hold slack, and the ECO now makes such cells
+smaller where hold allows. The gated tile trees still reach their flops
+between 2.7 and 4.6 ns against 2.9 to 3.6 ns for the register tree, which
+the tree builder does not balance.
 
 RTL freeze is declared on the RTL of commit 9d53a8e (specification, section
 8.4): no miss of either pass was traced to the RTL. From here on an RTL
@@ -89,7 +88,7 @@ checks failing on broken chains and a missing reset. CI runs the function
 checks of `signoff`, the flow through placement, `signoff run --early` and
 the floorplan check (`scripts/check_floorplan.tcl`).
 
-The layout picture shows the routed design after the ECO stage of b57d0f3,
+The layout picture shows the routed design after the ECO stage of d9b4518,
 drawn by `flow/layout_image.py` from `build/barite_psr/7_eco.def`.
 
 ## Tools
@@ -113,7 +112,7 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the landing checks, run by `.ci/run`: the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make test` | the function checks alone |
 | `make model` | the reference model's self-test, and the cases regenerated and compared with `tests/cases` |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | one stage of the flow, rebuilt when its inputs' content changes; `eco` extracts the routed database and repairs slew, setup and hold on it in two passes |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | one stage of the flow, rebuilt when its inputs' content changes; `eco` extracts the routed database and repairs slew, setup and hold on it in up to three passes |
 | `make signoff` | every stage that changed, the project's own checks on the final layout and the whole sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-layout`, `check-scan-shift`, `check-x-reset` | the project's own checks alone |
 
