@@ -20,10 +20,7 @@ read_constraints
 # 0.04 ns at the macro inputs. With the flow's 0.08 ns there
 # (read_constraints) and the repair's 30 ps, the first full pass still ended
 # at 57 ps (reports/8_final.macro_hold.txt), since the last repair counted
-# estimates for its new wires. The ECO holds the macro clock pins to 0.10 ns;
-# with three passes the ECO of d9b4518 ended at 80 ps. A trial at 0.13 ns
-# added hold delay to the bypass_data broadcasts and read -0.053 ns of setup
-# after its second pass.
+# estimates for its new wires. The ECO holds the macro clock pins to 0.10 ns.
 set eco_macro_hold_uncertainty 0.10
 foreach macro [get_cells -hierarchical *u_macro] {
     set_clock_uncertainty -hold $eco_macro_hold_uncertainty [get_pins [get_full_name $macro]/A_CLK]
@@ -130,12 +127,9 @@ proc legalise_changed {} {
 # driven over a short wire, and an output drives only the buffer, which
 # drives the net. The macro inputs keep about 4 ns of setup slack. A first
 # version buffered every macro pin on a long net (977 buffers); their
-# upstream nets then ended on gates and needed 348 antenna diodes. With a
-# reach of 100 um, g_slot[0].g_bank[3]'s A_DIN[33], 84 um from its buf_2,
-# kept 0.67 ns through three passes: the repair judges the driver's slew
-# (0.50 ns), and the wire to the pin added the rest.
+# upstream nets then ended on gates and needed 348 antenna diodes.
 set macro_pin_buffer sg13g2_buf_4
-set macro_pin_reach  [ord::microns_to_dbu 40]
+set macro_pin_reach  [ord::microns_to_dbu 100]
 set row_height       [ord::microns_to_dbu 3.78]
 
 proc iterm_centre {iterm} {
@@ -237,11 +231,8 @@ proc macro_pin_buffers {pass} {
 # 0.79 ns of hold slack left through it. Each delay cell on a path with less
 # than recover_setup of setup slack takes the smallest of recover_masters
 # that still leaves hold_recover_margin of hold slack through it at both
-# corners; the timer's margins of read_constraints stay in place. With a
-# bound of 0.1 ns each pass of the ECO of d9b4518 found two to seven such
-# cells on the broadcasts, one family after another as the worst paths
-# moved, so the bound is 0.5 ns.
-set recover_setup       0.5
+# corners; the timer's margins of read_constraints stay in place.
+set recover_setup       0.1
 set hold_recover_margin 0.03
 set recover_masters     {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -265,11 +256,15 @@ proc hold_cell_recovery {} {
     foreach cell $cells {
         set name   [get_full_name $cell]
         set before [get_property $cell ref_name]
-        set out    [get_pins -of_objects $cell -filter "direction==output"]
+        set out    [get_pins $name/X]
         set chosen $before
         foreach master $recover_masters {
             if {$master eq $before} break
             replace_cell $cell $master
+            # Timing after replace_cell read stale required times in a trial
+            # (a setup slack of -3.9 ns that no path had) until all delays
+            # were found again.
+            sta::delays_invalid
             if {[get_property $out slack_min] >= $hold_recover_margin} {
                 set chosen $master
                 break
@@ -277,16 +272,13 @@ proc hold_cell_recovery {} {
         }
         if {$chosen eq $before} {
             replace_cell $cell $before
+            sta::delays_invalid
             continue
         }
         puts [format "eco: %s %s -> %s, hold slack through it %.3f ns" \
             $name $before $chosen [get_property $out slack_min]]
         incr resized
     }
-    # After replace_cell the worst setup slack read stale required times in
-    # a trial (-3.9 ns, which no path had) until all delays were found
-    # again. The hold slack through each cell read the same either way.
-    sta::delays_invalid
     puts "eco: $resized of [llength $cells] delay cells on paths under $recover_setup ns made smaller"
 }
 
@@ -336,13 +328,9 @@ proc clock_pin_slew_repair {} {
 # A_DIN[50], with nine antenna diodes) in two pieces joined only through one
 # diode's pin shape; the extraction tagged one piece with that pin, and
 # sign-off read the net as partly unextracted. split_net_names lists such
-# nets from the current extraction, and their wires are routed again. In
-# a trial the same net came out in pieces again after its second routing,
-# through the same group of diodes, so its diodes leave the net for good; the
-# antenna repair after routing adds diodes where it still needs them, and the
-# diodes left without a net are deleted after the last pass. A trial that
-# deleted them at once crashed the antenna repair after the first pass's
-# detailed route (signal 11 in RepairAntennas::setDiodeLoc).
+# nets from the current extraction, and their wires are routed again. A
+# trial that also deleted their diodes crashed the antenna repair after the
+# first pass's detailed route (signal 11 in RepairAntennas::setDiodeLoc).
 # The net list comes from a Python reader of the SPEF, kept here so that the
 # stage's content stamp covers it. It prints each net with two or more
 # connection points (*CONN) that its resistors (*RES) do not join into one
@@ -453,44 +441,15 @@ proc split_net_names {spef} {
 }
 
 proc split_nets_out {spef} {
-    global block antenna_cell
+    global block
     set nets {}
     foreach name [split_net_names $spef] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "the SPEF reader named $name, which is not a net" }
-        set diodes 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] ne $antenna_cell} continue
-            $iterm disconnect
-            incr diodes
-        }
-        puts "eco: net $name was extracted in pieces; $diodes diodes off it, its wires to be routed again"
+        puts "eco: net $name was extracted in pieces; its wires are to be routed again"
         lappend nets $net
     }
     return $nets
-}
-
-# Diodes without a net, deleted once no repair follows; fill cells take
-# their sites.
-proc loose_diodes_out {} {
-    global block antenna_cell
-    # filler_placement does not see fill cells already placed
-    remove_fillers
-    set loose 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $antenna_cell} continue
-        set connected 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { set connected 1 }
-        }
-        if {$connected} continue
-        odb::dbInst_destroy $inst
-        incr loose
-    }
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    puts "eco: $loose diodes without a net deleted"
 }
 
 # ------------------------------------------------------------------
@@ -510,11 +469,11 @@ proc eco_pass {pass spef} {
 
     # The incremental global route records every net that the repair
     # touches. It needs a global route to start from, which the database
-    # does not keep. Each pass routes globally afresh: a trial whose third
-    # pass started from the first pass's global route stopped in the repair
-    # (RSZ-0074, a net whose global route reached 1 of its 7 pins).
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $report_dir/7_eco.congestion_start$pass.rpt
+    # does not keep; the second pass starts from the first pass's.
+    if {$pass == 1} {
+        global_route -congestion_iterations 50 -allow_congestion \
+            -congestion_report_file $report_dir/7_eco.congestion.rpt
+    }
     global_route -start_incremental
 
     # Nets that the repair changes get placement estimates; all others keep
@@ -640,5 +599,4 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # Output
 # ------------------------------------------------------------------
 
-loose_diodes_out
 write_checkpoint 7_eco
