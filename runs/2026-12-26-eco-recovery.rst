@@ -180,3 +180,75 @@ Misses and what was left alone
   stand everywhere except on the paths that the ECO recovered.
 - ``net31519`` was routed in pieces twice out of three routings at the same
   diode group; a later routing of it may split it again.
+
+Trials after d9b4518
+====================
+
+Two trials ran changed copies of ``flow/eco.tcl`` at eight threads on a copy
+of the routed database of 089051e, outside the stamped build. Figures are the
+flow's extraction after each pass (slow setup, TNS, hold slow, hold fast;
+hold under the trial's own uncertainty at the macro clock pins).
+
+=====================================  ========  ========  ========  ========
+Trial and pass                         Setup     TNS       Hold      Hold
+                                       slow      slow      slow      fast
+=====================================  ========  ========  ========  ========
+A, pass 1                              -0.087    -0.324    +0.057    -0.066
+A, pass 2                              -0.053    -0.126    +0.036    -0.027
+B, pass 1                              -0.147    -0.240    +0.043    -0.138
+B, pass 2                              -0.165    -1.043    -0.008    -0.031
+=====================================  ========  ========  ========  ========
+
+Trial A put buffers beside macro pins from 40 um instead of 100 um,
+recovered delay cells on paths under 0.2 ns, held the macro clock pins to
+0.13 ns and took the diodes off ``net31519``. After its second pass no macro
+pin was over a Liberty limit (17 standard-cell pins stayed over the flow's
+0.8 ns), but the extra hold delay at the macro inputs left setup at
+-0.053 ns. Its third pass stopped in the repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'place29108/X' and net 'net29108' at grid (2156400, 1638000): found
+    route to 1 pins, expected 7
+
+since the third pass started from the first pass's global route. Trial B
+added a repair of clock nets (a register clock pin over 0.19 ns or another
+clock-tree pin over 0.45 ns at the slow corner: the loads beyond 200 um move
+to a new ``sg13g2_buf_16`` beside the driver, or the driver becomes one),
+recovered delay cells on paths under 0.5 ns, went back to 0.10 ns at the
+macros and routed globally afresh each pass. Its first pass split four clock
+nets and upsized one driver, its second split one and upsized five, and
+setup fell to -0.165 ns: the upsized buffers of ``g_slot[1].g_bank[1]``'s
+window tree clocked its flops at 2.29 ns instead of 2.49 ns, earlier for
+the broadcasts that end there. The trial was stopped in its third pass. The
+clock-net repair was left out of the stage; commit 5cc476a kept trial A's
+40 um, trial B's 0.5 ns bound and fresh global route, and the diodes off
+nets in pieces, deleted after the last pass.
+
+Run of the ECO stage (5cc476a)
+==============================
+
+``make signoff SIGNOFF_FLAGS=--record`` on 5cc476a rebuilt the ECO from the
+same routed database (54 minutes, three passes) and was stopped in the
+finish stage:
+
+==========================  ========  ========  ========  ========  ==========
+Point                       Setup     TNS       Hold      Hold      Area
+                            slow      slow      slow      fast      (um2)
+==========================  ========  ========  ========  ========  ==========
+pass 1, round 2 (est.)      0.000     0.000     +0.059    +0.030    2,398,038
+pass 1, extracted           -0.122    -0.277    +0.074    -0.035    2,398,300
+pass 2, round 2 (est.)      +0.014    0.000     +0.077    +0.030    2,398,643
+pass 2, extracted           +0.009    0.000     +0.083    +0.022    2,398,692
+pass 3, round 2 (est.)      +0.009    0.000     +0.083    +0.030    2,398,866
+pass 3, extracted           -0.041    -0.043    +0.034    -0.004    2,398,893
+==========================  ========  ========  ========  ========  ==========
+
+Pass 1 made 16 of 17 delay cells under 0.5 ns smaller and pass 2 four
+more; ``net31519`` came out whole from pass 1 on, and 9 diodes without a
+net were deleted at the end. After pass 2 setup and hold were met, but one
+macro pin and 17 standard-cell pins (against the flow's 0.8 ns) were over a
+slew limit, so a third pass ran: it put one buffer beside a macro pin,
+changed 13 cells, routed 24 nets again, and its estimate of +0.009 ns came
+out at -0.041 ns once routed and extracted. Commit fd68ad4 puts the stage
+back to that of d9b4518, whose ``make signoff`` run stands in the records;
+the changes of 5cc476a are kept in its commit for a later pass.

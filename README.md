@@ -28,6 +28,10 @@ parasitics now pass, and what stays open is one register clock pin at
 152.25 ps against the typical-corner limit of 150 ps and two macro pins
 over their Liberty slew and load limits (`signoff/pending`), with one
 clock-tree pin at 0.528 ns in the project's own 0.5 ns clock-tree check.
+A later version of the stage (5cc476a: buffers beside macro pins from
+40 um, more delay-cell recovery, diodes off nets in pieces) met setup and
+hold after its second pass and missed setup by 0.041 ns after a third;
+the stage is back to that of d9b4518 (fd68ad4), which the records describe.
 RTL freeze is declared (below).
 
 | Target | Specification | Measured | State | Commit and run |
@@ -69,7 +73,9 @@ by the clock-tree stage on estimates of the tree; on the routed tree those
 paths had up to 0.79 ns of hold slack, and the ECO now makes such cells
 smaller where hold allows. The gated tile trees still reach their flops
 between 2.7 and 4.6 ns against 2.9 to 3.6 ns for the register tree, which
-the tree builder does not balance.
+the tree builder does not balance. Setup is met by 8 ps, and a third ECO
+pass of 13 changed cells moved it by 50 ps once routed: the margin rests on
+the routing of a few broadcast nets.
 
 RTL freeze is declared on the RTL of commit 9d53a8e (specification, section
 8.4): no miss of either pass was traced to the RTL. From here on an RTL
