@@ -252,3 +252,10 @@ changed 13 cells, routed 24 nets again, and its estimate of +0.009 ns came
 out at -0.041 ns once routed and extracted. Commit fd68ad4 puts the stage
 back to that of d9b4518, whose ``make signoff`` run stands in the records;
 the changes of 5cc476a are kept in its commit for a later pass.
+
+``make finish`` on fd68ad4 then rebuilt the ECO, finish and GDS from the
+same routed database at eight threads. Each pass ended as in d9b4518's run
+(net31519 in pieces after pass 2 only), and the finish stage read the same
+figures: setup +0.008 ns, hold +0.040 and +0.025 ns at slow and fast, area
+2,398,978 um2, 80 ps of R8 margin at ``A_DIN[53]`` of ``g_slot[0].g_bank[0]``.
+The sign-off command was not run again on that rebuild.
