@@ -51,10 +51,12 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  b57d0f3   sign-off    -0.110    -0.376    +0.014   --        0      2,398,884    2026-12-26-eco-pass.rst
 2026-12-26  4b71211   ECO, trial  -0.168    -0.761    +0.021   --        0      2,398,904    2026-12-26-eco-pass.rst
 2026-12-26  c2a592a   ECO, trial  -0.063    -0.225    +0.022   --        0      --           2026-12-26-eco-pass.rst
+2026-12-26  0cf0130   ECO         stopped   --        --       --        --     --           2026-12-26-eco-recovery.rst
 2026-12-26  886931b   ECO         failed    --        --       --        --     --           2026-12-26-eco-recovery.rst
 2026-12-26  d9b4518   ECO         +0.008    0.000     +0.020   --        0      2,398,978    2026-12-26-eco-recovery.rst
 2026-12-26  d9b4518   sign-off    +0.008    0.000     +0.005   --        0      2,398,978    2026-12-26-eco-recovery.rst
 2026-12-26  trial     ECO, trial  failed    --        --       --        --     --           2026-12-26-eco-recovery.rst
 2026-12-26  trial     ECO, trial  -0.165    -1.043    -0.031   --        --     2,399,486    2026-12-26-eco-recovery.rst
 2026-12-26  5cc476a   ECO         -0.041    -0.043    -0.004   --        0      2,398,893    2026-12-26-eco-recovery.rst
+2026-12-26  fd68ad4   ECO         +0.008    0.000     +0.025   --        0      2,398,978    2026-12-26-eco-recovery.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
