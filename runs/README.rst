@@ -58,5 +58,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  trial     ECO, trial  failed    --        --       --        --     --           2026-12-26-eco-recovery.rst
 2026-12-26  trial     ECO, trial  -0.165    -1.043    -0.031   --        --     2,399,486    2026-12-26-eco-recovery.rst
 2026-12-26  5cc476a   ECO         -0.041    -0.043    -0.004   --        0      2,398,893    2026-12-26-eco-recovery.rst
-2026-12-26  fd68ad4   ECO         +0.008    0.000     +0.025   --        0      2,398,978    2026-12-26-eco-recovery.rst
+2026-12-26  fd68ad4   ECO         +0.008    0.000     +0.020   --        0      2,398,978    2026-12-26-eco-recovery.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
