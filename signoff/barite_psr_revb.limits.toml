@@ -69,3 +69,15 @@ max    = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 20.0
+
+# Outline at RTL freeze: 52 to 55% of the core in cells and macros, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 4476000
+max    = 4732000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.595
+max    = 1.605
