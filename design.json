@@ -61,9 +61,9 @@
       "+test=framing",
       "+test=apb",
       "+test=thresholds",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_crossing"
     ]
   },

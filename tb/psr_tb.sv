@@ -1132,7 +1132,7 @@ module psr_tb;
       expect_first_beat = 1'b0;
     end
 
-    if (!rst_n) begin
+    if (!rst_n || !checks_armed) begin
       track_clear();
       res_open      = 1'b0;
       res_was_stall = 1'b0;
@@ -1183,8 +1183,18 @@ module psr_tb;
   // Resets
   // ==============================================================
 
+  // Both resets fall only after three rising edges of pclk, and so of
+  // clk, with both released. Each reset synchroniser then holds 1 and
+  // its output falls with the reset pin. An output that powered up at 0
+  // would make no falling edge, and a register with an asynchronous
+  // reset behind a closed clock gate would keep its power-up value.
   task automatic power_up();
-    #1.0;
+    longint start;
+    repeat (3) @(posedge pclk);
+    start = reset_start_after(now_ps());
+    if (start < 0)
+      fatal("no reset moment clear of the clock edges");
+    wait_until_ps(start);
     rst_n   = 1'b0;
     presetn = 1'b0;
     #60.0;
@@ -1340,6 +1350,14 @@ module psr_tb;
     take_baseline();
     run_segment(0, case_frames, 1'b1);
     check_counters();
+  endtask
+
+  // Register reset values and cleared counters after power-up, for the
+  // runs that start from a random state
+  task automatic check_power_up();
+    expect_reset_registers("after power-up");
+    take_baseline();
+    expect_zero_baseline("after power-up");
   endtask
 
   task automatic test_workload();
@@ -1579,7 +1597,7 @@ module psr_tb;
     if (set_total < 1 || (set_field(0, 0) == ADJ_RESET && set_field(0, 1) == DIAG_RESET &&
                           set_field(0, 2) == MIN_RESET))
       fatal("case random does not program a non-default threshold set");
-    take_baseline();
+    check_power_up();
     fork
       run_segment(0, case_frames, 1'b1);
       begin
@@ -1679,6 +1697,7 @@ module psr_tb;
     if (set_total < 1 || (set_field(0, 0) == ADJ_RESET && set_field(0, 1) == DIAG_RESET &&
                           set_field(0, 2) == MIN_RESET))
       fatal("case random does not program a non-default threshold set");
+    check_power_up();
     fork
       run_segment(0, 1, 1'b1);
       begin
@@ -1707,7 +1726,7 @@ module psr_tb;
     int     order;
     set_flow(1'b1, READY_RANDOM, 1'b0);
     load_case("random");
-    take_baseline();
+    check_power_up();
     fork
       run_segment(0, case_frames, 1'b1);
       begin
