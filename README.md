@@ -133,7 +133,7 @@ committed files.
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the case generator |
 | `tests/cases/` | generated cases read by the testbench |
-| `formal/` | SBY proofs of the ranking order and of the register crossings |
+| `formal/` | SBY proofs of the ranking order, of the register crossings and that the four surviving mutants change no output |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/` | the project's own checks |
