@@ -669,15 +669,27 @@ Run                 Content
 ``thresholds``      sets written just before and after a frame's ``hist_sof``
                     and around the arrival of its pixel 65
 ``reset_core``      ``rst_n`` alone in mid-traffic after programming, with APB
-                    accesses during it and an access in the first cycle after it
+                    accesses during it and an access in the first cycle after
+                    it, from a random power-up state (seed 1)
 ``reset_apb``       ``presetn`` alone in mid-traffic, with an access in the
-                    first cycle after it
-``reset_both``      both resets, in either order, from a random start state,
-                    with an access in the first cycle after
+                    first cycle after it, from a random power-up state (seed 4)
+``reset_both``      both resets, in either order, at a random point of random
+                    traffic, with an access in the first cycle after, from
+                    a random power-up state (seed 5)
 ``reset_crossing``  each reset at its minimum length, alone and together,
                     starting in each cycle of a threshold-set and of a
                     snapshot transfer
 ==================  ===========================================================
+
+At power-up both resets are held released for three ``pclk`` edges and then
+asserted together, so that the output of each reset synchroniser falls with
+its pin. A synchroniser output that powered up at 0 would make no falling
+edge in RTL simulation, and registers with an asynchronous reset behind a
+closed clock gate would keep their power-up values. The three runs from a
+random power-up state set every register and memory bit at random
+(``+verilator+rand+reset+2`` with ``+verilator+seed`` 1, 4 and 5), and check
+the register reset values and the cleared counters after power-up. At each
+of these seeds at least one synchroniser powers up at 0 in Verilator 5.046.
 
 The testbench prints ``FIGURE cycles_per_pixel`` from the workload run, and
 ``FIGURE latency_cycles``, the worst latency of the run, in each run in which
@@ -690,9 +702,25 @@ sections 2.2 and 4.2 of the interface specification.
 
 Mutants and coverage run through the ``signoff`` command, mutants from the
 first landing whose testbench passes and coverage from RTL freeze. A
-surviving mutant is answered with a better test. CI runs
-``signoff run --only lock,design,bench`` on every landing, with the flow
-through global placement and ``signoff run --early`` on the placed database.
+surviving mutant is answered with a better test, or with a proof in
+``formal/`` that it changes no output. The four survivors of the current
+draw are answered by the proofs listed below. The first proof holds under the
+reset rules of section 7 of the interface specification, the others under
+any reset. The check's own prover allows any inputs and stops after about a
+minute, so it still reports all four as survivors.
+
+=============================================================  ==========================
+Survivor                                                       Proof
+=============================================================  ==========================
+``u_apb_regs.u_sync_set_ack.first_stage`` never reset          ``psr_set_ack_reset.sby``
+``u_sequencer.slot_judge`` never reset                         ``psr_stale_state.sby``
+``u_ingress.group_valid`` stuck at 1                           ``psr_stale_state.sby``
+``u_rank.in_valid`` inverted for ``stage_missing``             ``psr_stale_state.sby``
+=============================================================  ==========================
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with the
+flow through global placement and ``signoff run --early`` on the placed
+database.
 
 9.4 Project scripts
 -------------------
