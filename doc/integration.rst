@@ -1,0 +1,541 @@
+.. ----------------------------------------------------------------
+.. integration.rst  Barite-PSR integration datasheet for the chip
+.. ----------------------------------------------------------------
+
+================================
+Barite-PSR integration datasheet
+================================
+
+Barite-PSR is the spatial peak-support rejector of the lidar receiver, a
+hard block of one flat level in IHP SG13G2 with fourteen SRAM macros from the
+PDK. It takes histograms and candidate lists at its north edge and returns
+the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
+50 MHz, and is fed through its TopMetal1 straps. The function of its ports
+and registers is given in the interface specification.
+
+The block is not signed off. The last whole sign-off run ended with
+``SIGNOFF FAIL``, and the items that stay open are listed in section 8.
+Figures marked "``make signoff``, d9b4518" come from that run,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit d9b4518.
+Figures marked "DEF, fd68ad4" were read from ``build/barite_psr/8_final.def``
+as written by ``make finish`` on commit fd68ad4. That rebuild left the final
+database byte-identical to the one judged by the run on d9b4518 (same
+SHA-256). A later run replaces these figures row by row.
+
+1 The block
+===========
+
+1.1 Outline
+-----------
+
+The outline is sized from the synthesised area at 52% utilisation and keeps
+exactly 1.6:1 with the long edge north (design specification, section 7.1).
+Its figures are given below.
+
+====================  ==============================================  =========================
+Quantity              Value                                           Run
+====================  ==============================================  =========================
+die                   2,721.60 x 1,701.00 um, 4.629 mm2               ``make signoff``, d9b4518
+aspect                1.600:1, long edge north                        ``make signoff``, d9b4518
+core                  2,688.96 x 1,678.32 um                          ``make signoff``, d9b4518
+margins               16.32 um east and west, 11.34 um north and      DEF, fd68ad4
+                      south
+rows and sites        450 rows of 3.78 um in the die height, sites    DEF, fd68ad4
+                      of 0.48 um
+macro columns         1,242.68 um high from the core's south edge     DEF, fd68ad4
+north band            435.64 um, above the columns                    DEF, fd68ad4
+spine                 1,120.00 um between the columns                 DEF, fd68ad4
+cells and macros      2,398,978 um2, 53.16% of the core               ``make signoff``, d9b4518
+====================  ==============================================  =========================
+
+1.2 Layers
+----------
+
+The block uses the layers below. The macros block Metal1 to Metal4 over
+their whole area. The wire lengths are those of the routed signal nets.
+
+===========  ==========================================================  =========================
+Layer        Use in the block                                            Run
+===========  ==========================================================  =========================
+Metal1       standard-cell rails and cell wiring, no routed signal wire  ``make signoff``, d9b4518
+Metal2       signals, 1,503,902 um                                       ``make signoff``, d9b4518
+Metal3       signals, 2,602,619 um, and the west pins                    ``make signoff``, d9b4518
+Metal4       signals, 467,372 um, the north pins and the macros'         ``make signoff``, d9b4518
+             supply pins
+Metal5       signals, 910,895 um, and east-west supply straps            ``make signoff``, d9b4518
+TopMetal1    north-south supply straps, which are the supply pins, and   ``make signoff``, d9b4518
+             fill
+TopVia2      nothing                                                     ``make signoff``, d9b4518
+                                                                         (``check-gds-layers``)
+TopMetal2    nothing, kept for the chip                                  ``make signoff``, d9b4518
+                                                                         (``check-gds-layers``)
+===========  ==========================================================  =========================
+
+Metal fill is drawn on Metal1 to TopMetal1 by the kit's fill rules.
+
+1.3 Contents
+------------
+
+Twelve line-buffer macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``) stand in two
+columns of six, against the west and east core edges and flush with the south
+edge, as three facing pairs around 170 um channels that hold the read side of
+the twelve tiles. The two candidate macros
+(``RM_IHPSG13_1P_64x64_c2_bm_bist``) stand above the columns in the north
+band, which also holds the histogram ingress, the candidate control, the
+result FIFO and the APB registers. The spine between the columns holds the
+sequencer, support and ranking, the tiles' compares and the root of the
+``clk`` tree. The netlist has 58,241 logic cells and 7,748 scan flops, and
+83,037 standard cells are placed in all, fill aside (``make signoff``,
+d9b4518).
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+The 313 signal pins stand on the north and west edges, and the south and
+east edges carry none. Each edge is given below, with pin centres in um from
+the die's south-west corner.
+
+=====  ======  ====  ========  ====================================  ===============  ============
+Edge   Layer   Pins  Pitch     Pin centres (um)                      Pin shape        Run
+=====  ======  ====  ========  ====================================  ===============  ============
+north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, fd68ad4
+west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, fd68ad4
+=====  ======  ====  ========  ====================================  ===============  ============
+
+Every pin touches the die edge. The north row is centred on the edge, and
+the west column stays within the north band part of the edge.
+
+2.2 Order
+---------
+
+On both edges the pins follow the port list of the interface specification
+(section 1.1), as the design specification's pin section (section 7.4) sets.
+North pins run west to east through ``hist_*``, ``cand_*`` and ``res_*``,
+least significant bit west, and west pins run north to south through APB,
+clocks and resets, and scan. The three streams share the north edge because
+histograms enter and results leave there, into the ingress, candidate control
+and result FIFO that stand in the north band between the candidate macros and
+the north edge (design specification, sections 1.1 and 7.3). The order keeps
+each bus whole and in bit order, so a chip that places the histogram source
+west of the candidate source and the result sink east of both connects every
+bus without a crossing.
+
+2.3 Port groups
+---------------
+
+The port groups are listed below in edge order. The first pin of a group is
+the one at its west or north end, and bit 0 of a bus is its first pin.
+
+===============  ====  =====  =====  ======================  ======================  ============
+Group            Dir   Width  Edge   First pin (x, y)        Last pin (x, y)         Run
+===============  ====  =====  =====  ======================  ======================  ============
+``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, fd68ad4
+``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, fd68ad4
+``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, fd68ad4
+``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, fd68ad4
+``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, fd68ad4
+``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, fd68ad4
+``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, fd68ad4
+``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, fd68ad4
+``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, fd68ad4
+``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, fd68ad4
+``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, fd68ad4
+``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, fd68ad4
+``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, fd68ad4
+``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, fd68ad4
+``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, fd68ad4
+``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, fd68ad4
+``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, fd68ad4
+``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, fd68ad4
+``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, fd68ad4
+``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, fd68ad4
+``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, fd68ad4
+``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, fd68ad4
+``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, fd68ad4
+``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, fd68ad4
+``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, fd68ad4
+``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, fd68ad4
+``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, fd68ad4
+``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, fd68ad4
+``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, fd68ad4
+``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, fd68ad4
+``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, fd68ad4
+``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, fd68ad4
+===============  ====  =====  =====  ======================  ======================  ============
+
+3 Supplies
+==========
+
+3.1 Straps and feed points
+--------------------------
+
+The supply pins of the block are its TopMetal1 straps, which run north to
+south over the core and connect down to Metal5 straps (1.2 um at 45.36 um
+pitch, with pairs 24 um apart over the macros) and the Metal1 rails. The
+straps are given below.
+
+===  ======  ==================================  ======  =================================  ============
+Net  Straps  Centres x (um)                      Width   Ends y (um)                        Run
+===  ======  ==================================  ======  =================================  ============
+VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, fd68ad4
+             up to 2,638.12
+VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, fd68ad4
+             up to 2,675.92                              straps from x = 861.52 to
+                                                         1,844.32 starting at 10.71
+===  ======  ==================================  ======  =================================  ============
+
+Sign-off feeds the grid at one point 2.0 um inside the north end and one
+2.0 um inside the south end of every strap, 70 points on VDD and 72 on VSS,
+and at no other place. The points are written into
+``signoff/barite_psr.power.toml`` by ``scripts/power_sources.py`` from the
+final DEF, and ``make check-power-sources`` compares that file with a fresh
+copy in every ``make signoff``. The drop figures below hold only if the chip
+connects every strap at both ends.
+
+3.2 Static IR drop
+------------------
+
+The specification's limit is 3% of the supply on each rail, 32 mV at 1.08 V.
+The block is one level, so it takes the whole of that share. The drop of the
+last sign-off run is given below. The analysis is static, at the typical
+corner (1.20 V), with the activity of the ``workload`` run and the feed
+points held at the ideal supply.
+
+====  =====  =================  ===================================  =========================
+Rail  Limit  Worst drop         Worst point                          Run
+====  =====  =================  ===================================  =========================
+VDD   3%     7.44 mV, 0.62%     a clock buffer at (575.0, 696.0) um  ``make signoff``, d9b4518
+VSS   3%     7.18 mV, 0.60%     a clock buffer at (665.7, 692.0) um  ``make signoff``, d9b4518
+====  =====  =================  ===================================  =========================
+
+The drop on VDD is under a quarter of the 32 mV share. The power behind
+these figures is given below.
+
+=====================  ========  =========================
+Part                   mW        Run
+=====================  ========  =========================
+total                  115.6     ``make signoff``, d9b4518
+macros                 48.6      ``make signoff``, d9b4518
+clock network          26.7      ``make signoff``, d9b4518
+leakage                0.02      ``make signoff``, d9b4518
+=====================  ========  =========================
+
+3.3 TopMetal2
+-------------
+
+TopMetal2 and TopVia2 belong to the chip. The block's GDS holds no shape on
+either, the kit's SRAM layouts included, and its fill stops at TopMetal1. The
+chip's TopMetal2 straps over the block must keep the kit's rules for that
+layer, of which the width and spacing rules are given below (the kit's layout
+rules, section 5.25, and its KLayout DRC deck).
+
+==========  =======  ==============================================================
+Rule        Value    Applies to
+==========  =======  ==============================================================
+TM2.a       2.00 um  minimum TopMetal2 width
+TM2.b       2.00 um  minimum TopMetal2 space or notch
+TM2.bR      5.00 um  minimum space between TopMetal2 lines where at least one line
+                     is wider than 5.0 um and the parallel run is longer than
+                     50.0 um
+==========  =======  ==============================================================
+
+TM2.bR is one of the kit's recommended rules, which its DRC deck checks unless
+they are switched off. The block adds no TopMetal2 to the layer's global
+density (TM2.c and TM2.d, 25% to 70%), so the chip's straps and fill must
+provide it over the block's 4.63 mm2.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The block has two clocks, both entering at the west edge, asynchronous to
+each other. Every crossing between them goes through a synchroniser inside
+the block, so the chip needs no relation between them. Their periods in each
+mode are given below.
+
+=========  ============================  =========  ==================
+Clock      ``func``                      ``shift``  Uncertainty
+                                                    (hold, setup)
+=========  ============================  =========  ==================
+``clk``    7.2338 ns (138.24 MHz)        50 ns      0.04 ns, 0.21 ns
+``pclk``   20 ns (50 MHz)                50 ns      0.04 ns, 0.21 ns
+=========  ============================  =========  ==================
+
+The block's own trees reach its registers after the delays below, given as
+the mean arrival at the port registers, from which the port budgets of
+section 4.3 count. The chip's clock tree must allow for them. Skew is the
+largest distance of a port register from that mean.
+
+=========  ==============  ========  ========  ========  ==========  ======  =========================
+Clock      Port registers  Slow      Typical   Fast      Skew, slow  Limit   Run
+=========  ==============  ========  ========  ========  ==========  ======  =========================
+``clk``    439             3.072 ns  1.903 ns  1.256 ns  0.413 ns    0.5 ns  ``make signoff``, d9b4518
+``pclk``   62              1.126 ns  0.698 ns  0.458 ns  0.036 ns    0.6 ns  ``make signoff``, d9b4518
+=========  ==============  ========  ========  ========  ==========  ======  =========================
+
+The skew limit is 3% of the period or 500 ps, whichever is larger, because
+the block has macros.
+
+4.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchroniser on their own clock. Their minimum lengths are those of
+the interface specification (sections 7.1 and 7.2), given below with the
+constraint on the path from the pin.
+
+===========  =========  ================================  ===================================
+Reset        Clock      Minimum length                    Path from the pin
+===========  =========  ================================  ===================================
+``rst_n``    ``clk``    100 ns with both clocks running   at most one ``clk`` period to the
+                                                          synchroniser, no hold check
+``presetn``  ``pclk``   100 ns with both clocks running   at most one ``pclk`` period to the
+                                                          synchroniser, no hold check
+===========  =========  ================================  ===================================
+
+Either reset may be asserted alone or with the other, in any order (interface
+specification, section 7.3). While ``rst_n`` is asserted and for two ``clk``
+edges after its release, ``hist_ready``, ``cand_ready`` and ``res_valid`` are
+low. In ``test_mode`` the synchronisers are bypassed and both pins reach the
+flops directly.
+
+4.3 Port budgets
+----------------
+
+The port budgets are the specification's limits, set by the SDC and checked
+by the sign-off configuration. A delay counts from the mean arrival of the
+port's clock at the block's port registers (section 4.1), not from the clock
+pin. The budgets are given below.
+
+===================  ==============================================  ========  ============  ============  =======
+Group                Ports                                           Clock     Input delay   Output delay  Modes
+                                                                               min, max      min, max
+===================  ==============================================  ========  ============  ============  =======
+stream inputs        ``hist_valid``, ``hist_data``, ``hist_sof``,    ``clk``   0.0, 2.8 ns                 func
+                     ``hist_eof``, ``cand_valid``, ``cand_data``,
+                     ``cand_sof``, ``res_ready``
+stream outputs       ``hist_ready``, ``cand_ready``, ``res_valid``,  ``clk``                 0.0, 3.5 ns   func
+                     ``res_data``, ``res_sof``, ``res_eof``
+APB inputs           ``apb_psel``, ``apb_penable``, ``apb_pwrite``,  ``pclk``  0.0, 11.0 ns                func
+                     ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+                     ``apb_pprot``
+APB outputs          ``apb_prdata``, ``apb_pready``,                 ``pclk``                0.0, 11.0 ns  func
+                     ``apb_pslverr``
+scan, chains 0 to 6  ``scan_in[6:0]``, ``scan_out[6:0]``             ``clk``   0.0, 10.0 ns  0.0, 10.0 ns  shift
+scan, chain 7        ``scan_in[7]``, ``scan_out[7]``                 ``pclk``  0.0, 10.0 ns  0.0, 10.0 ns  shift
+===================  ==============================================  ========  ============  ============  =======
+
+A stream input may therefore arrive up to 2.8 ns after the block's mean
+register edge, and a stream output leaves the chip 3.5 ns for its own path
+and setup before the next edge. The minimum delays of 0.0 ns assume that the
+chip clocks its registers on these paths at the block's mean arrival. A
+difference between the two arrivals moves setup and hold margin across the
+boundary, and the chip's timing must cover it. The scan budgets are a fifth of
+the 50 ns shift period. In ``func`` the SDC keeps a fifth of the ``clk``
+period (1.447 ns) on the scan ports, only so that every port has a clock,
+and the sign-off configuration requires at least 1.4 ns there.
+
+The slack left at the ports by the last sign-off run is given below, in mode
+``func``.
+
+========================  ========  ========  ========  =========================
+Check                     Slow      Typical   Fast      Run
+========================  ========  ========  ========  =========================
+output setup, worst port  1.272 ns  2.162 ns  2.668 ns  ``make signoff``, d9b4518
+output hold, worst port   0.262 ns  0.152 ns  0.095 ns  ``make signoff``, d9b4518
+========================  ========  ========  ========  =========================
+
+4.4 Drive and load
+------------------
+
+The SDC assumes the surroundings below at every port. A weaker driver or a
+larger load than these is outside what was signed off.
+
+================================  ==================================================
+Item                              Value
+================================  ==================================================
+driving cell, every input         ``sg13g2_buf_4`` (pin X), clocks included
+load, every output                20 fF, one input of about 3 fF with some 100 um of
+                                  route
+maximum transition                1.2 ns on data, 0.5 ns on clock paths
+maximum fanout                    8
+on-chip variation                 5% early and late derate on cells and nets
+================================  ==================================================
+
+Every port that switches has a buffer of its own inside the block
+(``make signoff``, d9b4518).
+
+5 Scan chains and test mode
+===========================
+
+Scan flops replace every flop, and eight chains are stitched by location
+after global placement. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``pclk``, so no chain mixes the clocks and none needs a lockup latch. The
+chains are given below, with their lengths as traced from the final netlist
+and shifted in simulation by ``check-scan-shift``.
+
+=====  ========  ===============  ================  =====  =========================
+Chain  Clock     Input            Output            Flops  Run
+=====  ========  ===============  ================  =====  =========================
+0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  ``make signoff``, d9b4518
+1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  ``make signoff``, d9b4518
+2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  ``make signoff``, d9b4518
+3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  ``make signoff``, d9b4518
+4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  ``make signoff``, d9b4518
+5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  ``make signoff``, d9b4518
+6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  ``make signoff``, d9b4518
+7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    ``make signoff``, d9b4518
+=====  ========  ===============  ================  =====  =========================
+
+In shift mode the tester drives both clocks at 50 ns (20 MHz), so the longest
+chain loads in 1,061 cycles or 53.05 us. The two modes differ as given below.
+
+============================  ======================================  ======================================
+Item                          ``func``                                ``shift``
+============================  ======================================  ======================================
+``scan_en``, ``test_mode``    both held at 0                          both held at 1
+clock periods                 7.2338 ns and 20 ns                     50 ns on both clocks
+scan port budgets             1.447 ns, no timed path                 10.0 ns from the chain's clock
+clock gates                   opened by their enables                 held open by ``scan_en``
+reset synchronisers           in use                                  bypassed, pins reach the flops
+``scan_out``                  held low (gated by ``scan_en``)         last flop of the chain
+============================  ======================================  ======================================
+
+The chip must hold ``scan_en`` and ``test_mode`` low in functional use
+(interface specification, section 1.2). The timing of the shift mode in the
+last sign-off run is given below.
+
+==============  ==========  ==========  ==========  =========================
+Slack           Slow        Typical     Fast        Run
+==============  ==========  ==========  ==========  =========================
+setup           +33.484 ns  +35.649 ns  +36.840 ns  ``make signoff``, d9b4518
+hold            +0.040 ns   +0.005 ns   +0.025 ns   ``make signoff``, d9b4518
+==============  ==========  ==========  ==========  =========================
+
+Only shift is a sign-off mode. The capture cycle between loads (``scan_en``
+low, ``test_mode`` high) has no mode of its own and is not timed.
+
+6 Revisions
+===========
+
+Two revisions are signed off, each under its own configuration, which
+includes the locked limits of its name (design specification, section 8).
+Their limits are given below.
+
+==========================  ====================================  ====================================
+Item                        Rev A                                 Rev B
+==========================  ====================================  ====================================
+design                      RTL to GDS, on the RTL of 9d53a8e     an ECO script on Rev A's routed
+                                                                  database, with no functional change
+hold uncertainty            40 ps                                 60 ps
+data slew                   1.2 ns                                0.8 ns
+clock slew                  0.5 ns                                0.5 ns
+static IR drop              3% per rail                           3% per rail
+held as they are            not applicable                        clock tree, macros, pins and power
+                                                                  grid, and the placement of existing
+                                                                  cells except legalisation
+changes allowed             not applicable                        at most 4% of the instances added or
+                                                                  resized, hold buffers under 10% of
+                                                                  the standard-cell area
+setup                       slack 0 or better in both modes       slack 0 or better in both modes
+equivalence                 to the frozen RTL                     to the frozen RTL
+==========================  ====================================  ====================================
+
+Rev B holds the pins, macros and power grid of Rev A, so both revisions share
+the outline, pins and supply straps of sections 1 to 3. To leave Rev B room,
+Rev A's hold repair gives the macro data and address inputs at least 70 ps of
+hold margin (design specification, section 8.3). The figures of each revision
+are given below.
+
+==============================  ===================================  =========================  ============================
+Figure                          Rev A                                Run                        Rev B
+==============================  ===================================  =========================  ============================
+setup slack, ``func``, slow     +0.008 ns                            ``make signoff``, d9b4518  see the Rev B run record
+hold slack, worst corner        +0.005 ns (typical)                  ``make signoff``, d9b4518  see the Rev B run record
+hold margin at macro inputs     80 ps over 40 ps (70 ps needed)      finish stage, d9b4518      see the Rev B run record
+macro pins over a limit         2 (section 8)                        ``make signoff``, d9b4518  see the Rev B run record
+instances added or resized      not applicable                       none                       see the Rev B run record
+hold-buffer area                not applicable                       none                       see the Rev B run record
+static IR drop, VDD             0.62%                                ``make signoff``, d9b4518  see the Rev B run record
+power, ``workload``             115.6 mW                             ``make signoff``, d9b4518  see the Rev B run record
+verdict                         ``SIGNOFF FAIL``, not signed off     ``make signoff``, d9b4518  see the Rev B run record
+==============================  ===================================  =========================  ============================
+
+Rev B has not been started, and no run of it exists yet.
+
+7 Views and how to build them
+=============================
+
+``make views`` builds the views of each revision under
+``build/views/<revision>/`` from the committed sources and that revision's
+final database. Views are built, never committed, as for every netlist,
+layout and parasitics file of the project. The views are given below.
+
+=================  ================================  ======================================
+View               Corners or modes                  Content
+=================  ================================  ======================================
+GDS                one                               the final layout with fill, no
+                                                     TopMetal2
+LEF abstract       one                               outline, signal pins of section 2,
+                                                     TopMetal1 supply pins of section 3,
+                                                     obstructions
+Liberty            slow_1p08V_125C, typ_1p20V_25C,   port timing of the block, one file a
+                   fast_1p32V_m40C                   corner
+Verilog netlist    with and without supply pins      the final netlist
+SPEF               slow, typical, fast               parasitics of the final layout
+SDC                ``func``, ``shift``               the block's constraints by mode
+=================  ================================  ======================================
+
+Each Liberty view is written in a session of its own with one corner loaded.
+With several corners in one session, every view gets the slow corner's
+clock-to-output, which would hide hold misses at the chip. The SDC read for
+the Liberty views leaves out ``set_driving_cell``, because the timing model
+counts the clock port's driving cell into every arc and would make hold at
+the chip look better than flat timing shows. The driver and load of section
+4.4 are the chip's to time. The chip's clock tree must allow for the latency
+that the Liberty views give.
+
+8 Open items
+============
+
+The items below are open in the last sign-off run, as the pending list and
+the targets table of the README give them.
+
+=====================  ================================  =====================  ====================  ==================================
+Item                   Where                             Limit                  Figure                Run
+=====================  ================================  =====================  ====================  ==================================
+macro pin slew         ``A_DIN[33]`` of                  0.5952 ns, the kit's   0.6714 ns at slow     ``make signoff``, d9b4518
+                       ``g_slot[0].g_bank[3]``           Liberty                                      (electrical)
+macro pin load         ``A_DOUT[1]`` of                  64 fF, the kit's       65.68 fF at slow      ``make signoff``, d9b4518
+                       ``g_slot[2].g_bank[0]``           Liberty                                      (electrical)
+clock-pin slew         ``u_cand_store.read_word[5]``     150 ps at typical      152.25 ps             ``make signoff``, d9b4518
+                                                                                                      (clocks)
+clock-tree slew        ``clkbuf_leaf_8_clk/A``           0.5 ns                 0.528 ns at slow      ``make signoff``, d9b4518
+                                                                                                      (``check-clock-tree``)
+Rev B                  the whole revision                60 ps hold, 0.8 ns     not started           no run
+                                                         slew, at most 4%
+                                                         changed
+views                  ``make views``                    built for each         not in the Makefile   no run
+                                                         revision               yet, no view built
+=====================  ================================  =====================  ====================  ==================================
+
+The run record of the third pass also names the weaknesses below, which no
+sign-off limit tracks.
+
+=================  ==============================================  =================================  =========================
+Weakness           Detail                                          Figure                             Run
+=================  ==============================================  =================================  =========================
+setup margin       rests on the routing of a few broadcast nets    +0.008 ns, and a third ECO pass    ``make signoff``, d9b4518
+                                                                   of 13 cells moved it by 50 ps      and 5cc476a
+broadcast slew     the channel broadcasts are not held to Rev B's  17 to 23 standard-cell pins over   ``make signoff``, d9b4518
+                   0.8 ns in the flow's view (design review R8)    0.8 ns
+gated trees        not balanced against the register tree          2.73 to 4.57 ns against 2.91 to    ``make signoff``, d9b4518
+                                                                   3.56 ns at slow
+``net31519``       routed in pieces in two of three routings, so   whole in the final database        ``make signoff``, d9b4518
+                   a later routing may split it again
+=================  ==============================================  =================================  =========================
