@@ -111,6 +111,11 @@ random, seed 2                12 of 12            12 of 12
 random, seed 3                12 of 12            12 of 12
 ============================  ==================  ==================
 
+At seed 1 the run ``edges`` of 99665ba now ends::
+
+    INFO test edges: 6935 clk edges, 65 timer slots, 320 results, stalled cycles: 0 histogram, 1869 list, 0 result
+    BENCH PASS
+
 2 The four surviving mutants
 ============================
 
