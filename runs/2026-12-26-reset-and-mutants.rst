@@ -72,10 +72,10 @@ clock edge while the reset is low. A register behind a clock gate whose
 enable is itself held low by the reset received no event at all.
 
 In silicon the asynchronous reset is a level and clears these registers
-whatever their start, and the sign-off command's gate-level runs, which
-model that, passed from three random states and from all ones in ``make
-signoff`` on d9b4518. The RTL is therefore left as it is, and the cause lies in
-the order of the bench's power-up.
+whatever their start. The sign-off command's gate-level runs give every flop
+an event at power-on, and they passed from three random states and from all
+ones in ``make signoff`` on d9b4518. The RTL is correct as it stands and is
+left unchanged. The cause lies in the order of the bench's power-up.
 
 1.4 Fix
 -------
@@ -84,8 +84,8 @@ Power-up now holds both resets released until ``pclk`` has risen three
 times, which also gives ``clk`` six edges, and then asserts both at a moment
 clear of every clock edge, with the same 200 ns length as before. Each
 synchroniser then holds 1 and its output falls with the pin. The core
-monitor ignores the ports until the reset is asserted, because the design
-runs from its random state until then.
+monitor ignores the ports until the power-up reset has been asserted,
+because the design runs from its random state until then.
 
 ``reset_core``, ``reset_apb`` and ``reset_both`` now start from random
 power-up states (seeds 1, 4 and 5 in their plusargs) and check the register
@@ -169,9 +169,19 @@ minimum copy without the reload by ``group_first``                      step 9 (
 
 The first variant confirms that survivor 6 shows only when the APB reset
 ends with ``clk`` stopped, which section 7.2 of the interface specification
-excludes. The second shows that the sequencer reaches the reads of
-``slot_judge`` in the harness. Each proof runs from ``formal/`` with a work
-folder outside the repository::
+excludes. A variant for survivor 107 that adds the same copy for
+``stage_count``, which does change at the pulse, was left to ``abc pdr`` for
+about 20 minutes without an answer, because the first ranking pulse comes
+only after 65 slots of 16 cycles. The harness was therefore also simulated
+with Verilator for 400,000 cycles of random inputs and rare resets, outside
+the repository. All assertions held, with 6,926 reads of ``stage_missing``,
+158,098 reads of ``slot_judge`` and 7,218 ambient takes, so every read that
+the proof guards is reached. The same simulation of the ``stage_count``
+variant stopped at the first read at which the two differ, in cycle 7,530::
+
+    [75305] %Error: psr_stale_state.sv:305: Assertion failed in harness_tb.dut: 'assert' failed.
+
+Each proof runs from ``formal/`` with a work folder outside the repository::
 
     sby -f -d WORK/set_ack_reset psr_set_ack_reset.sby
     sby -f -d WORK/stale_state psr_stale_state.sby
@@ -194,7 +204,9 @@ The bench column is the bench check of ``signoff run --only design,bench -j
 4`` on each commit, run one after the other under the same load from other
 jobs. The twelve runs themselves took 5.94 and 5.83 s. The rest is the
 Verilator build, so the change costs no measurable time. On a quieter machine
-at the start of the session the bench check of 6b32311 took 43 s.
+an hour earlier the bench check of 6b32311 took 43 s. The whole check was
+repeated on the merge 0d81782 with main, with the same figures and the same
+four survivors.
 
 3 Open points
 =============
@@ -204,10 +216,8 @@ at the start of the session the bench check of 6b32311 took 43 s.
 - Proof 6 holds only under the reset model, three rises of each clock after
   the request ends, which is less than the 100 ns of the interface
   specification gives at the rated clocks.
-- The failing variant for survivor 107 was not completed: the first ranking
-  pulse lies about 65 slots after the first pixel, and ``abc pdr`` had not
-  reached it when this record was written. The reads of ``stage_missing`` in
-  the harness are reached only as far as the ``slot_judge`` variant shows.
+- The variant for survivor 107 failed in simulation only. No formal
+  counterexample was found for it in the time given.
 - Which register powers up at 0 for a seed belongs to this Verilator
   version. Another version can move the three seeds to states in which both
   synchronisers power up at 1, and the runs would then pass with either
