@@ -24,7 +24,7 @@ VIEWS_LIBERTY_NAMES  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_SCRIPTS        = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/views_liberty.tcl \
                        $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/views.mk
 
-.PHONY: views
+.PHONY: views check-views
 .PRECIOUS: $(VIEWS_WORK)/%/inputs.sha $(VIEWS_WORK)/%/views.done
 
 # Every revision is tried, and the target fails at the end if any failed
@@ -34,6 +34,13 @@ views:
 	    $(MAKE) --no-print-directory views-$$revision || failed="$$failed $$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make views: failed:$$failed"; exit 1; fi
+
+check-views:
+	@failed=""; \
+	for revision in $(VIEWS_REVISIONS); do \
+	    $(MAKE) --no-print-directory check-views-$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make check-views: failed:$$failed"; exit 1; fi
 
 views-%: $(VIEWS_WORK)/%/views.done
 	@echo "views of $*: $(VIEWS_OUT_$*)"
@@ -88,3 +95,13 @@ $(VIEWS_WORK)/%/views.done: $(VIEWS_WORK)/%/inputs.sha
 	done
 	cp $(VIEWS_DESIGN_$*)/8_final.gds $(VIEWS_OUT_$*)/$(RTL_TOP).gds
 	@touch $@
+
+# ------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------
+
+check-views-%:
+	$(PYTHON_EXE) scripts/check_views.py --top $(RTL_TOP) --def $(VIEWS_DESIGN_$*)/8_final.def \
+	    --views $(VIEWS_OUT_$*) --settings $(FLOW_DIR)/settings.tcl \
+	    --modes $(basename $(notdir $(VIEWS_SDC_$*))) --spef-corners $(VIEWS_CORNERS) \
+	    --liberty-corners $(VIEWS_LIBERTY_NAMES)
