@@ -82,8 +82,7 @@ views_session = BUILD_DIR=$(VIEWS_WORK)/$(1) SDC_FILE=$(4) FLOW_THREADS=$(VIEWS_
 # Abstract, netlists and parasitics first, since the constraints and the
 # timing models read the parasitics.
 $(VIEWS_WORK)/%/views.done: $(VIEWS_WORK)/%/inputs.sha
-	@rm -f $@
-	rm -rf $(VIEWS_OUT_$*)
+	@rm -f $@ $(VIEWS_OUT_$*)/$(RTL_TOP).* $(VIEWS_OUT_$*)/$(RTL_TOP)_*
 	@mkdir -p $(VIEWS_OUT_$*) $(VIEWS_WORK)/$*/logs
 	$(call views_session,$*,views.tcl,layout,$(firstword $(VIEWS_SDC_$*)))
 	for sdc in $(VIEWS_SDC_$*); do \

@@ -96,6 +96,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 if {$voltage_maps eq ""} { error "no supply ports in the database" }
 regsub {\n  nom_voltage\s*:\s*[0-9.]+;\n} $text "&$voltage_maps" text
+
+# The model's area sums the leaf cells, fillers included. A hard block's
+# area is its footprint, so the die's replaces it.
+set die [[ord::get_db_block] getDieArea]
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+if {[regsub {\n(\s*)area\s*:\s*[0-9.]+\s*;?[ \t]*\n} $text [format "\n\\1area : %.3f;\n" $die_area] text] != 1} {
+    error "no cell area in $model_file"
+}
 set out [open $model_file w]
 puts -nonewline $out $text
 close $out

@@ -413,6 +413,10 @@ def check_liberty(name, lib_file, design, top, clocks, corner):
     problems = [] if pg_pins == expected else ["pg_pins %s, expected %s" % (pg_pins, expected)]
     result(name + ":supply", bool(supplies) and not problems, "; ".join(problems) or "%s as pg_pins" % ", ".join(sorted(supplies)))
 
+    die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    area = float(cell["attrs"].get("area", "nan"))
+    result(name + ":area", abs(area - die_area) < 0.01, "area %.3f um2 against the die's %.3f" % (area, die_area))
+
     condition = re.match(r"^[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$", corner)
     voltage = float("%s.%s" % condition.group(1, 2))
     temperature = float(condition.group(4)) * (-1 if condition.group(3) else 1)
@@ -420,6 +424,24 @@ def check_liberty(name, lib_file, design, top, clocks, corner):
     result(name + ":corner", found == (voltage, temperature),
            "nominal %.2f V %.0f C for the corner's %.2f V %.0f C" % (found + (voltage, temperature)))
     return pins
+
+
+def check_timer_reads(name, lib_files, top):
+    """OpenSTA reads every model and finds the cell's pins."""
+    import subprocess
+    import tempfile
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        for lib_file in lib_files:
+            script.write("read_liberty {%s}\n" % lib_file)
+        script.write('foreach cell [get_lib_cells */%s] { puts "read [get_full_name $cell] [llength [get_lib_pins -of_objects $cell]]" }\n' % top)
+        script.flush()
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script.name],
+                             capture_output=True, text=True, timeout=600)
+    lines = [line for line in run.stdout.splitlines() if line.startswith("read ")]
+    errors = [line for line in (run.stdout + run.stderr).splitlines() if line.startswith("Error")]
+    ok = run.returncode == 0 and not errors and len(lines) == len(lib_files)
+    detail = "; ".join(errors[:3]) if errors else ", ".join(lines)
+    result(name, ok, "sta exit %d: %s" % (run.returncode, detail or "no cell %s read" % top))
 
 
 def clock_to_output(pins):
@@ -618,6 +640,8 @@ def main():
         def liberty(name, corner=corner):
             models[corner] = check_liberty(name, view("_%s.lib" % corner), design, top, arguments.clocks, corner)
         check("lib_" + corner.split("_")[0], liberty)
+    check("lib_read", lambda name: check_timer_reads(
+        name, [view("_%s.lib" % corner) for corner in arguments.liberty_corners], top))
     check("lib_corners", lambda name: check_corner_order(name, models))
 
     scales = {}
