@@ -204,7 +204,7 @@ The bench column is the bench check of ``signoff run --only design,bench -j
 4`` on each commit, run one after the other under the same load from other
 jobs. The twelve runs themselves took 5.94 and 5.83 s. The rest is the
 Verilator build, so the change costs no measurable time. On a quieter machine
-an hour earlier the bench check of 6b32311 took 43 s. The whole check was
+the bench check took 43 s both on 6b32311 and on the later merge 7421bdc. The whole check was
 repeated on the merge 0d81782 with main, with the same figures and the same
 four survivors.
 
