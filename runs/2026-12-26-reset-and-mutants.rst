@@ -203,19 +203,19 @@ Commit     All           Control       Lines                 Branches           
 The bench column is the bench check of ``signoff run --only design,bench -j
 4`` on each commit, run one after the other under the same load from other
 jobs. The twelve runs themselves took 5.94 and 5.83 s. The rest is the
-Verilator build, so the change costs no measurable time. On a quieter machine
-the bench check took 43 s both on 6b32311 and on the later merge 7421bdc. The whole check was
-repeated on the merge 0d81782 with main, with the same figures and the same
-four survivors.
+Verilator build, so the change costs no measurable time. On a quieter
+machine the bench check took 43 s both on 6b32311 and on the later merge
+7421bdc. The whole check was repeated on the merge 0d81782 with main, with
+the same figures and the same four survivors.
 
 3 Open points
 =============
 
 - The proofs are run by hand with ``sby``. Neither ``make`` nor the sign-off
   command runs them, and the command still lists the four survivors.
-- Proof 6 holds only under the reset model, three rises of each clock after
-  the request ends, which is less than the 100 ns of the interface
-  specification gives at the rated clocks.
+- Proof 6 holds only under its reset model, three rises of each clock after
+  the request ends. That asks for fewer clock edges than the 100 ns of the
+  interface specification gives at the rated clocks.
 - The variant for survivor 107 failed in simulation only. No formal
   counterexample was found for it in the time given.
 - Which register powers up at 0 for a seed belongs to this Verilator
