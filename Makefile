@@ -17,6 +17,7 @@ include model/model.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include flow/views.mk
+include formal/formal.mk
 
 .PHONY: help test ci ci-flow ci-early signoff check-power-sources
 
@@ -52,7 +53,7 @@ ci-early: place
 # the final layout, then every check of the command. A failing own check does
 # not stop the command's run; the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout
+PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
 
 signoff: $(BUILD_DIR)/8_final.gds
 	@failed=""; \
