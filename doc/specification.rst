@@ -372,6 +372,53 @@ frame therefore does not reach those pixels, and a set sent again after
 ``rst_n`` is in place before the first frame after the reset is judged
 (section 5.4 of the interface specification).
 
+4.5 Clock tree
+--------------
+
+The ``clk`` tree is built in three groups of sinks, whose arrivals are
+balanced against each other at the slow corner.
+
+==================  =====  ================================================
+Group               Sinks  Clocking
+==================  =====  ================================================
+register tree       3,075  H-tree from the root in the spine, leaf clusters
+                           of 8 flops within 60 um
+gated trees         4,351  45 clock gates (12 tiles x 3, the sequencer's
+                           window, the APB counters and snapshot), each
+                           with a tree of its own below it
+macro clock pins    14     one buffer beside each ``A_CLK``, driven by a
+                           branch of the register tree one level above a
+                           leaf
+==================  =====  ================================================
+
+``clk`` enters at the west edge in the north band. The root buffer is a
+``sg13g2_buf_16`` and the tree buffers are ``sg13g2_buf_8``, on Metal2 to
+Metal5 without a non-default rule. Wires are buffered every 300 um, and no
+clock load lies more than 400 um from its driver (longer branches get a
+repeater halfway). The kit's fanout limit of 8 holds at every tree buffer,
+and a clock gate (``sg13g2_slgcp_1``, which drives weakly) drives only one
+buffer placed beside it.
+
+The clock gates are clocked from a tree of their own from the same root,
+in pairs within 200 um. The tree builder balances the insertion delay of
+the gated trees against the register tree with delay buffers at the
+register tree's root. The macros leave the tree builder, because it gives
+them a separate sparse tree with long wires, and are hung on the register
+tree afterwards. Their clock pins are held to 0.35 ns of slew (section 3.1).
+
+The flow's own targets at the slow corner, under the sign-off limits, are
+listed below. No deliberate skew between the groups is used.
+
+=================================================  ==========
+Item                                               Target
+=================================================  ==========
+slew at every clock-tree pin                       0.45 ns
+slew at every register clock pin, typical corner   140 ps
+insertion delay                                    2.5 ns
+spread of the group means (tile trees, register
+tree, macro clock pins)                            0.3 ns
+=================================================  ==========
+
 5 Scan and clock gating
 =======================
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 read_checkpoint 7_eco
 
@@ -46,6 +47,9 @@ foreach corner $corners {
 
 report_stage 8_final
 report_clock_skew > $report_dir/8_final.skew.txt
+set out [open $report_dir/8_final.clock_groups.txt w]
+report_clock_groups clk "8_final, extracted, latest of both corners" $out
+close $out
 
 # Design review R8: hold slack at the macro inputs. The flow's constraints
 # hold the macro clock pins to 0.08 ns of hold uncertainty where sign-off's

@@ -85,7 +85,7 @@ $(eval $(call openroad_stage,floorplan,$(BUILD_DIR)/1_synth.v,floorplan.tcl,,2_f
 $(eval $(call openroad_stage,scan,$(BUILD_DIR)/2_floorplan.odb,scan.tcl,,3_scan.odb))
 $(eval $(call openroad_stage,pdn,$(BUILD_DIR)/3_scan.odb,pdn.tcl,,4_pdn.odb))
 $(eval $(call openroad_stage,place,$(BUILD_DIR)/4_pdn.odb,place.tcl,$(FLOW_DIR)/scan.tcl,5_place.odb))
-$(eval $(call openroad_stage,cts,$(BUILD_DIR)/5_place.odb,cts.tcl,,6_cts.odb))
+$(eval $(call openroad_stage,cts,$(BUILD_DIR)/5_place.odb,cts.tcl,$(FLOW_DIR)/clock_groups.tcl,6_cts.odb))
 $(eval $(call openroad_stage,groute,$(BUILD_DIR)/6_cts.odb,groute.tcl,,7_groute.odb))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/7_groute.odb,route.tcl,,7_route.odb))
 
@@ -99,7 +99,7 @@ $(BUILD_DIR)/7_route.spef: $(STAMPS)/extract_route.sha
 	EXTRACT_STAGE=7_route $(OPENROAD_RUN) $(FLOW_DIR)/extract.tcl > $(LOGS)/7_route_extract.log 2>&1 || (tail -30 $(LOGS)/7_route_extract.log; exit 1)
 
 $(eval $(call openroad_stage,eco,$(BUILD_DIR)/7_route.spef,eco.tcl,$(BUILD_DIR)/7_route.odb $(FLOW_DIR)/extract.tcl,7_eco.odb))
-$(eval $(call openroad_stage,finish,$(BUILD_DIR)/7_eco.odb,finish.tcl,$(FLOW_DIR)/extract.tcl,8_final.odb))
+$(eval $(call openroad_stage,finish,$(BUILD_DIR)/7_eco.odb,finish.tcl,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_groups.tcl,8_final.odb))
 
 $(STAMPS)/gds.sha: $(BUILD_DIR)/8_final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/8_final.def $(FLOW_DIR)/klayout_gds.py)

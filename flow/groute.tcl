@@ -28,7 +28,7 @@ report_stage 7_groute_initial
 # macro inputs (0.595 ns at the slow corner). Repair here keeps 20% in hand.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/7_groute.congestion_after_setup.rpt
