@@ -667,13 +667,15 @@ instances against the 4%.
 --------------
 
 RTL freeze is declared on the RTL of commit 9d53a8e: the files under
-``rtl/`` and ``design.json`` as that commit left them, unchanged since. The
-first full pass to GDS and the whole sign-off run on it
-(``runs/2026-12-26-first-full-pass.rst``), and the second pass with the
-routed ECO (``runs/2026-12-26-eco-pass.rst``), ran on this RTL. Each of
-their misses was traced to the flow, none to the RTL, and coverage was
-98.8% of lines and branches. From here on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit message.
+``rtl/`` and the design part of ``design.json`` (top, files and clocks) as
+that commit left them, unchanged since. The bench list in ``design.json``
+changed once after it, when the three reset runs of section 9.2 were given
+random start states. The first full pass to GDS and the whole sign-off run
+on it (``runs/2026-12-26-first-full-pass.rst``), and the later passes, ran
+on this RTL. Each of their misses was traced to the flow or the testbench,
+none to the RTL, and coverage was 98.8% of lines and branches. From here on
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 9 Verification
 ==============

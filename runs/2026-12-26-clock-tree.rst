@@ -1,0 +1,119 @@
+.. ----------------------------------------------------------------
+.. 2026-12-26-clock-tree.rst  Fourth pass: clock tree and macro pins
+.. ----------------------------------------------------------------
+
+=========================================
+Fourth pass: clock tree and macro pins
+=========================================
+
+The third pass (``2026-12-26-eco-recovery.rst``) met setup by 8 ps and
+left four small misses: one register clock pin at 152.25 ps against 150 ps
+at the typical corner, one clock-tree pin at 0.528 ns in the project's own
+0.5 ns check, ``A_DIN[33]`` of ``g_slot[0].g_bank[3]`` at 0.6714 ns against
+its Liberty limit of 0.5952 ns and ``A_DOUT[1]`` of ``g_slot[2].g_bank[0]``
+at 65.68 fF against 64 fF. Their causes lie ahead of the ECO, in the clock
+tree and in the placement of the cells at the macro pins. This pass changes
+the clock-tree stage (``flow/cts.tcl``, ``flow/settings.tcl``) and keeps
+the RTL of 9d53a8e.
+
+What the reports showed
+=======================
+
+Clock arrival by group was read with ``scripts/report_clock_groups.tcl`` at
+the slow corner, on the clock-tree database of flow commit 089051e with
+placement estimates and on the final database of fd68ad4 with the flow's
+extraction. The register tree was 15 to 16 buffers deep, because the tree
+builder buffered its wires every 100 um across a 2.7 mm die. A register
+path from the third pass shows it::
+
+     0.273 ^ clk (in)
+     0.222    0.494 ^ delaybuf_41_clk/X (sg13g2_buf_8)
+     0.130    0.624 ^ delaybuf_42_clk/X (sg13g2_buf_8)
+     0.227    0.851 ^ delaybuf_43_clk/X (sg13g2_buf_8)
+     0.180    1.032 ^ clkbuf_regs_0_clk/X (sg13g2_buf_8)
+     0.111    1.142 ^ clkbuf_0_clk_regs/X (sg13g2_buf_8)
+     ...      (15 more levels of 0.11 to 0.13 ns)
+     0.124    2.935 ^ clkbuf_leaf_238_clk_regs/X (sg13g2_buf_8)
+
+The 45 clock gates of ``clk`` are the builder's insertion-delay sinks. They
+were clustered in fours over up to 1,569 um, and the builder's latency
+balancer then delayed the register tree by three delay buffers to match
+them. Where the builder stops dividing a region (8 sinks or fewer) it joins
+the sinks to the branch point directly, which gave the gates' tree stars up
+to 1 mm across. The 0.528 ns at ``clkbuf_leaf_8_clk/A`` sat on such a star.
+The flow's own edits after the tree split gated roots into twins on the
+gate's output net, so a ``sg13g2_slgcp_1`` drove up to four buffers, and
+hung each macro's clock buffer on the parent net of the nearest leaf, which
+put two macro buffers and a leaf buffer 240 to 390 um away on the net that
+clocks ``u_cand_store.read_word[5]``.
+
+At the macro pins, 896 ``A_DOUT`` capture flops stood up to 350 um from
+their pins (68 um on average), and the drivers of ``A_DIN``, ``A_ADDR`` and
+the controls up to 1,036 um away (563 um on average for ``A_DIN``). The
+65.68 fF at ``A_DOUT[1]`` of ``g_slot[2].g_bank[0]`` is the wire to a
+capture flop placed away from its pin, and the 0.6714 ns at ``A_DIN[33]``
+the wire from a broadcast buffer 84 um away.
+
+Changes
+=======
+
+* Wire segments of 300 um (100 um before) and a ``sg13g2_buf_16`` root. The
+  register tree is 8 to 9 buffers deep.
+* Clock gates clustered in pairs within 200 um (fours within 1,569 um).
+* A clock gate drives one buffer beside it. A gated root with more than 8
+  loads gets a level of branch buffers below it, where before its loads were
+  shared among twins on the gate's output.
+* A tree buffer's load further than 400 um from its driver and over
+  0.35 ns of slew on placement estimates gets a repeater halfway.
+* Each macro's clock buffer hangs on a parent net chosen by the distance
+  from the parent's driver, one macro to a net, within the fanout limit.
+* Before the tree, each capture flop moves under its ``A_DOUT`` pin and each
+  switching macro input gets a ``sg13g2_buf_2`` under its pin (1,046
+  buffers). Setup repair runs without buffer removal from then on.
+* Clock arrival by group is reported after the tree builder, after the
+  tree's own edits and at the final stage (``reports/8_final.clock_groups.txt``).
+
+Trials at the clock-tree stage
+==============================
+
+Each trial ran ``flow/cts.tcl`` on the placed database of flow commit
+089051e (copied), at the slow corner on placement estimates. The table
+gives the group means after the tree's own edits, in ns.
+
+=====  ===========================================  ========  ======  =======  ======  =====  ======  =========  ====
+Trial  Settings                                     Register  Window  Ambient  Capt.   Macro  Spread  Hold       WNS
+                                                    tree                                      (all)   buffers
+=====  ===========================================  ========  ======  =======  ======  =====  ======  =========  ====
+third  100 um, buf_8, gates in fours                3.264     3.353   3.536    3.253   3.462  1.585   712 [1]_   --
+A      300 um                                       stopped at the fanout split (a gated root with 32 loads)
+I      300 um, buf_16 tree, no insertion delay      2.329     3.163   3.157    3.110   2.433  1.318   --         --
+H      300 um, buf_16 tree, gates in pairs          2.741     2.898   3.008    2.779   2.829  0.743   131        +0.023
+J      300 um, buf_16 root, buf_8 tree, pairs       2.713     2.912   3.076    2.809   2.791  0.765   90         +0.023
+K      J with one buffer at each gate's output      2.713     2.813   3.023    2.793   2.790  0.779   --         +0.023
+M      K with repeaters on every branch > 400 um    2.978     2.809   3.009    2.795   3.129  0.893   145        +0.023
+N      K with repeaters on slow branches only       2.713     2.792   3.023    2.793   2.790  0.779   58         +0.023
+=====  ===========================================  ========  ======  =======  ======  =====  ======  =========  ====
+
+.. [1] delay cells after routing, from ``runs/2026-12-26-eco-recovery.rst``
+
+Trial H's all-``sg13g2_buf_16`` tree cost 101,031 um2 of clock buffers
+against 78,007 um2 for J's ``sg13g2_buf_8`` tree, for the same arrivals.
+Without the insertion-delay tree (I) the gated trees came 0.8 ns after
+the register tree. Repeaters on every long branch (M, 111 of them) made the
+register tree 0.27 ns later on average; only one load was over the slew
+bound in N. N is the stage as committed. On it the project's clock-tree
+check, with placement estimates at the slow corner, read 0.342 ns at the
+worst tree pin and a spread of 0.425 ns at the port registers.
+
+Hold repair on global-route parasitics was tried on trial H without the
+stage's own hold repair: the first global route took 127 s, and
+``repair_timing -hold`` on its parasitics had found 458 endpoints and
+inserted nothing after 13 minutes on one thread, when it was stopped. Hold
+is therefore still repaired at the tree on placement estimates, which the
+balanced tree makes closer to the routed result, and the routed ECO mends
+what routing moved.
+
+Full pass
+=========
+
+The full pass of commit fba581d and its sign-off are recorded below.
