@@ -456,8 +456,11 @@ proc split_nets_out {spef} {
 # One pass: repair, legalisation, routing of the touched nets, antennas
 # ------------------------------------------------------------------
 
+# Wires are held to the global-route stage's length (groute.tcl)
+set max_wire_um 800
+
 proc eco_pass {pass spef} {
-    global block master_before report_dir
+    global block master_before report_dir max_wire_um
 
     remove_fillers
     set split_nets [split_nets_out $spef]
@@ -469,11 +472,11 @@ proc eco_pass {pass spef} {
 
     # The incremental global route records every net that the repair
     # touches. It needs a global route to start from, which the database
-    # does not keep; the second pass starts from the first pass's.
-    if {$pass == 1} {
-        global_route -congestion_iterations 50 -allow_congestion \
-            -congestion_report_file $report_dir/7_eco.congestion.rpt
-    }
+    # does not keep. Each pass routes from scratch: reusing the first pass's
+    # route stopped a third pass with RSZ-0074, on a net whose old route no
+    # longer reached its pins.
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $report_dir/7_eco.congestion.rpt
     global_route -start_incremental
 
     # Nets that the repair changes get placement estimates; all others keep
@@ -496,7 +499,7 @@ proc eco_pass {pass spef} {
     # legalising them moved some by up to 130 um, so a second round repairs
     # again on the legal placement.
     for {set round 1} {$round <= 2} {incr round} {
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
         if {$round == 1} { hold_cell_recovery }
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
