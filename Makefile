@@ -16,6 +16,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include eco/revb.mk
 
 .PHONY: help test ci ci-flow ci-early signoff check-power-sources
 
