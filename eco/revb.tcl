@@ -258,9 +258,8 @@ proc limit_violators {} {
     return $pins
 }
 
-proc macro_pin_buffers {pass} {
+proc macro_pin_buffers {pass violators} {
     global block macro_pin_buffer macro_pin_reach
-    set violators [limit_violators]
     set added 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -280,8 +279,10 @@ proc macro_pin_buffers {pass} {
             set name revb_macro_pin_${pass}_$added
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] $name]
             set pin_net [odb::dbNet_create $block ${name}_net]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $pin_net
+            $inst setDoNotTouch 1
             if {[$iterm isInputSignal]} {
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $pin_net
@@ -299,6 +300,85 @@ proc macro_pin_buffers {pass} {
 }
 
 # ------------------------------------------------------------------
+# Repeaters on long nets
+# ------------------------------------------------------------------
+
+# repair_design judges a net by its driver's slew and its own wire estimate.
+# On Rev A's extraction thirteen inputs read 0.80 to 0.92 ns at the slow
+# corner on nets of 400 to 1,100 um from a buf_8, buf_4 or inv_4 whose own
+# slew was 0.31 to 0.69 ns: the wire's resistance makes the slew, and a
+# buffer beside the load would see the same wire. Each such net gets a
+# repeater halfway between its driver and its far loads, which it then
+# drives: every load farther from the driver than half the farthest
+# violating one, and the violating loads themselves. Macro pins stay on the
+# driver's side, since the macros are held.
+set repeater_cell  sg13g2_buf_8
+set repeater_reach [ord::microns_to_dbu 200]
+
+# Reports print names without escapes; brackets in a pattern must be escaped
+proc exact {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc long_net_repeaters {pass violators} {
+    global repeater_cell repeater_reach
+    set by_net {}
+    dict for {pin_name unused} $violators {
+        set pin [get_pins -quiet [exact $pin_name]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set db_net [$iterm getNet]
+        if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
+        set net [get_nets -of_objects $pin]
+        set net_of([get_full_name $net]) $net
+        dict lappend by_net [get_full_name $net] $pin
+    }
+    set added 0
+    dict for {net_name violating} $by_net {
+        set net $net_of($net_name)
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [iterm_centre [sta::sta_to_db_pin $driver]] dx dy
+        set far 0
+        foreach pin $violating {
+            lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+            set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$far < $repeater_reach} continue
+        set violating_names [lmap pin $violating { get_full_name $pin }]
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq $::antenna_cell || [$master isBlock]} continue
+            lassign [iterm_centre $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $far / 2 || [get_full_name $pin] in $violating_names} {
+                lappend loads $pin
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        set count [llength $loads]
+        set x [expr {($dx + $sum_x / $count) / 2}]
+        set y [expr {($dy + $sum_y / $count) / 2}]
+        set name revb_repeater_${pass}_$added
+        if {[catch {insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net} message]} {
+            puts "revb: no repeater on $net_name: $message"
+            continue
+        }
+        puts [format "revb: repeater on %s for %d of its loads, the farthest violating one %.0f um from the driver" \
+            $net_name $count [ord::dbu_to_microns $far]]
+        incr added
+    }
+    puts "revb: $added repeaters on long nets"
+}
+
+# ------------------------------------------------------------------
 # One pass: repair, legalisation, routing of the touched nets, antennas
 # ------------------------------------------------------------------
 
@@ -312,7 +392,10 @@ set hold_margin 0.02
 proc eco_pass {pass spef} {
     global block master_before report_dir hold_margin
 
+    # Pins over a limit on the pass's extraction. Once the diodes leave their
+    # nets, those nets are timed on placement estimates.
     remove_fillers
+    set violators [limit_violators]
     set split_nets [split_nets_out $spef]
     array unset master_before
     foreach inst [$block getInsts] {
@@ -335,8 +418,10 @@ proc eco_pass {pass spef} {
         repair_design -slew_margin 10 -cap_margin 10
         mark_changes slew
         if {$round == 1} {
-            macro_pin_buffers $pass
+            macro_pin_buffers $pass $violators
             mark_changes macro_pin
+            long_net_repeaters $pass $violators
+            mark_changes repeater
         }
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
             -skip_gate_cloning -repair_tns 100
@@ -440,7 +525,7 @@ proc pass_misses {spef} {
     return $misses
 }
 
-set eco_passes 2
+set eco_passes 3
 set spef $start_dir/8_final.spef
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     eco_pass $pass $spef
