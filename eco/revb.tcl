@@ -25,8 +25,21 @@ set spef_suffix(slow) .slow
 set spef_suffix(typ)  ""
 set spef_suffix(fast) .fast
 
+# REVB_RESUME=N starts at pass N from the checkpoint, extraction and record
+# of changes that pass N-1 left in the output folder.
+set first_pass 1
+if {[info exists ::env(REVB_RESUME)] && $::env(REVB_RESUME) ne ""} { set first_pass $::env(REVB_RESUME) }
+if {$first_pass > 1} {
+    set resume_stage revb_pass[expr {$first_pass - 1}]
+    set resume_record $build_dir/$resume_stage.changes.tcl
+}
+
 read_views
-read_db $start_dir/8_final.odb
+if {$first_pass > 1} {
+    read_db $build_dir/$resume_stage.odb
+} else {
+    read_db $start_dir/8_final.odb
+}
 set block [ord::get_db_block]
 
 # scan_en is left free, as in Rev A's flow, so that shift paths get hold
@@ -50,15 +63,23 @@ proc read_parasitics {stage dir} {
 read_revb_constraints
 set_route_layers
 set_dont_use $dont_use
-read_parasitics 8_final $start_dir
-report_stage revb_start
+if {$first_pass > 1} {
+    read_parasitics $resume_stage $build_dir
+} else {
+    read_parasitics 8_final $start_dir
+    report_stage revb_start
+}
 
 # ------------------------------------------------------------------
 # Frozen objects
 # ------------------------------------------------------------------
 
-# The clock tree (every clock net and its driver) and the macros stay as
-# Rev A left them; the pins and the grid are not touched by the repair.
+# The clock tree (every clock net and its driver) stays as Rev A left it.
+# The macros have no other size and stay placed; marked dont_touch, they
+# stopped repair_design on a net into them (RSZ-3006).
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setDoNotTouch 0 }
+}
 set frozen_nets  0
 set frozen_insts 0
 foreach net [$block getNets] {
@@ -72,13 +93,7 @@ foreach net [$block getNets] {
         }
     }
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setDoNotTouch 1
-        incr frozen_insts
-    }
-}
-puts "revb: $frozen_nets clock nets, $frozen_insts clock drivers and macros held"
+puts "revb: $frozen_nets clock nets and $frozen_insts clock drivers held"
 
 # ------------------------------------------------------------------
 # Macro data and address inputs
@@ -102,11 +117,13 @@ proc worst_hold {pin} {
 }
 
 set macro_pins [macro_data_pins]
-set start_macro_misses 0
-foreach pin $macro_pins {
-    if {[worst_hold $pin] < 0} { incr start_macro_misses }
+if {$first_pass == 1} {
+    set start_macro_misses 0
+    foreach pin $macro_pins {
+        if {[worst_hold $pin] < 0} { incr start_macro_misses }
+    }
+    puts "revb: [llength $macro_pins] macro data and address inputs, $start_macro_misses under Rev B's hold on Rev A's database"
 }
-puts "revb: [llength $macro_pins] macro data and address inputs, $start_macro_misses under Rev B's hold on Rev A's database"
 
 # ------------------------------------------------------------------
 # Metal fill
@@ -160,10 +177,14 @@ proc diodes_back {diodes} {
 # Masters at the start of Rev B, and the step that first added or resized
 # each cell since then
 array set start_master {}
-foreach inst [$block getInsts] {
-    set start_master([$inst getName]) [[$inst getMaster] getName]
-}
 array set cause {}
+if {$first_pass > 1} {
+    source $resume_record
+} else {
+    foreach inst [$block getInsts] {
+        set start_master([$inst getName]) [[$inst getMaster] getName]
+    }
+}
 
 proc mark_changes {step} {
     global block start_master cause
@@ -279,10 +300,8 @@ proc macro_pin_buffers {pass violators} {
             set name revb_macro_pin_${pass}_$added
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] $name]
             set pin_net [odb::dbNet_create $block ${name}_net]
-            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $pin_net
-            $inst setDoNotTouch 1
             if {[$iterm isInputSignal]} {
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $pin_net
@@ -311,7 +330,9 @@ proc macro_pin_buffers {pass violators} {
 # repeater halfway between its driver and its far loads, which it then
 # drives: every load farther from the driver than half the farthest
 # violating one, and the violating loads themselves. Macro pins stay on the
-# driver's side, since the macros are held.
+# driver's side, since the macros are held. The diodes beyond that half are
+# off their nets at this point; they join the repeater's net when they come
+# back, or the driver's wire would still run the whole way to them.
 set repeater_cell  sg13g2_buf_8
 set repeater_reach [ord::microns_to_dbu 200]
 
@@ -320,17 +341,28 @@ proc exact {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-proc long_net_repeaters {pass violators} {
+proc long_net_repeaters {pass violators diodes} {
     global repeater_cell repeater_reach
+    foreach diode $diodes {
+        lassign $diode iterm db_net
+        set diode_net($iterm) $db_net
+    }
+    set moved_diodes {}
     set by_net {}
     dict for {pin_name unused} $violators {
         set pin [get_pins -quiet [exact $pin_name]]
         if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-        set db_net [$iterm getNet]
+        if {[info exists diode_net($iterm)]} {
+            set db_net $diode_net($iterm)
+            set net [get_nets -quiet [$db_net getName]]
+            if {[llength $net] != 1} continue
+        } else {
+            set db_net [$iterm getNet]
+            set net [get_nets -of_objects $pin]
+        }
         if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
-        set net [get_nets -of_objects $pin]
         set net_of([get_full_name $net]) $net
         dict lappend by_net [get_full_name $net] $pin
     }
@@ -362,6 +394,7 @@ proc long_net_repeaters {pass violators} {
             }
         }
         set count [llength $loads]
+        if {!$count} continue
         set x [expr {($dx + $sum_x / $count) / 2}]
         set y [expr {($dy + $sum_y / $count) / 2}]
         set name revb_repeater_${pass}_$added
@@ -373,9 +406,34 @@ proc long_net_repeaters {pass violators} {
         }
         puts [format "revb: repeater on %s for %d of its loads, the farthest violating one %.0f um from the driver" \
             $net_name $count [ord::dbu_to_microns $far]]
+        set db_net [sta::sta_to_db_net $net]
+        set repeater_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        lappend moved_diodes [list $db_net $repeater_net $dx $dy [expr {$far / 2}]]
         incr added
     }
     puts "revb: $added repeaters on long nets"
+    return $moved_diodes
+}
+
+# Diodes beyond half a repeated net's length go to the repeater's net
+proc diodes_follow {diodes moved_diodes} {
+    set followed 0
+    set result {}
+    foreach diode $diodes {
+        lassign $diode iterm net
+        foreach move $moved_diodes {
+            lassign $move old_net new_net dx dy half
+            if {$net ne $old_net} continue
+            lassign [iterm_centre $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $half} {
+                set net $new_net
+                incr followed
+            }
+        }
+        lappend result [list $iterm $net]
+    }
+    puts "revb: $followed antenna diodes follow their loads to a repeater's net"
+    return $result
 }
 
 # ------------------------------------------------------------------
@@ -405,7 +463,7 @@ proc eco_pass {pass spef} {
 
     # The incremental global route needs a global route to start from,
     # which the database does not keep.
-    if {$pass == 1} {
+    if {$pass == $::first_pass} {
         global_route -congestion_iterations 50 -allow_congestion \
             -congestion_report_file $report_dir/revb.congestion.rpt
     }
@@ -420,7 +478,7 @@ proc eco_pass {pass spef} {
         if {$round == 1} {
             macro_pin_buffers $pass $violators
             mark_changes macro_pin
-            long_net_repeaters $pass $violators
+            set diodes [diodes_follow $diodes [long_net_repeaters $pass $violators $diodes]]
             mark_changes repeater
         }
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
@@ -527,10 +585,16 @@ proc pass_misses {spef} {
 
 set eco_passes 3
 set spef $start_dir/8_final.spef
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+if {$first_pass > 1} { set spef $build_dir/$resume_stage.spef }
+for {set pass $first_pass} {$pass <= $eco_passes} {incr pass} {
     eco_pass $pass $spef
     set stage revb_pass$pass
     write_db $build_dir/$stage.odb
+    set record [open $build_dir/$stage.changes.tcl w]
+    puts $record [list array set start_master [array get start_master]]
+    puts $record [list array set cause [array get cause]]
+    puts $record [list set start_macro_misses $start_macro_misses]
+    close $record
     exec env BUILD_DIR=$build_dir EXTRACT_STAGE=$stage openroad -exit -no_init -no_splash \
         -threads $threads $flow_dir/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
     read_parasitics $stage $build_dir
