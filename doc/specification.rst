@@ -372,6 +372,53 @@ frame therefore does not reach those pixels, and a set sent again after
 ``rst_n`` is in place before the first frame after the reset is judged
 (section 5.4 of the interface specification).
 
+4.5 Clock tree
+--------------
+
+The ``clk`` tree is built in three groups of sinks, whose arrivals are
+balanced against each other at the slow corner.
+
+==================  =====  ================================================
+Group               Sinks  Clocking
+==================  =====  ================================================
+register tree       3,075  H-tree from the root in the spine, leaf clusters
+                           of 8 flops within 60 um
+gated trees         4,351  45 clock gates (12 tiles x 3, the sequencer's
+                           window, the APB counters and snapshot), each
+                           with a tree of its own below it
+macro clock pins    14     one buffer beside each ``A_CLK``, driven by a
+                           branch of the register tree one level above a
+                           leaf
+==================  =====  ================================================
+
+``clk`` enters at the west edge in the north band. The root buffer is a
+``sg13g2_buf_16`` and the tree buffers are ``sg13g2_buf_8``, on Metal2 to
+Metal5 without a non-default rule. Wires are buffered every 300 um, and no
+clock load lies more than 400 um from its driver (longer branches get a
+repeater halfway). The kit's fanout limit of 8 holds at every tree buffer,
+and a clock gate (``sg13g2_slgcp_1``, which drives weakly) drives only one
+buffer placed beside it.
+
+The clock gates are clocked from a tree of their own from the same root,
+in pairs within 200 um. The tree builder balances the insertion delay of
+the gated trees against the register tree with delay buffers at the
+register tree's root. The macros leave the tree builder, because it gives
+them a separate sparse tree with long wires, and are hung on the register
+tree afterwards. Their clock pins are held to 0.35 ns of slew (section 3.1).
+
+The flow's own targets at the slow corner, under the sign-off limits, are
+listed below. No deliberate skew between the groups is used.
+
+=================================================  ==========
+Item                                               Target
+=================================================  ==========
+slew at every clock-tree pin                       0.45 ns
+slew at every register clock pin, typical corner   140 ps
+insertion delay                                    2.5 ns
+spread of the group means (tile trees, register
+tree, macro clock pins)                            0.3 ns
+=================================================  ==========
+
 5 Scan and clock gating
 =======================
 
@@ -620,13 +667,15 @@ instances against the 4%.
 --------------
 
 RTL freeze is declared on the RTL of commit 9d53a8e: the files under
-``rtl/`` and ``design.json`` as that commit left them, unchanged since. The
-first full pass to GDS and the whole sign-off run on it
-(``runs/2026-12-26-first-full-pass.rst``), and the second pass with the
-routed ECO (``runs/2026-12-26-eco-pass.rst``), ran on this RTL. Each of
-their misses was traced to the flow, none to the RTL, and coverage was
-98.8% of lines and branches. From here on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit message.
+``rtl/`` and the design part of ``design.json`` (top, files and clocks) as
+that commit left them, unchanged since. The bench list in ``design.json``
+changed once after it, when the three reset runs of section 9.2 were given
+random start states. The first full pass to GDS and the whole sign-off run
+on it (``runs/2026-12-26-first-full-pass.rst``), and the later passes, ran
+on this RTL. Each of their misses was traced to the flow or the testbench,
+none to the RTL, and coverage was 98.8% of lines and branches. From here on
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 9 Verification
 ==============
@@ -669,15 +718,27 @@ Run                 Content
 ``thresholds``      sets written just before and after a frame's ``hist_sof``
                     and around the arrival of its pixel 65
 ``reset_core``      ``rst_n`` alone in mid-traffic after programming, with APB
-                    accesses during it and an access in the first cycle after it
+                    accesses during it and an access in the first cycle after
+                    it, from a random power-up state (seed 1)
 ``reset_apb``       ``presetn`` alone in mid-traffic, with an access in the
-                    first cycle after it
-``reset_both``      both resets, in either order, from a random start state,
-                    with an access in the first cycle after
+                    first cycle after it, from a random power-up state (seed 4)
+``reset_both``      both resets, in either order, at a random point of random
+                    traffic, with an access in the first cycle after, from
+                    a random power-up state (seed 5)
 ``reset_crossing``  each reset at its minimum length, alone and together,
                     starting in each cycle of a threshold-set and of a
                     snapshot transfer
 ==================  ===========================================================
+
+At power-up both resets are held released for three ``pclk`` edges and then
+asserted together, so that the output of each reset synchroniser falls with
+its pin. A synchroniser output that powered up at 0 would make no falling
+edge in RTL simulation, and registers with an asynchronous reset behind a
+closed clock gate would keep their power-up values. The three runs from a
+random power-up state set every register and memory bit at random
+(``+verilator+rand+reset+2`` with ``+verilator+seed`` 1, 4 and 5), and check
+the register reset values and the cleared counters after power-up. At each
+of these seeds at least one synchroniser powers up at 0 in Verilator 5.046.
 
 The testbench prints ``FIGURE cycles_per_pixel`` from the workload run, and
 ``FIGURE latency_cycles``, the worst latency of the run, in each run in which
@@ -690,9 +751,25 @@ sections 2.2 and 4.2 of the interface specification.
 
 Mutants and coverage run through the ``signoff`` command, mutants from the
 first landing whose testbench passes and coverage from RTL freeze. A
-surviving mutant is answered with a better test. CI runs
-``signoff run --only lock,design,bench`` on every landing, with the flow
-through global placement and ``signoff run --early`` on the placed database.
+surviving mutant is answered with a better test, or with a proof in
+``formal/`` that it changes no output. The four survivors of the current
+draw are answered by the proofs listed below. The first proof holds under the
+reset rules of section 7 of the interface specification, the others under
+any reset. The check's own prover allows any inputs and stops after about a
+minute, so it still reports all four as survivors.
+
+=============================================================  ==========================
+Survivor                                                       Proof
+=============================================================  ==========================
+``u_apb_regs.u_sync_set_ack.first_stage`` never reset          ``psr_set_ack_reset.sby``
+``u_sequencer.slot_judge`` never reset                         ``psr_stale_state.sby``
+``u_ingress.group_valid`` stuck at 1                           ``psr_stale_state.sby``
+``u_rank.in_valid`` inverted for ``stage_missing``             ``psr_stale_state.sby``
+=============================================================  ==========================
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with the
+flow through global placement and ``signoff run --early`` on the placed
+database.
 
 9.4 Project scripts
 -------------------
