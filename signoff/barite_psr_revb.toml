@@ -30,7 +30,9 @@ start  = "$reva/8_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 
-# At most 4% of Rev A's instances added or resized
+# At most 4% of Rev A's instances added or resized. placed_cells also counts
+# the antenna diodes that cells_added leaves out, so the base can exceed Rev
+# A's count by the diodes that Rev B adds.
 [[goal]]
 figure = "revb_changed_pct"
 value  = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
