@@ -144,6 +144,9 @@ of its own (``reports/8_final.summary.txt``)::
     typ   setup WNS    1.932 TNS      0.000   hold WNS    0.044 TNS      0.000
     fast  setup WNS    2.566 TNS      0.000   hold WNS    0.021 TNS      0.000
 
+The GDS was written from the final DEF by ``flow/klayout_gds.py``, as
+``eco/revb.mk`` does; no deck has read it.
+
 4 Changes
 =========
 
