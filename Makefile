@@ -18,6 +18,7 @@ include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include flow/views.mk
 include formal/formal.mk
+include eco/revb.mk
 
 .PHONY: help test ci ci-flow ci-early signoff check-power-sources
 
