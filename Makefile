@@ -26,7 +26,7 @@ help:
 	@echo "make test       function checks of the sign-off command (lock, design, bench, coverage, mutants)"
 	@echo "make ci         the landing checks: test, flow through global placement, early sign-off, floorplan check"
 	@echo "make model      reference model self-test and case regeneration"
-	@echo "make signoff    every stage from a clean build to GDS, both revisions, the command and the project's own checks"
+	@echo "make signoff    Rev A to GDS, Rev B's ECO, the views, the project's own checks and the command's run for both revisions"
 
 # ------------------------------------------------------------------
 # Function
@@ -50,19 +50,40 @@ ci-early: place
 # Sign-off
 # ------------------------------------------------------------------
 
-# The whole flow to GDS from the stages' stamps, the project's own checks on
-# the final layout, then every check of the command. A failing own check does
-# not stop the command's run; the target fails at the end if any failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
+# Rev A through every stage to GDS, Rev B as an ECO on Rev A's final
+# database, the hand-off views of both, the project's own checks on each,
+# and then the command's run for each revision, side by side. A failing own
+# check does not stop the runs; the target fails at the end if any failed.
+# SIGNOFF_FLAGS=--record renews the rows of both revisions in runs/signoff.csv.
+PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal views check-views
+REVB_CHECKS    = check-revb
+REVB_LAYOUT    = ODB=$(REVB_DIR)/8_final.odb SPEF=$(REVB_DIR)/8_final.CORNER.spef GDS=$(REVB_DIR)/8_final.gds \
+                 CHECK_DIR=$(REVB_DIR)/checks NETLIST=$(REVB_DIR)/8_final.v
+SIGNOFF_LOGS   = build/signoff
 
-signoff: $(BUILD_DIR)/8_final.gds
-	@failed=""; \
+signoff: $(BUILD_DIR)/8_final.gds revb
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/barite_psr || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	for check in $(REVB_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-shift check-layout; do \
+	    $(MAKE) --no-print-directory $$check $(REVB_LAYOUT) CHAIN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt \
+	        || failed="$$failed $$check(revb)"; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr \
+	    > $(SIGNOFF_LOGS)/barite_psr.log 2>&1 & reva=$$!; \
+	$(SIGNOFF) run $(CONFIG_REVB) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr_revb \
+	    > $(SIGNOFF_LOGS)/barite_psr_revb.log 2>&1 & revb=$$!; \
+	wait $$reva || failed="$$failed signoff(barite_psr)"; \
+	wait $$revb || failed="$$failed signoff(barite_psr_revb)"; \
+	for revision in barite_psr barite_psr_revb; do \
+	    echo "== signoff run, $$revision"; tail -40 $(SIGNOFF_LOGS)/$$revision.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # The feed points in the configuration come from the final grid
 check-power-sources: $(BUILD_DIR)/8_final.odb
