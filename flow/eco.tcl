@@ -456,11 +456,8 @@ proc split_nets_out {spef} {
 # One pass: repair, legalisation, routing of the touched nets, antennas
 # ------------------------------------------------------------------
 
-# Wires are held to the global-route stage's length (groute.tcl)
-set max_wire_um 800
-
 proc eco_pass {pass spef} {
-    global block master_before report_dir max_wire_um
+    global block master_before report_dir
 
     remove_fillers
     set split_nets [split_nets_out $spef]
@@ -499,7 +496,7 @@ proc eco_pass {pass spef} {
     # legalising them moved some by up to 130 um, so a second round repairs
     # again on the legal placement.
     for {set round 1} {$round <= 2} {incr round} {
-        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
+        repair_design -slew_margin 10 -cap_margin 10
         if {$round == 1} { hold_cell_recovery }
         repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal

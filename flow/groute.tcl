@@ -11,6 +11,21 @@ set_route_layers
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------
+# Long wires
+# ------------------------------------------------------------------
+
+# The resizer's own wire limit of 1,471 um left the bypass_data broadcasts
+# with 0.86 ns of slew at their far loads after routing, over the flow's
+# 0.8 ns bound on the channel broadcasts (design review R8), and these set
+# the worst setup paths. Wires are held to 800 um here, on placement
+# estimates ahead of the global route: inside the incremental route the same
+# repair had not finished after 14 minutes.
+set max_wire_um 800
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_um
+detailed_placement
+
+# ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 
@@ -26,13 +41,8 @@ report_stage 7_groute_initial
 # Routed wires read longer than these estimates: after the first full pass,
 # 167 pins were over their slew limit on the extracted layout, most of them
 # macro inputs (0.595 ns at the slow corner). Repair here keeps 20% in hand.
-# The resizer's own wire limit of 1,471 um left the bypass_data broadcasts
-# with 0.86 ns of slew at their far loads after routing, over the flow's
-# 0.8 ns bound on the channel broadcasts (design review R8), and these set
-# the worst setup paths. Wires are held to 800 um.
-set max_wire_um 800
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_um
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion \
