@@ -50,35 +50,31 @@ ci-early: place
 # Sign-off
 # ------------------------------------------------------------------
 
-# Rev A through every stage to GDS, Rev B as an ECO on Rev A's final
-# database, the hand-off views of both, the project's own checks on each,
-# and then the command's run for each revision, side by side. A failing own
-# check does not stop the runs; the target fails at the end if any failed.
-# SIGNOFF_FLAGS=--record renews the rows of both revisions in runs/signoff.csv.
-PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal views check-views
-REVB_CHECKS    = check-revb
+# Rev A through every stage to GDS, then the command's run on Rev A in the
+# background while Rev B is built as an ECO on Rev A's final database. The
+# hand-off views of both and the project's own checks on each follow, then
+# the command's run on Rev B. A failing check stops nothing; the target
+# fails at the end if any failed. SIGNOFF_FLAGS=--record renews the rows of
+# both revisions in runs/signoff.csv.
+PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
 REVB_LAYOUT    = ODB=$(REVB_DIR)/8_final.odb SPEF=$(REVB_DIR)/8_final.CORNER.spef GDS=$(REVB_DIR)/8_final.gds \
-                 CHECK_DIR=$(REVB_DIR)/checks NETLIST=$(REVB_DIR)/8_final.v
+                 CHECK_DIR=$(REVB_DIR)/checks NETLIST=$(REVB_DIR)/8_final.v CHAIN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt
 SIGNOFF_LOGS   = build/signoff
 
-signoff: $(BUILD_DIR)/8_final.gds revb
+signoff: $(BUILD_DIR)/8_final.gds
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
-	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(REVB_CHECKS); do \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr \
+	    > $(SIGNOFF_LOGS)/barite_psr.log 2>&1 & reva=$$!; \
+	$(MAKE) --no-print-directory revb || failed="$$failed revb"; \
+	for check in $(PROJECT_CHECKS) views check-views check-revb; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in check-scan-shift check-layout; do \
-	    $(MAKE) --no-print-directory $$check $(REVB_LAYOUT) CHAIN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt \
-	        || failed="$$failed $$check(revb)"; \
+	    $(MAKE) --no-print-directory $$check $(REVB_LAYOUT) || failed="$$failed $$check(revb)"; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr \
-	    > $(SIGNOFF_LOGS)/barite_psr.log 2>&1 & reva=$$!; \
 	$(SIGNOFF) run $(CONFIG_REVB) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr_revb \
-	    > $(SIGNOFF_LOGS)/barite_psr_revb.log 2>&1 & revb=$$!; \
+	    > $(SIGNOFF_LOGS)/barite_psr_revb.log 2>&1 || failed="$$failed signoff(barite_psr_revb)"; \
 	wait $$reva || failed="$$failed signoff(barite_psr)"; \
-	wait $$revb || failed="$$failed signoff(barite_psr_revb)"; \
 	for revision in barite_psr barite_psr_revb; do \
 	    echo "== signoff run, $$revision"; tail -40 $(SIGNOFF_LOGS)/$$revision.log; \
 	done; \
