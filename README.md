@@ -119,8 +119,11 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make test` | the function checks alone |
 | `make model` | the reference model's self-test, and the cases regenerated and compared with `tests/cases` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | one stage of the flow, rebuilt when its inputs' content changes; `eco` extracts the routed database and repairs slew, setup and hold on it in up to three passes |
-| `make signoff` | every stage that changed, the project's own checks on the final layout and the whole sign-off; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make check-layout`, `check-scan-shift`, `check-x-reset` | the project's own checks alone |
+| `make signoff` | Rev A through every stage that changed, Rev B's ECO, the hand-off views, the project's own checks on both revisions and the command's run on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make revb` | Rev B, the ECO of `eco/revb.tcl` on Rev A's final database, into `build/barite_psr_revb` |
+| `make views`, `check-views` | the hand-off views of both revisions into `build/views`, and their check against each final DEF |
+| `make formal` | every SBY proof in `formal/` |
+| `make check-layout`, `check-scan-shift`, `check-x-reset`, `check-revb` | the project's own checks alone |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the
 committed files.
@@ -135,8 +138,9 @@ committed files.
 | `tests/cases/` | generated cases read by the testbench |
 | `formal/` | SBY proofs of the ranking order, of the register crossings and that the four surviving mutants change no output |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk` and the views (`views.mk`) |
+| `eco/` | Rev B: the ECO script, its constraints and `revb.mk` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations and locked limits, `pending` |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration datasheet |
 | `runs/` | run table and run records |
