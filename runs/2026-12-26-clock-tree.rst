@@ -113,7 +113,50 @@ is therefore still repaired at the tree on placement estimates, which the
 balanced tree makes closer to the routed result, and the routed ECO mends
 what routing moved.
 
-Full pass
-=========
+Full pass of fba581d
+====================
 
-The full pass of commit fba581d and its sign-off are recorded below.
+``make finish`` on fba581d rebuilt every stage from synthesis (the stage
+settings changed), at eight threads. The netlist and placement repeated
+those of 089051e (setup +0.013 ns at placement), and the clock-tree stage
+repeated trial N. The flow's own figures were as follows.
+
+==========================  ========  ========  ========  ===================
+Stage (slow corner, func)   WNS (ns)  TNS (ns)  Hold (ns) Parasitics
+==========================  ========  ========  ========  ===================
+clock tree                  +0.023    0.000     +0.030    placement estimates
+global route                -0.066    -0.189    -0.249    global route
+route                       -0.711    -7.338    -0.155    flow's extraction
+ECO, pass 1                 -0.392    -0.906    +0.011    flow's extraction
+ECO, pass 2                 -0.064    -0.255    +0.032    flow's extraction
+==========================  ========  ========  ========  ===================
+
+The ECO's third pass stopped in its slew repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'place29108/X' and net 'net29108' at grid (2156400, 1638000): found route
+    to 1 pins, expected 7
+
+The stage reused the first pass's global route in later passes, and the
+route of this net no longer reached its pins. Each pass now routes globally
+from scratch, as trial A of the third pass had suggested.
+
+Every worst path after the first and second ECO passes started at a
+``bypass_data`` register and crossed a broadcast net of 2 mm or more
+driven by a single buffer. In the second pass one such net read::
+
+     0.28    5.29 ^ place25674/X (sg13g2_buf_8)        0.52 pF
+     0.42    5.71 ^ place25673/A (sg13g2_buf_4)        slew 0.86 ns
+
+The resizer's own limit on wire length was 1,471 um (``RSZ-0058``), which
+leaves such nets over the flow's 0.8 ns bound on the channel broadcasts at
+their far loads. The global-route stage now holds wires to 800 um. Inside
+the incremental global route that repair had not finished after
+14 minutes (commit 6fba89b, stopped), so it runs on placement estimates
+ahead of the first global route (6da6d89), where it found 233 long wires
+and inserted 236 buffers in seconds.
+
+Full pass of 6da6d89
+====================
+
+The pass of commit 6da6d89 and its sign-off are recorded below.

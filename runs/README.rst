@@ -59,4 +59,11 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  trial     ECO, trial  -0.165    -1.043    -0.031   --        --     2,399,486    2026-12-26-eco-recovery.rst
 2026-12-26  5cc476a   ECO         -0.041    -0.043    -0.004   --        0      2,398,893    2026-12-26-eco-recovery.rst
 2026-12-26  fd68ad4   ECO         +0.008    0.000     +0.020   --        0      2,398,978    2026-12-26-eco-recovery.rst
+2026-12-26  trial     clock tree  +0.023    0.000     +0.030   --        --     2,403,079    2026-12-26-clock-tree.rst
+2026-12-26  fba581d   placement   +0.013    0.000     --       --        --     2,302,193    2026-12-26-clock-tree.rst
+2026-12-26  fba581d   clock tree  +0.023    0.000     +0.030   --        --     2,403,079    2026-12-26-clock-tree.rst
+2026-12-26  fba581d   global rt   -0.066    -0.189    -0.249   0         --     2,408,092    2026-12-26-clock-tree.rst
+2026-12-26  fba581d   route       -0.711    -7.338    -0.155   0         0      2,411,037    2026-12-26-clock-tree.rst
+2026-12-26  fba581d   ECO         failed    --        --       --        --     --           2026-12-26-clock-tree.rst
+2026-12-26  6fba89b   global rt   stopped   --        --       --        --     --           2026-12-26-clock-tree.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
