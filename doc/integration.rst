@@ -466,7 +466,12 @@ power, ``workload``             115.6 mW                             ``make sign
 verdict                         ``SIGNOFF FAIL``, not signed off     ``make signoff``, d9b4518  see the Rev B run record
 ==============================  ===================================  =========================  ============================
 
-Rev B has not been started, and no run of it exists yet.
+Rev B is made by ``eco/revb.tcl`` (``make revb``) on Rev A's final
+database, with ``eco/revb.sdc`` read after each mode's constraints. A trial
+on the final database of fd68ad4 (``runs/2026-12-26-revb.rst``) changed 58
+of 83,051 instances and met hold and setup at every corner in both modes,
+and left three items open (section 8). No whole sign-off run of Rev B exists
+yet.
 
 7 Views and how to build them
 =============================
@@ -494,10 +499,14 @@ SDC                ``func``, ``shift``               the block's constraints by 
 Each Liberty view is written in a session of its own with one corner loaded.
 With several corners in one session, every view gets the slow corner's
 clock-to-output, which would hide hold misses at the chip. The SDC read for
-the Liberty views leaves out ``set_driving_cell``, because the timing model
-counts the clock port's driving cell into every arc and would make hold at
-the chip look better than flat timing shows. The driver and load of section
-4.4 are the chip's to time. The chip's clock tree must allow for the latency
+the Liberty views leaves out ``set_driving_cell`` and ``set_load``, because
+the timing model counts the clock port's driving cell into every arc and
+would make hold at the chip look better than flat timing shows (41 to 60 ps
+of hold margin at the fast corner with the full SDC). The driver and load of
+section 4.4 are the chip's to time. ``make check-views`` holds each view to
+the final DEF: the LEF's size and pins, every port in each Liberty and
+netlist with its direction, ``clk`` and ``pclk`` as clocks, and every routed
+net in each SPEF. The chip's clock tree must allow for the latency
 that the Liberty views give.
 
 8 Open items
@@ -517,11 +526,9 @@ clock-pin slew         ``u_cand_store.read_word[5]``     150 ps at typical      
                                                                                                       (clocks)
 clock-tree slew        ``clkbuf_leaf_8_clk/A``           0.5 ns                 0.528 ns at slow      ``make signoff``, d9b4518
                                                                                                       (``check-clock-tree``)
-Rev B                  the whole revision                60 ps hold, 0.8 ns     not started           no run
-                                                         slew, at most 4%
+Rev B                  the whole revision                60 ps hold, 0.8 ns     trial only, three     ``runs/2026-12-26-revb.rst``
+                                                         slew, at most 4%       items open
                                                          changed
-views                  ``make views``                    built for each         not in the Makefile   no run
-                                                         revision               yet, no view built
 =====================  ================================  =====================  ====================  ==================================
 
 The run record of the third pass also names the weaknesses below, which no
