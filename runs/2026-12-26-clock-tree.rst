@@ -159,4 +159,61 @@ and inserted 236 buffers in seconds.
 Full pass of 6da6d89
 ====================
 
-The pass of commit 6da6d89 and its sign-off are recorded below.
+``make finish`` on 6da6d89 ran from the global-route stage at eight
+threads. The long-wire repair found 233 wires over 800 um and inserted 236
+buffers. The flow's figures are given below, at the slow corner in
+``func`` unless noted. The ECO ran all three passes; after the third it
+read 3 ps short of hold at the fast corner at a macro input under the
+flow's constraints (0.08 ns of hold uncertainty at ``A_CLK``), where
+sign-off's SDC has 0.04 ns, and 5 to 8 pins over the flow's 0.8 ns bound.
+
+==========================  ========  ========  ================  ===================
+Stage                       WNS (ns)  TNS (ns)  Hold (ns)         Parasitics
+==========================  ========  ========  ================  ===================
+global route                -0.034    -0.034    -0.299            global route
+route                       -0.565    -6.492    -0.082            flow's extraction
+ECO, pass 1                 -0.321    -1.126    +0.070 (slow)     flow's extraction
+ECO, pass 2                 +0.012    0.000     +0.007 (fast)     flow's extraction
+ECO, pass 3                 +0.019    0.000     -0.003 (fast)     flow's extraction
+final, with fill            +0.019    0.000     +0.017 (fast)     flow's extraction
+==========================  ========  ========  ================  ===================
+
+The worst routed path is still a ``bypass_data`` broadcast into a tile's
+window logic, 14 cells deep after the broadcast's buffers::
+
+     2.73 ^ bypass_data[29]$_DFF_P_/CLK
+     0.59    5.92 ^ place25687/X (sg13g2_buf_4)      0.30 pF, slew 0.61 ns at the load
+     ...
+     9.32 ^ g_slot[0].g_bank[1].u_tile.high_by_place[76]$_DFF_P_/D
+
+The clock arrivals by group on the final database, with the flow's
+extraction at the slow corner (``reports/8_final.clock_groups.txt``),
+against those of the third pass's final database:
+
+==================  =====  =====================  =====================
+Group               Sinks  Third pass, mean and   Fourth pass, mean
+                           range (ns)             and range (ns)
+==================  =====  =====================  =====================
+register tree       3,075  3.081 (2.888-3.536)    2.574 (2.393-2.871)
+tile window         1,464  3.216 (2.772-4.574)    2.677 (2.347-3.198)
+tile capture        768    3.167 (2.759-4.388)    2.667 (2.493-2.919)
+tile ambient        1,536  3.444 (2.941-3.622)    2.812 (2.519-3.152)
+macros              14     3.277 (3.057-3.518)    2.642 (2.564-2.700)
+sequencer window    128    3.508 (3.499-3.518)    2.622 (2.617-2.628)
+APB counters        231    3.470 (3.132-3.696)    2.645 (2.569-2.789)
+APB snapshot        224    3.566 (3.550-3.577)    2.617 (2.605-2.634)
+all                 7,440  2.759-4.574            2.347-3.198
+==================  =====  =====================  =====================
+
+The group means lie within 0.24 ns of each other, under the 0.3 ns aimed
+at. The register tree's mean insertion is 2.57 ns, over the 2.5 ns aimed
+at by 74 ps, and the spread inside the tile window and ambient groups
+(0.85 and 0.63 ns) is that of the builder's balancing of 12 trees of each
+kind. Hold and delay cells: 470 cells named ``hold*`` in the final DEF, of
+them 441 ``sg13g2_dlygate4sd3_1`` (7,200 um2), against 1,012 and 963
+(15,730 um2) in the third pass. The R8 margin at the macro inputs is 57 ps
+(``reports/8_final.macro_hold.txt``), under the 70 ps planned (80 ps in
+the third pass).
+
+``make signoff SIGNOFF_FLAGS=--record`` on this database was started at
+21:57 (Rev A's run, then Rev B's ECO, views, own checks and Rev B's run).

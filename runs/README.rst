@@ -66,4 +66,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  fba581d   route       -0.711    -7.338    -0.155   0         0      2,411,037    2026-12-26-clock-tree.rst
 2026-12-26  fba581d   ECO         failed    --        --       --        --     --           2026-12-26-clock-tree.rst
 2026-12-26  6fba89b   global rt   stopped   --        --       --        --     --           2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   global rt   -0.034    -0.034    -0.299   0         --     2,412,945    2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   route       -0.565    -6.492    -0.082   0         0      2,415,444    2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   ECO         +0.019    0.000     +0.017   --        0      2,417,872    2026-12-26-clock-tree.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

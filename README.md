@@ -16,85 +16,81 @@ SRAMs from the kit.
 
 ## Targets and results
 
-The design has been taken to GDS three times. The third pass (ECO stage
-commits 0cf0130 to d9b4518 on the RTL of 9d53a8e and the routed database of
-flow commit 089051e, 2026-12-26, `runs/2026-12-26-eco-recovery.rst`)
-recovers the clock-tree stage's oversized hold delay cells on setup-critical
-paths, strengthens the drivers of slow register clock pins, routes again
-the nets that the extraction finds in pieces and runs up to three ECO
-passes. `make signoff SIGNOFF_FLAGS=--record` ran whole on commit d9b4518
-(figures in `runs/signoff.csv`). That run is not signed off: setup, hold and
-parasitics now pass, and what stays open is one register clock pin at
-152.25 ps against the typical-corner limit of 150 ps and two macro pins
-over their Liberty slew and load limits (`signoff/pending`), with one
-clock-tree pin at 0.528 ns in the project's own 0.5 ns clock-tree check.
-A later version of the stage (5cc476a: buffers beside macro pins from
-40 um, more delay-cell recovery, diodes off nets in pieces) met setup and
-hold after its second pass and missed setup by 0.041 ns after a third;
-the stage is back to that of d9b4518 (fd68ad4), which the records describe.
-RTL freeze is declared (below).
+The design has been taken to GDS four times. The fourth pass (flow commits
+fba581d to 6da6d89, 2026-12-26, `runs/2026-12-26-clock-tree.rst`) builds
+the clock tree as a designed structure (specification, section 4.5),
+places the capture flops and a buffer at every switching macro pin, holds
+long wires to 800 um ahead of the global route and routes each ECO pass
+globally from scratch. Rev B is the ECO of `eco/revb.tcl` on Rev A's final
+database (`runs/2026-12-26-revb.rst`). The last whole sign-off run is that
+of d9b4518 (third pass, `runs/signoff.csv`). `make signoff` on 6da6d89,
+both revisions, was started after the fourth pass's finish stage; its
+figures are not in this table. The flow's own figures of the fourth pass
+are given where they exist, on the flow's extraction.
 
-| Target | Specification | Measured | State | Commit and run |
+| Target | Specification | Rev A | Rev B | State |
 |---|---|---|---|---|
-| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.008 ns at the slow corner in `func`, +1.764 typical, +2.668 fast; met in `shift` (-0.110 ns in the second pass) | closed | `make signoff`, d9b4518 |
-| hold | slack 0 at every corner, 40 ps uncertainty | +0.040, +0.005 and +0.025 ns at slow, typical and fast, in `func` and `shift` | closed | `make signoff`, d9b4518 |
-| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 80 ps at the worst macro input, on the flow's extraction (`reports/8_final.macro_hold.txt`); 57 ps in the second pass | closed | finish stage, d9b4518 |
-| APB clock | 50 MHz | met at every corner | closed | `make signoff`, d9b4518 |
-| macro pin limits | the kit's Liberty slew and load | one pin over its slew (`A_DIN[33]` of `g_slot[0].g_bank[3]`, 0.6714 ns against 0.5952) and one over its load (`A_DOUT[1]` of `g_slot[2].g_bank[0]`, 65.68 fF against 64), at slow; 167 and 10 in the first pass | open | `make signoff`, d9b4518 (electrical) |
-| port buffers | a buffer at every switching port | every port | closed | `make signoff`, d9b4518 (electrical) |
-| clock-pin slew at typical | 150 ps | 152.25 ps at one flop (`u_cand_store.read_word[5]`) after its driver became a `sg13g2_buf_16`, on a branch net that also feeds two macro clock buffers (188.27 ps in the second pass) | open | `make signoff`, d9b4518 (clocks) |
-| parasitics | every loaded net annotated | every net at every corner; `net31519`, routed in two pieces joined only through a diode's pin, is routed again by the ECO | closed | `make signoff`, d9b4518 (parasitics) |
-| antenna | ratio 200 | no net over | closed | `make signoff`, d9b4518 |
-| throughput | 16 cycles a pixel | 16.0 (`workload`) | closed | `make signoff`, d9b4518 |
-| latency | at most 20 cycles | 14 in every run | closed | `make signoff`, d9b4518 |
-| outline | 1.6:1, long edge north | 2,721.60 x 1,701.00 um, 1.600000:1 | closed | `.ci/run` on a clean clone of 089051e, `check_floorplan` |
-| utilisation | 52% | 53.08% of the core in cells and macros after routing | closed | `make signoff`, d9b4518 (`check-utilisation`) |
-| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape | closed | `make signoff`, d9b4518 (routing, `check-gds-layers`) |
-| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (DRC 2,818 s) | closed | `make signoff`, d9b4518 |
-| clock slew | 0.5 ns at every tree pin | 0.528 ns at one buffer input (`clkbuf_leaf_8_clk/A`) at slow; every pin under it at fast; 0.430 ns worst in the second pass, 1.12 ns in the first | open | `make signoff`, d9b4518 (`check-clock-tree`) |
-| port-register skew | 3% of the period or 500 ps with macros | 0.413 ns at slow on `clk` (439 port registers), 0.036 ns on `pclk`; `check-clock-tree` measures and lists them | closed | `make signoff`, d9b4518 (clocks) |
-| static IR drop | 3% per rail | 0.62% at 115.6 mW, fed only at the ends of the TopMetal1 straps | closed | `make signoff`, d9b4518 (ir) |
-| scan, reset | every chain shifts, no unknown control output | 8 chains shift, no control output unknown after reset | closed | `make signoff`, d9b4518 (`check-scan-shift`, `check-x-reset`) |
-| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass | closed | `make signoff`, d9b4518 |
-| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, the smallest window accepted, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) | closed | `make signoff`, d9b4518 (size) |
-| coverage | 90% of lines and branches | 98.8% and 98.8% | closed | `make signoff`, d9b4518 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closed | `make signoff`, d9b4518 |
-| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | closed | 462ecf7 |
-| Rev B | 60 ps hold, 0.8 ns slew, at most 4% of instances added or resized | not started, no run | open | -- |
+| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.019 ns at slow in `func` (finish stage, 6da6d89); +0.008 ns, +1.764 typical, +2.668 fast in sign-off (`make signoff`, d9b4518) | +0.008 ns at slow, +1.769 typical, +2.666 fast, in both modes (trial on the database of fd68ad4, `signoff run --only timing`) | closed for d9b4518; 6da6d89 in sign-off |
+| hold | slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty | +0.067 and +0.017 ns at slow and fast under the flow's constraints (finish stage, 6da6d89); +0.040, +0.005, +0.025 ns in sign-off (`make signoff`, d9b4518) | +0.055, +0.044, +0.021 ns at slow, typical, fast (trial) | closed for d9b4518 |
+| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 57 ps at `A_DIN[51]` of `g_slot[1].g_bank[0]` (finish stage, 6da6d89, `reports/8_final.macro_hold.txt`); 80 ps in d9b4518 | none of the 1,004 inputs needed a hold change (trial) | open for 6da6d89 |
+| APB clock | 50 MHz | met at every corner (`make signoff`, d9b4518) | met (trial) | closed |
+| macro pin limits | the kit's Liberty slew and load | every capture flop under its `A_DOUT` pin and a buffer under each of 1,046 switching inputs (6da6d89); in d9b4518 `A_DIN[33]` at 0.6714 ns against 0.5952 and `A_DOUT[1]` at 65.68 fF against 64 | `A_DOUT[43]` of `g_slot[0].g_bank[0]` at 64.99 fF against 64 (trial) | open until sign-off of 6da6d89 |
+| port buffers | a buffer at every switching port | every port (`make signoff`, d9b4518) | -- | closed |
+| clock-pin slew at typical | 150 ps | 152.25 ps at `u_cand_store.read_word[5]` in d9b4518; that branch no longer exists in 6da6d89 (no register clock pin over 0.22 ns at slow in any ECO pass) | 152.22 ps (trial, on the frozen tree of d9b4518) | open until sign-off of 6da6d89 |
+| clock tree | flow's own: 0.45 ns at tree pins, group means within 0.3 ns, insertion under 2.5 ns | group means 2.57 to 2.81 ns at slow, every sink between 2.35 and 3.20 ns (3.08 to 3.79 and 2.76 to 4.57 in d9b4518), `reports/8_final.clock_groups.txt`, 6da6d89 | the tree is Rev A's | met for the group means; insertion 2.57 ns at the register tree's mean |
+| parasitics | every loaded net annotated | every net at every corner (`make signoff`, d9b4518) | `net31519` extracted in pieces (trial) | open for Rev B |
+| antenna | ratio 200 | no net over (`make signoff`, d9b4518) | not run | closed for d9b4518 |
+| throughput | 16 cycles a pixel | 16.0 (`workload`, `make signoff`, d9b4518) | the same netlist function | closed |
+| latency | at most 20 cycles | 14 in every run (`make signoff`, d9b4518) | -- | closed |
+| outline | 1.6:1, long edge north, 4,476,000 to 4,732,000 um2 | 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (`.ci/run` on a clean clone of fba581d, `check_floorplan`) | Rev A's | closed |
+| utilisation | 52% | 53.6% of the core in cells and macros after routing (finish stage, 6da6d89); 53.08% in d9b4518 | -- | closed |
+| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape (`make signoff`, d9b4518) | not run | closed for d9b4518 |
+| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (DRC 2,818 s, `make signoff`, d9b4518) | not run | closed for d9b4518 |
+| clock slew | 0.5 ns at every tree pin | 0.528 ns at `clkbuf_leaf_8_clk/A` in d9b4518, on a star of the gates' tree that the fourth pass no longer builds; 0.342 ns worst on placement estimates at the clock-tree stage of 6da6d89 | Rev A's tree | open until sign-off of 6da6d89 |
+| port-register skew | 3% of the period or 500 ps with macros | 0.413 ns at slow on `clk` (`make signoff`, d9b4518) | -- | closed |
+| static IR drop | 3% per rail | 0.62% at 115.6 mW (`make signoff`, d9b4518) | not run | closed for d9b4518 |
+| scan, reset | every chain shifts, no unknown control output; reset from a random start | 8 chains shift, no control output unknown after reset (`make signoff`, d9b4518); reset runs from three random start states (`.ci/run` on a clean clone of fba581d) | not run on Rev B's netlist yet | closed |
+| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass (`make signoff`, d9b4518) | equiv, rtl, gatesim and frozen pass (trial) | closed |
+| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, the smallest window accepted, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) (`make signoff`, d9b4518) | -- | closed |
+| coverage | 90% of lines and branches | 98.8% and 98.75% (`signoff run --only ...coverage,mutants`, 99665ba) | -- | closed |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors are proved to change no output (`make formal`, f4f7cf8) | -- | closed |
+| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4) | no functional change | closed |
+| Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area | -- | 58 of 83,051 instances (0.07%), hold buffers 1.39% (trial) | open until the run on 6da6d89 |
 
 ## Status
 
-The design is **not signed off**. All three passes to GDS ran the whole
-`signoff` run in modes `func` and `shift`; `signoff/pending` lists every
-miss of the third with its figure, and `runs/2026-12-26-eco-recovery.rst`
-gives the causes read from the reports. The setup miss of the second pass
-was a 0.70 ns hold delay cell at each `bypass_data` broadcast's root, sized
-by the clock-tree stage on estimates of the tree; on the routed tree those
-paths had up to 0.79 ns of hold slack, and the ECO now makes such cells
-smaller where hold allows. The gated tile trees still reach their flops
-between 2.7 and 4.6 ns against 2.9 to 3.6 ns for the register tree, which
-the tree builder does not balance. Setup is met by 8 ps, and a third ECO
-pass of 13 changed cells moved it by 50 ps once routed: the margin rests on
-the routing of a few broadcast nets.
+The design is **not signed off**. The third pass ran the whole `signoff`
+run in modes `func` and `shift` and failed on four small items
+(`signoff/pending`). The fourth pass removes their causes in the flow, and
+its own figures meet setup by 19 ps at the slow corner after three ECO
+passes, limited by the `bypass_data` broadcasts into the tiles' window
+logic (`runs/2026-12-26-clock-tree.rst`). The 50 ps of setup margin that
+Rev B's hold changes would want is not reached. The fourth pass's sign-off
+run, and the first whole run of Rev B, had not finished when this table was
+written.
 
 RTL freeze is declared on the RTL of commit 9d53a8e (specification, section
-8.4): no miss of either pass was traced to the RTL. From here on an RTL
+8.4): no miss of any pass was traced to the RTL. From here on an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message.
 
-`make signoff` builds every stage that changed, runs the project's own
-checks on the final layout and then the whole `signoff` run. The own checks
-are the scan shift through every chain (`scripts/scan_shift.py`), the
-four-state simulation after reset (`scripts/x_reset.py`), clock-tree slew,
-skew and insertion delay (`scripts/check_clock_tree.tcl`), utilisation
+`make signoff` builds every stage that changed, starts the command's run on
+Rev A, builds Rev B's ECO meanwhile and runs the project's own checks on
+both revisions, then the command's run on Rev B. The own checks are the
+scan shift through every chain (`scripts/scan_shift.py`), the four-state
+simulation after reset (`scripts/x_reset.py`), clock-tree slew, skew and
+insertion delay (`scripts/check_clock_tree.tcl`), utilisation
 (`scripts/check_utilisation.tcl`), the absence of TopMetal2 in the GDS
-(`scripts/check_gds_layers.py`) and the feed points of the configuration
-(`scripts/power_sources.py`). `make check-sim-mutants` shows the simulation
-checks failing on broken chains and a missing reset. CI runs the function
-checks of `signoff`, the flow through placement, `signoff run --early` and
-the floorplan check (`scripts/check_floorplan.tcl`).
+(`scripts/check_gds_layers.py`), the feed points of the configuration
+(`scripts/power_sources.py`), the SBY proofs (`make formal`), the hand-off
+views (`scripts/check_views.py`) and Rev B's change budget, moved cells,
+macros and supply shapes (`scripts/check_revb.py`). `make check-sim-mutants`
+and `make check-revb-damage` show those checks failing on broken inputs. CI
+runs the function checks of `signoff`, the flow through placement,
+`signoff run --early` and the floorplan check
+(`scripts/check_floorplan.tcl`).
 
-The layout picture shows the routed design after the ECO stage of d9b4518,
+The layout picture shows the routed design after the ECO stage of 6da6d89,
 drawn by `flow/layout_image.py` from `build/barite_psr/7_eco.def`.
 
 ## Tools
