@@ -50,10 +50,12 @@ ci-early: place
 # Sign-off
 # ------------------------------------------------------------------
 
-# Rev A through every stage to GDS, then the command's run on Rev A and
-# Rev B's ECO on Rev A's final database in the background while the
-# project's own checks run on Rev A. The hand-off views of both and the own
-# checks on Rev B follow, then the command's run on Rev B. A failing check stops nothing; the target
+# Rev A through every stage to GDS, then the command's run on Rev A in the
+# background while Rev B's ECO on Rev A's final database, the hand-off views
+# of both and the project's own checks on each run, then the command's run
+# on Rev B. Sub-makes run one at a time, since they share the stages'
+# stamps: a Rev B build beside the own checks lost the synthesis stamp to a
+# race between their stamp recipes. A failing check stops nothing; the target
 # fails at the end if any failed. SIGNOFF_FLAGS=--record renews the rows of
 # both revisions in runs/signoff.csv.
 PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
@@ -65,12 +67,8 @@ signoff: $(BUILD_DIR)/8_final.gds
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr \
 	    > $(SIGNOFF_LOGS)/barite_psr.log 2>&1 & reva=$$!; \
-	$(MAKE) --no-print-directory revb > $(SIGNOFF_LOGS)/revb.log 2>&1 & revb=$$!; \
-	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	wait $$revb || { tail -30 $(SIGNOFF_LOGS)/revb.log; failed="$$failed revb"; }; \
-	for check in views check-views check-revb; do \
+	$(MAKE) --no-print-directory revb || failed="$$failed revb"; \
+	for check in $(PROJECT_CHECKS) views check-views check-revb; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in check-scan-shift check-layout; do \
