@@ -462,11 +462,11 @@ proc eco_pass {pass spef} {
     set diodes [diodes_out]
 
     # The incremental global route needs a global route to start from,
-    # which the database does not keep.
-    if {$pass == $::first_pass} {
-        global_route -congestion_iterations 50 -allow_congestion \
-            -congestion_report_file $report_dir/revb.congestion.rpt
-    }
+    # which the database does not keep. Each pass routes from scratch:
+    # reusing the first pass's route stopped the second pass with RSZ-0074,
+    # on a net whose old route no longer reached its pins.
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $report_dir/revb.congestion.rpt
     global_route -start_incremental
     est::set_parasitics_src placement
 

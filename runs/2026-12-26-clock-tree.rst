@@ -215,5 +215,60 @@ them 441 ``sg13g2_dlygate4sd3_1`` (7,200 um2), against 1,012 and 963
 (``reports/8_final.macro_hold.txt``), under the 70 ps planned (80 ps in
 the third pass).
 
-``make signoff SIGNOFF_FLAGS=--record`` on this database was started at
-21:57 (Rev A's run, then Rev B's ECO, views, own checks and Rev B's run).
+Sign-off of 6da6d89
+===================
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 FLOW_JOBS=7`` on this
+database started the command's run on Rev A at 21:57. It passed every
+check and failed only on the two pending rows of the third pass, whose
+items no longer fail::
+
+    FAIL  electrical   19 of 20 items passed, 338 s
+            fail pending/*: nothing fails under the pending row barite_psr:electrical: remove the row
+    FAIL  clocks       16 of 17 items passed, 547 s
+            fail pending/*: nothing fails under the pending row barite_psr:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 2853 s
+    SIGNOFF FAIL barite_psr (not signed off): 27 passed; failed: clocks, electrical
+
+With both rows removed from ``signoff/pending``, the command was run again
+on the same database (``signoff run signoff/barite_psr.toml -j 6 --record``,
+started at 22:21), which gave::
+
+    PASS  electrical   19 of 19 items passed, 291 s
+    PASS  clocks       16 of 16 items passed, 491 s
+    SIGNOFF PASS barite_psr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Rev A is signed off on this database. ``runs/signoff.csv`` holds that run's
+figures. The project's own checks in
+the same ``make signoff`` passed on Rev A: scan shift (8 chains), x after
+reset, utilisation 53.48%, no TopMetal2, clock tree (worst tree pin
+0.439 ns and worst register clock pin 0.168 ns at slow), the feed points,
+the four SBY proofs and the views of Rev A (31 checks).
+
+=================================  ==========================  ==========================
+Figure (sign-off)                  Third pass, d9b4518         Fourth pass, 6da6d89
+=================================  ==========================  ==========================
+setup, slow / typical / fast       +0.008 / +1.764 / +2.668    +0.019 / +1.803 / +2.569
+hold, worst corner                 +0.005 (typical)            +0.032 (fast)
+register clock pin slew, typical   152.25 ps                   126.35 ps
+macro pins over Liberty limits     2                           0
+clock latency (sign-off's mean)    3.07 ns                     2.53 ns
+port-register skew                 0.413 ns                    0.303 ns
+power, workload                    115.6 mW                    118.2 mW
+static IR drop                     0.62%                       0.63%
+utilisation                        53.08%                      53.58%
+DRC, LVS                           pass                        pass
+=================================  ==========================  ==========================
+
+The make target's Rev B build in the background lost the synthesis stamp to
+a race with the own checks' stamp recipes (``mv: cannot stat
+'build/barite_psr/stamps/synth.sha.new'``), so Rev B's views failed and
+Rev B was built later by ``check-revb``. The target now runs its sub-makes
+one at a time (125fe58).
+
+Rev B's ECO on this database stopped in its second pass with the same
+``RSZ-0074`` on ``net29108``, since ``eco/revb.tcl`` also reused the first
+pass's global route. Its first pass had ended with setup short at the slow
+corner on its extraction. ``eco/revb.tcl`` now routes globally from scratch
+in every pass, as Rev A's ECO does; that version has not run. Rev B's
+views, its own checks and its sign-off run failed for want of a database.

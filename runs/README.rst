@@ -20,6 +20,8 @@ figures of 4189761 within 2 ps; earlier route rows are on global-route
 estimates. A trial ECO row ran on a copy of a routed database (4189761's, or
 089051e's where the commit is named), outside the stamped build; its hold is
 sign-off's where ``signoff run --only`` checked it.
+A second sign-off row on one commit (``sign-off 2``) is a run of the
+command alone on the same database after the pending list changed.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -69,4 +71,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  6da6d89   global rt   -0.034    -0.034    -0.299   0         --     2,412,945    2026-12-26-clock-tree.rst
 2026-12-26  6da6d89   route       -0.565    -6.492    -0.082   0         0      2,415,444    2026-12-26-clock-tree.rst
 2026-12-26  6da6d89   ECO         +0.019    0.000     +0.017   --        0      2,417,872    2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   sign-off    +0.019    0.000     +0.032   --        0      2,417,872    2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   sign-off 2  +0.019    0.000     +0.032   --        0      2,417,872    2026-12-26-clock-tree.rst
+2026-12-26  6da6d89   Rev B ECO   failed    --        --       --        --     --           2026-12-26-clock-tree.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

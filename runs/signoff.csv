@@ -1,16 +1,19 @@
 name,figure,value
 barite_psr,bench_cycles_per_pixel,16
 barite_psr,bench_latency_cycles,14
-barite_psr,cell_area_um2,1.17983e+06
+barite_psr,cell_area_um2,1.19873e+06
 barite_psr,core_area_um2,4.51294e+06
 barite_psr,die_area_um2,4.62944e+06
+barite_psr,die_aspect,1.6
 barite_psr,excepted_endpoints,3936
 barite_psr,exceptions,10
-barite_psr,hold_slack_ns,0.004989
+barite_psr,hold_slack_ns,0.031928
 barite_psr,max_delays_ns,77.2338
 barite_psr,period_ns,7.2338
-barite_psr,power_mw,115.624
-barite_psr,setup_slack_ns,0.008206
+barite_psr,power_mw,118.218
+barite_psr,setup_slack_ns,0.019014
 barite_psr,synth_cells,67444
 barite_psr,timed_endpoints,36278
-barite_psr,wire_length_um,5.48479e+06
+barite_psr,wire_length_um,5.54919e+06
+barite_psr_revb,bench_cycles_per_pixel,16
+barite_psr_revb,bench_latency_cycles,14
