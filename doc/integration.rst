@@ -13,8 +13,7 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-The block is not signed off. The last whole sign-off run ended with
-``SIGNOFF FAIL``, and the items that stay open are listed in section 8.
+Rev A of the block is signed off (section 8). Rev B is not.
 Figures marked "``make signoff``, d9b4518" come from that run,
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit d9b4518.
 Figures marked "DEF, fd68ad4" were read from ``build/barite_psr/8_final.def``
@@ -455,15 +454,15 @@ are given below.
 ==============================  ===================================  =========================  ============================
 Figure                          Rev A                                Run                        Rev B
 ==============================  ===================================  =========================  ============================
-setup slack, ``func``, slow     +0.008 ns                            ``make signoff``, d9b4518  see the Rev B run record
-hold slack, worst corner        +0.005 ns (typical)                  ``make signoff``, d9b4518  see the Rev B run record
-hold margin at macro inputs     80 ps over 40 ps (70 ps needed)      finish stage, d9b4518      see the Rev B run record
-macro pins over a limit         2 (section 8)                        ``make signoff``, d9b4518  see the Rev B run record
+setup slack, ``func``, slow     +0.019 ns                            sign-off, 6da6d89          see the Rev B run record
+hold slack, worst corner        +0.032 ns (fast)                     sign-off, 6da6d89          see the Rev B run record
+hold margin at macro inputs     57 ps over 40 ps (70 ps planned)     finish stage, 6da6d89      see the Rev B run record
+macro pins over a limit         none                                 sign-off, 6da6d89          see the Rev B run record
 instances added or resized      not applicable                       none                       see the Rev B run record
 hold-buffer area                not applicable                       none                       see the Rev B run record
-static IR drop, VDD             0.62%                                ``make signoff``, d9b4518  see the Rev B run record
-power, ``workload``             115.6 mW                             ``make signoff``, d9b4518  see the Rev B run record
-verdict                         ``SIGNOFF FAIL``, not signed off     ``make signoff``, d9b4518  see the Rev B run record
+static IR drop, VDD             0.63%                                sign-off, 6da6d89          see the Rev B run record
+power, ``workload``             118.2 mW                             sign-off, 6da6d89          see the Rev B run record
+verdict                         ``SIGNOFF PASS``, signed off         sign-off, 6da6d89          not signed off
 ==============================  ===================================  =========================  ============================
 
 Rev B is made by ``eco/revb.tcl`` (``make revb``) on Rev A's final
@@ -512,24 +511,23 @@ that the Liberty views give.
 8 Open items
 ============
 
-The items below are open in the last sign-off run, as the pending list and
-the targets table of the README give them.
+Rev A passed every check of the command on the database of flow commit
+6da6d89 (``signoff run signoff/barite_psr.toml``, run again on the same
+database after the pending list was updated; ``runs/2026-12-26-clock-tree.rst``).
+The items below stay open.
 
-=====================  ================================  =====================  ====================  ==================================
-Item                   Where                             Limit                  Figure                Run
-=====================  ================================  =====================  ====================  ==================================
-macro pin slew         ``A_DIN[33]`` of                  0.5952 ns, the kit's   0.6714 ns at slow     ``make signoff``, d9b4518
-                       ``g_slot[0].g_bank[3]``           Liberty                                      (electrical)
-macro pin load         ``A_DOUT[1]`` of                  64 fF, the kit's       65.68 fF at slow      ``make signoff``, d9b4518
-                       ``g_slot[2].g_bank[0]``           Liberty                                      (electrical)
-clock-pin slew         ``u_cand_store.read_word[5]``     150 ps at typical      152.25 ps             ``make signoff``, d9b4518
-                                                                                                      (clocks)
-clock-tree slew        ``clkbuf_leaf_8_clk/A``           0.5 ns                 0.528 ns at slow      ``make signoff``, d9b4518
-                                                                                                      (``check-clock-tree``)
-Rev B                  the whole revision                60 ps hold, 0.8 ns     trial only, three     ``runs/2026-12-26-revb.rst``
-                                                         slew, at most 4%       items open
+=====================  ================================  =====================  ========================  ==================================
+Item                   Where                             Limit                  Figure                    Run
+=====================  ================================  =====================  ========================  ==================================
+Rev B                  the whole revision                60 ps hold, 0.8 ns     ECO stopped in its        ``make signoff``, 6da6d89
+                                                         slew, at most 4%       second pass (RSZ-0074)
                                                          changed
-=====================  ================================  =====================  ====================  ==================================
+R8 margin              macro data and address inputs     70 ps over sign-off    57 ps                     finish stage, 6da6d89
+setup margin           ``bypass_data`` broadcasts        50 ps aimed at         +0.019 ns at slow         sign-off, 6da6d89
+=====================  ================================  =====================  ========================  ==================================
+
+Figures below this point are those of the third pass and are kept for
+comparison.
 
 The run record of the third pass also names the weaknesses below, which no
 sign-off limit tracks.
