@@ -13,9 +13,12 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-Rev A of the block is signed off (section 8). Rev B is not.
-Figures marked "``make signoff``, d9b4518" come from that run,
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit d9b4518.
+Rev A of the block is signed off (section 8). Rev B is not. Figures
+marked "sign-off, 6da6d89" come from ``signoff run signoff/barite_psr.toml``
+on the database of flow commit 6da6d89, which gave ``SIGNOFF PASS``.
+Figures marked "``make signoff``, d9b4518" come from the third pass's run,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit d9b4518,
+and have not yet been refreshed.
 Figures marked "DEF, fd68ad4" were read from ``build/barite_psr/8_final.def``
 as written by ``make finish`` on commit fd68ad4. That rebuild left the final
 database byte-identical to the one judged by the run on d9b4518 (same
