@@ -21,7 +21,10 @@ estimates. A trial ECO row ran on a copy of a routed database (4189761's, or
 089051e's where the commit is named), outside the stamped build; its hold is
 sign-off's where ``signoff run --only`` checked it.
 A second sign-off row on one commit (``sign-off 2``) is a run of the
-command alone on the same database after the pending list changed.
+command alone on the same database after the pending list changed. Rev B
+rows are the ECO of ``eco/revb.tcl`` on Rev A's final database (the trial of
+e3f98c5 on that of fd68ad4, outside the stamped build) and Rev B's sign-off
+run (``Rev B s-o``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -74,4 +77,6 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  6da6d89   sign-off    +0.019    0.000     +0.032   --        0      2,417,872    2026-12-26-clock-tree.rst
 2026-12-26  6da6d89   sign-off 2  +0.019    0.000     +0.032   --        0      2,417,872    2026-12-26-clock-tree.rst
 2026-12-26  6da6d89   Rev B ECO   failed    --        --       --        --     --           2026-12-26-clock-tree.rst
+2026-12-26  e3f98c5   Rev B ECO   +0.008    0.000     +0.021   --        0      2,399,632    2026-12-26-revb.rst
+2026-12-26  6da6d89   Rev B s-o   failed    --        --       --        --     --           2026-12-26-clock-tree.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
