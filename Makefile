@@ -51,11 +51,12 @@ ci-early: place
 # ------------------------------------------------------------------
 
 # Rev A through every stage to GDS, then the command's run on Rev A in the
-# background while Rev B's ECO on Rev A's final database, the hand-off views
-# of both and the project's own checks on each run, then the command's run
-# on Rev B. Sub-makes run one at a time, since they share the stages'
-# stamps: a Rev B build beside the own checks lost the synthesis stamp to a
-# race between their stamp recipes. A failing check stops nothing; the target
+# background while Rev B's ECO runs on Rev A's final database, then the
+# command's run on Rev B in the background while the hand-off views of both
+# and the project's own checks on each run. The command's runs only read the
+# build. Sub-makes run one at a time, since they share the stages' stamps:
+# a Rev B build beside the own checks lost the synthesis stamp to a race
+# between their stamp recipes. A failing check stops nothing; the target
 # fails at the end if any failed. SIGNOFF_FLAGS=--record renews the rows of
 # both revisions in runs/signoff.csv.
 PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
@@ -68,14 +69,15 @@ signoff: $(BUILD_DIR)/8_final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr \
 	    > $(SIGNOFF_LOGS)/barite_psr.log 2>&1 & reva=$$!; \
 	$(MAKE) --no-print-directory revb || failed="$$failed revb"; \
+	$(SIGNOFF) run $(CONFIG_REVB) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr_revb \
+	    > $(SIGNOFF_LOGS)/barite_psr_revb.log 2>&1 & revb=$$!; \
 	for check in $(PROJECT_CHECKS) views check-views check-revb; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in check-scan-shift check-layout; do \
 	    $(MAKE) --no-print-directory $$check $(REVB_LAYOUT) || failed="$$failed $$check(revb)"; \
 	done; \
-	$(SIGNOFF) run $(CONFIG_REVB) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/barite_psr_revb \
-	    > $(SIGNOFF_LOGS)/barite_psr_revb.log 2>&1 || failed="$$failed signoff(barite_psr_revb)"; \
+	wait $$revb || failed="$$failed signoff(barite_psr_revb)"; \
 	wait $$reva || failed="$$failed signoff(barite_psr)"; \
 	for revision in barite_psr barite_psr_revb; do \
 	    echo "== signoff run, $$revision"; tail -40 $(SIGNOFF_LOGS)/$$revision.log; \
