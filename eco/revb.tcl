@@ -490,6 +490,17 @@ proc eco_pass {pass spef} {
         if {$round == 2} { diodes_back $diodes }
         legalise_changed
         report_stage revb_pass${pass}_round$round
+        # The repairs read the global route, and the cells added, resized
+        # or legalised in this round left the routes of their nets behind:
+        # in pass 2 of the run on 6da6d89, round 2 stopped with RSZ-0074 on
+        # a net whose route reached 1 of its 7 pins. Their nets are routed
+        # again before the next round.
+        if {$round == 1} {
+            global_route -end_incremental -allow_congestion \
+                -congestion_report_file $report_dir/revb.congestion_pass${pass}_round1.rpt
+            global_route -start_incremental
+            est::set_parasitics_src placement
+        }
     }
     check_placement -verbose
     global_connect
