@@ -27,32 +27,47 @@ read_spef -corner $corner $views_dir/${design_top}_$corner.spef
 # output's set_load into its clock to output on top of the model's own load
 # axis (40 to 80 ps and 12 ps at the fast corner here). The model therefore
 # reads a copy of the mode's constraints without either command. Every SDC
-# beside the mode's file is copied, since it sources its neighbours.
+# beside the mode's file is copied, since it sources its neighbours; an SDC
+# that the copies source by an absolute path (Rev B's mode files source
+# Rev A's and eco/revb.sdc) is copied with its own neighbours into a folder
+# of its own, and the source line is pointed at the copy.
 set environment_commands {set_driving_cell set_load}
 set model_dir $build_dir/model_sdc_$corner
 file delete -force $model_dir
-file mkdir $model_dir
 set removed 0
-foreach source_file [glob -directory [file dirname $sdc_file] *.sdc] {
-    set in  [open $source_file]
-    set out [open $model_dir/[file tail $source_file] w]
-    set dropping 0
-    while {[gets $in line] >= 0} {
-        if {!$dropping && [lindex [regexp -inline {^\s*(\w+)} $line] 1] in $environment_commands} {
-            set dropping 1
-            incr removed
+set copies 0
+
+proc copy_model_sdc {sdc dest} {
+    global environment_commands removed copies
+    file mkdir $dest
+    foreach source_file [glob -directory [file dirname $sdc] *.sdc] {
+        set in  [open $source_file]
+        set out [open $dest/[file tail $source_file] w]
+        set dropping 0
+        while {[gets $in line] >= 0} {
+            if {!$dropping && [lindex [regexp -inline {^\s*(\w+)} $line] 1] in $environment_commands} {
+                set dropping 1
+                incr removed
+            }
+            if {$dropping} {
+                puts $out "# removed for the timing model: $line"
+                set dropping [regexp {\\$} $line]
+                continue
+            }
+            if {[regexp {^\s*source\s+(/\S+\.sdc)\s*$} $line -> path]} {
+                incr copies
+                puts $out "source [copy_model_sdc $path $dest/source$copies]"
+                continue
+            }
+            puts $out $line
         }
-        if {$dropping} {
-            puts $out "# removed for the timing model: $line"
-            set dropping [regexp {\\$} $line]
-            continue
-        }
-        puts $out $line
+        close $in
+        close $out
     }
-    close $in
-    close $out
+    return $dest/[file tail $sdc]
 }
-puts "views: $removed commands removed in $model_dir"
+set model_sdc [copy_model_sdc $sdc_file $model_dir]
+puts "views: $removed commands removed in $model_dir, $copies sourced files copied"
 
 # Such a command set anywhere else stops the session
 foreach command $environment_commands {
@@ -63,7 +78,7 @@ foreach command $environment_commands {
 }
 
 set ::clock_tree_built 1
-read_sdc $model_dir/[file tail $sdc_file]
+read_sdc $model_sdc
 
 # ------------------------------------------------------------------
 # Model
