@@ -13,16 +13,18 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-Rev A of the block is signed off (section 8). Rev B is not. Figures
-marked "sign-off, 6da6d89" come from ``signoff run signoff/barite_psr.toml``
-on the database of flow commit 6da6d89, which gave ``SIGNOFF PASS``.
-Figures marked "``make signoff``, d9b4518" come from the third pass's run,
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit d9b4518,
-and have not yet been refreshed.
-Figures marked "DEF, fd68ad4" were read from ``build/barite_psr/8_final.def``
-as written by ``make finish`` on commit fd68ad4. That rebuild left the final
-database byte-identical to the one judged by the run on d9b4518 (same
-SHA-256). A later run replaces these figures row by row.
+Both revisions are delivered from release 1.0, commit 2872303 (section 8).
+Figures marked "release, 2872303" come from ``make signoff
+SIGNOFF_FLAGS=--record`` in a clone whose build folder began empty, which
+built Rev A, Rev B, the views and the project's own checks and ran the
+sign-off command on each revision (``runs/2026-12-27-release.rst``). Rev A's
+final database there is byte-identical to that of flow commit 6da6d89, so
+figures marked "sign-off, 6da6d89" or "finish stage, 6da6d89" hold for the
+release. Figures marked "``make signoff``, d9b4518" come from the third
+pass's run, on commit d9b4518, and have not been refreshed. Figures marked
+"DEF, fd68ad4" were read from the final DEF written by ``make finish`` on
+commit fd68ad4; the release's final DEF has the same die area, pins and
+special nets, section by section.
 
 1 The block
 ===========
@@ -454,26 +456,32 @@ Rev A's hold repair gives the macro data and address inputs at least 70 ps of
 hold margin (design specification, section 8.3). The figures of each revision
 are given below.
 
-==============================  ===================================  =========================  ============================
-Figure                          Rev A                                Run                        Rev B
-==============================  ===================================  =========================  ============================
-setup slack, ``func``, slow     +0.019 ns                            sign-off, 6da6d89          see the Rev B run record
-hold slack, worst corner        +0.032 ns (fast)                     sign-off, 6da6d89          see the Rev B run record
-hold margin at macro inputs     57 ps over 40 ps (70 ps planned)     finish stage, 6da6d89      see the Rev B run record
-macro pins over a limit         none                                 sign-off, 6da6d89          see the Rev B run record
-instances added or resized      not applicable                       none                       see the Rev B run record
-hold-buffer area                not applicable                       none                       see the Rev B run record
-static IR drop, VDD             0.63%                                sign-off, 6da6d89          see the Rev B run record
-power, ``workload``             118.2 mW                             sign-off, 6da6d89          see the Rev B run record
-verdict                         ``SIGNOFF PASS``, signed off         sign-off, 6da6d89          not signed off
-==============================  ===================================  =========================  ============================
+==============================  ===================================  ==================================
+Figure                          Rev A                                Rev B
+==============================  ===================================  ==================================
+setup slack, ``func``, slow     +0.019 ns                            +0.006 ns
+hold slack, worst corner        +0.032 ns (fast)                     +0.024 ns (fast, 60 ps uncertainty)
+hold margin at macro inputs     57 ps over 40 ps (70 ps planned)     71 ps over 60 ps; none changed
+worst data slew, slow           within the kit's limits              0.773 ns against 0.8
+macro pins over a limit         none                                 none
+instances added or resized      not applicable                       41 of 83,276 (0.05%)
+hold-buffer area                not applicable                       0.64% of the standard cells
+static IR drop, VDD             0.63%                                0.635%
+power, ``workload``             118.2 mW                             118.2 mW
+verdict                         ``SIGNOFF PASS``                     ``SIGNOFF PASS``
+==============================  ===================================  ==================================
 
+All figures are from the release run (release, 2872303), except the hold
+margin at the macro inputs, which the finish stage of Rev A and the ECO of
+Rev B report (``reports/8_final.macro_hold.txt`` of each), and Rev B's
+changes, which ``make check-revb`` counts against Rev A's final database.
 Rev B is made by ``eco/revb.tcl`` (``make revb``) on Rev A's final
-database, with ``eco/revb.sdc`` read after each mode's constraints. A trial
-on the final database of fd68ad4 (``runs/2026-12-26-revb.rst``) changed 58
-of 83,051 instances and met hold and setup at every corner in both modes,
-and left three items open (section 8). No whole sign-off run of Rev B exists
-yet.
+database, with ``eco/revb.sdc`` read after each mode's constraints. Of its
+41 changes, 23 are antenna diodes of its routing, 9 are hold delay cells (8
+at register scan inputs, 1 in logic), 4 are repeaters on long nets and 5
+repair slew (three capture flops made ``sdfrbpq_2``, two of them on a macro
+output, one inverter upsized and one buffer added). None of the 1,004 macro data and address inputs needed a
+hold change: design review R8's margin in Rev A covered Rev B's 60 ps.
 
 7 Views and how to build them
 =============================
@@ -514,19 +522,18 @@ that the Liberty views give.
 8 Open items
 ============
 
-Rev A passed every check of the command on the database of flow commit
-6da6d89 (``signoff run signoff/barite_psr.toml``, run again on the same
-database after the pending list was updated; ``runs/2026-12-26-clock-tree.rst``).
-The items below stay open.
+Both revisions passed every check of the sign-off command in the release
+run (``runs/2026-12-27-release.rst``), and ``signoff/pending`` holds no
+row. The items below are targets of the design that no sign-off limit
+holds, and they stay open.
 
 =====================  ================================  =====================  ========================  ==================================
 Item                   Where                             Limit                  Figure                    Run
 =====================  ================================  =====================  ========================  ==================================
-Rev B                  the whole revision                60 ps hold, 0.8 ns     ECO stopped in its        ``make signoff``, 6da6d89
-                                                         slew, at most 4%       second pass (RSZ-0074)
-                                                         changed
-R8 margin              macro data and address inputs     70 ps over sign-off    57 ps                     finish stage, 6da6d89
-setup margin           ``bypass_data`` broadcasts        50 ps aimed at         +0.019 ns at slow         sign-off, 6da6d89
+R8 margin              macro data and address inputs     70 ps over sign-off    57 ps (Rev B needed no    finish stage, 6da6d89
+                                                         in Rev A               change at 60 ps)
+setup margin           ``bypass_data`` broadcasts        50 ps aimed at         +0.019 ns (Rev A),        release, 2872303
+                                                                                +0.006 ns (Rev B) at slow
 =====================  ================================  =====================  ========================  ==================================
 
 Figures below this point are those of the third pass and are kept for

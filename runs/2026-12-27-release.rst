@@ -89,7 +89,78 @@ global router's callback sees a resized cell before the session has a
 global route. It was not adopted; the step would have to follow a first
 global route.
 
-TODO final figures
+The final database, extracted in a session of its own
+(``reports/8_final.summary.txt``)::
+
+    slow  setup WNS    0.006 TNS      0.000   hold WNS    0.058 TNS      0.000
+    typ   setup WNS    1.805 TNS      0.000   hold WNS    0.045 TNS      0.000
+    fast  setup WNS    2.591 TNS      0.000   hold WNS    0.024 TNS      0.000
+
+``make check-revb`` compared it with Rev A's:
+
+.. code-block:: text
+
+    PASS changed cells  37 added, 4 resized, 0 removed; 41 of Rev A's 83276 cells (0.05%), limit 4%, none removed
+    PASS hold buffers   479 cells, 7636.8 um2 of 1199117.0 um2 of standard cells (0.64%), limit 10%; Rev B added 9 (147.0 um2)
+    PASS moved cells    0 unchanged cells moved, 0 of them farther than 20 um and 2 rows from an added or resized cell
+    PASS macros         14 in Rev A, 14 in Rev B, 0 added, removed, moved, turned or changed
+    PASS supply shapes  shapes of Rev A: VDD 39341, VSS 40058; 0 nets changed
+    PASS check_revb
+
+The stage's change report (``reports/revb.changes.txt``) classes the 41:
+
+========  ==========================================  =====
+Step      Class                                       Cells
+========  ==========================================  =====
+antenna   diode, on a net of fanout under 8              23
+hold      register scan input                             8
+hold      logic                                           1
+repeater  long net of fanout under 8                      4
+slew      net of fanout under 8                           3
+slew      macro output net                                2
+========  ==========================================  =====
+
+The slew cells are three capture flops made ``sdfrbpq_2`` (two on a macro
+output), one inverter made ``inv_4`` and one ``buf_4``. Of the 1,004 macro
+data and address inputs, none failed Rev B's hold on Rev A's database and
+none has a driver that Rev B added or resized; the worst has 71 ps of hold
+slack under Rev B's 60 ps of uncertainty
+(``reports/8_final.macro_hold.txt``), so design review R8's margin in Rev A
+left Rev B no macro input to repair.
+
+``signoff run signoff/barite_psr_revb.toml -j 4`` on this database (build
+folder of 2026-12-26, commit 37b3d48 checked out) failed::
+
+    FAIL  rtl          4 of 6 items passed, 3774 s
+            fail registers: 502 of 7776 registers' next states differ from the RTL: g_slot[1].g_bank[0].u_tile.index_last, ...
+            fail macros: 86 of 3940 macro inputs differ from the RTL: u_cand_store.g_half[1].u_sram.u_macro/A_ADDR[0], ...
+    FAIL  parasitics   3 of 4 items passed, 528 s
+            fail pending/*: nothing fails under the pending row barite_psr_revb:parasitics: remove the row
+    FAIL  electrical   19 of 20 items passed, 530 s
+            fail pending/*: nothing fails under the pending row barite_psr_revb:electrical: remove the row
+    FAIL  record       3 of 4 items passed, 0 s
+    SIGNOFF FAIL barite_psr_revb (not signed off): 27 passed; failed: rtl, parasitics, electrical, record; ...
+
+Every other check passed: setup +0.0057 ns and hold +0.0243 ns at fast,
+worst data slew 0.7729 ns against 0.8 at ``_060538_/A2``, no pin over a
+capacitance or fanout limit, every net annotated, ``frozen`` with no
+change to ports, logic, clock tree, pins or TopMetal1, ``equiv`` with
+7,748 of 7,748 registers proved equal to the synthesised netlist, the bench
+on Rev B's netlist, DRC and LVS. The two pending rows were those of the
+trial on fd68ad4 and are removed (2872303); ``record`` wants a ``--record``
+run. The ``rtl`` check had spent about an hour between reading the RTL and
+its last proof, and then matched the registers against a second, optimised
+reading of the RTL, against which 66 registers of the RTL
+(``u_sequencer.spine_write`` and ``mem_addr[7]`` of the tiles among them)
+and 32 of the netlist (``index_last`` of eight tiles) had no partner. The same check run alone on
+the same database (``signoff run ... --only rtl -j 1``) passed in 148 s::
+
+    PASS  rtl          6 of 6 items passed, 148 s
+
+and it passed again in the release run (section 4.2). Its cause in the
+whole run was not found. The machine was loaded then beyond its 15 cores:
+the release clone's ECO at eight threads, ``make views`` at eight, trials
+of the Rev B script and this run's own checks at four.
 
 3 Release bars on Rev A
 =======================
@@ -110,4 +181,126 @@ passed (2,853 s).
 4 make signoff from a clean clone
 =================================
 
-TODO
+The release run was made in a clone of the project with an empty build
+folder of its own:
+
+.. code-block:: text
+
+    git clone <project> rel1          # at 3cf0699
+    ln -s <empty folder> rel1/build
+    make finish FLOW_JOBS=8           # Rev A, every stage from synthesis, 00:18 to 03:11
+    git pull --ff-only                # to 2872303
+    make signoff SIGNOFF_FLAGS=--record FLOW_JOBS=7 SIGNOFF_JOBS=7
+
+The commits from 3cf0699 to 2872303 change the ``signoff`` target of the
+Makefile, ``eco/revb.tcl``, ``flow/views_liberty.tcl``,
+``signoff/pending`` and records, and no input of Rev A's stages, so
+``make signoff`` built none of them again; it built Rev B, the views and the
+own checks, and ran the command on each revision. Rev A's stages repeated
+the build folder of 6da6d89 exactly: the databases of every stage from
+placement to the final one, the final DEF and the final netlist have the
+same SHA-256, the SPEF files differ only in their date line, and the GDS
+only in the dates of its library and structure records (the same
+11,655,751 records otherwise). The final DEF's die area, pins and special
+nets are also those of fd68ad4's, section by section, so the pin and strap
+figures of the integration datasheet still hold.
+
+4.1 Rev A
+---------
+
+The command's run on Rev A gave::
+
+    PASS  rtl          6 of 6 items passed, 1048 s
+    PASS  lvs          11 of 11 items passed, 1332 s
+    PASS  mutants      2 of 2 items passed, 1414 s
+    ...
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=118.22 period_ns=7.2338 setup_slack_ns=0.019014 hold_slack_ns=0.031928 ...
+    SIGNOFF PASS barite_psr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.019 / +1.803 / +2.691 ns and hold +0.067 / +0.059 / +0.032 ns at
+slow / typical / fast in ``func``; worst register clock-pin slew at typical
+126.35 ps; port skew 0.303 ns on ``clk``; IR drop 0.635% on VDD and 0.628%
+on VSS; coverage 98.8% of lines and 98.75% of branches; mutants 28 of 30 and
+18 of 20. The worst setup path runs inside one tile, from ``index_last``,
+which selects the ambient level, through the ambient product into
+``net[2]``: 22 cells, +0.019 ns. Registering the selected ambient, an RTL
+change that the freeze rule would allow with this report as its reason
+(specification, section 8.4), was not made: it needs a whole pass from
+synthesis and both sign-off runs, over four hours, with the bench, mutants,
+coverage and equivalence run again.
+
+4.2 Rev B
+---------
+
+``make revb`` in the clone ran the three passes at seven threads, as in
+section 2, and wrote a final database, DEF and netlist with the same
+SHA-256 as those of section 2 (there the final step had run from pass 3's
+checkpoint). The command's run on Rev B started once Rev B was built,
+beside the own checks, and gave::
+
+    PASS  rtl          6 of 6 items passed, 876 s
+    PASS  lvs          11 of 11 items passed, 1283 s
+    PASS  drc          3 of 3 items passed, 3463 s
+    ...
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=118.21 period_ns=7.2338 setup_slack_ns=0.005708 hold_slack_ns=0.024265 ... revb_changed_pct=0.021613
+    SIGNOFF PASS barite_psr_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The target ended::
+
+    make signoff: every check passed
+
+Rev B's figures: setup +0.006 / +1.809 / +2.695 ns and hold +0.058 /
++0.045 / +0.024 ns at slow / typical / fast in ``func`` under 60 ps of
+hold uncertainty; worst data slew 0.7729 ns against 0.8 at
+``_060538_/A2``; worst clock-pin slew at typical 130 ps; port skew
+0.293 ns; IR drop 0.635%; 118.2 mW; ``frozen`` with no change; ``rtl`` with
+7,822 of 7,822 registers proved equal to the RTL, and ``equiv`` with 7,748
+of 7,748 equal to the synthesised netlist; the command counts 0.022% of
+the instances changed (antenna diodes aside), against 4%. The worst setup
+path starts at ``bypass_data[42]``, clocked at 2.80 ns, and crosses the
+broadcast buffers (0.27 to 0.33 pF) into ``low_by_place[58]`` of
+``g_slot[0].g_bank[1]``, clocked at 2.32 ns.
+
+4.3 Own checks and views
+------------------------
+
+Every own check of ``make signoff`` passed, one at a time, beside Rev B's
+run of the command:
+
+============================  ==============================================================
+Check                         Result
+============================  ==============================================================
+``check-power-sources``       the feed points of ``signoff/barite_psr.power.toml`` are those
+                              of the final grid (35 VDD and 36 VSS straps)
+``check-scan-shift``          8 chains, 7,748 scan flops, shift through every chain (223 s);
+                              on Rev B's netlist as well (180 s)
+``check-x-reset``             no control output unknown after reset
+``check-layout``              utilisation 53.48% (Rev B 53.49%); no TopMetal2 shape in
+                              either GDS; clock tree: worst tree pin 0.439 ns and register
+                              clock pin 0.168 ns at slow, port skew 0.303 ns, in both modes
+``formal``                    ``psr_apb_crossing``, ``psr_rank_order``,
+                              ``psr_set_ack_reset``, ``psr_stale_state`` proved
+``views``, ``check-views``    31 checks on the views of each revision
+``check-revb``                the figures of section 2
+============================  ==============================================================
+
+5 Release bars on Rev B
+=======================
+
+``signoff run signoff/barite_psr_revb.toml --release -j 4`` on Rev B's
+database of section 2 (byte-identical to the release run's), started
+while the release run was still going, gave::
+
+    PASS  drc          3 of 3 items passed, 1698 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2020 s
+    FAIL  record       3 of 4 items passed, 0 s
+            fail listed: 15 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, die_aspect, excepted_endpoints and 10 more
+    SIGNOFF FAIL barite_psr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but ``record`` passed, ``rtl`` included. ``record`` wants Rev
+B's figures in ``runs/signoff.csv``, which the release run's ``--record``
+wrote in its clone at the end of the run; the file is now committed with
+them.

@@ -21,7 +21,15 @@ estimates. A trial ECO row ran on a copy of a routed database (4189761's, or
 089051e's where the commit is named), outside the stamped build; its hold is
 sign-off's where ``signoff run --only`` checked it.
 A second sign-off row on one commit (``sign-off 2``) is a run of the
-command alone on the same database after the pending list changed. Rev B
+command alone on the same database after the pending list changed. A
+``release`` or ``Rev B rel`` row is ``signoff run --release``; the Rev B
+one of 37b3d48 failed only on its ``record`` check (section 5 of its
+record). The rows of 2872303 are the
+release run, ``make signoff`` in a clone whose build folder began empty
+(Rev A's stages built at 3cf0699, whose flow inputs are the same). The
+``Rev B s-o`` row of 37b3d48 failed (its ``rtl`` check in the whole run
+only, and two stale pending rows); its figures are those of its passing
+checks. Rev B
 rows are the ECO of ``eco/revb.tcl`` on Rev A's final database (the trial of
 e3f98c5 on that of fd68ad4, outside the stamped build) and Rev B's sign-off
 run (``Rev B s-o``).
@@ -79,4 +87,11 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-26  6da6d89   Rev B ECO   failed    --        --       --        --     --           2026-12-26-clock-tree.rst
 2026-12-26  e3f98c5   Rev B ECO   +0.008    0.000     +0.021   --        0      2,399,632    2026-12-26-revb.rst
 2026-12-26  6da6d89   Rev B s-o   failed    --        --       --        --     --           2026-12-26-clock-tree.rst
+2026-12-27  3cf0699   Rev B ECO   failed    --        --       --        --     --           2026-12-27-release.rst
+2026-12-27  37b3d48   Rev B ECO   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
+2026-12-27  37b3d48   Rev B s-o   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
+2026-12-27  6da6d89   release     +0.019    0.000     +0.032   --        0      2,417,872    2026-12-27-release.rst
+2026-12-27  2872303   sign-off    +0.019    0.000     +0.032   --        0      2,417,872    2026-12-27-release.rst
+2026-12-27  2872303   Rev B s-o   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
+2026-12-27  37b3d48   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

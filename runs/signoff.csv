@@ -17,3 +17,18 @@ barite_psr,timed_endpoints,36278
 barite_psr,wire_length_um,5.54919e+06
 barite_psr_revb,bench_cycles_per_pixel,16
 barite_psr_revb,bench_latency_cycles,14
+barite_psr_revb,cell_area_um2,1.19912e+06
+barite_psr_revb,core_area_um2,4.51294e+06
+barite_psr_revb,die_area_um2,4.62944e+06
+barite_psr_revb,die_aspect,1.6
+barite_psr_revb,excepted_endpoints,3936
+barite_psr_revb,exceptions,10
+barite_psr_revb,hold_slack_ns,0.024265
+barite_psr_revb,max_delays_ns,77.2338
+barite_psr_revb,period_ns,7.2338
+barite_psr_revb,power_mw,118.206
+barite_psr_revb,revb_changed_pct,0.0216125
+barite_psr_revb,setup_slack_ns,0.005708
+barite_psr_revb,synth_cells,67444
+barite_psr_revb,timed_endpoints,36278
+barite_psr_revb,wire_length_um,5.54685e+06

@@ -16,65 +16,123 @@ SRAMs from the kit.
 
 ## Targets and results
 
-Rev A is **signed off**: `signoff run signoff/barite_psr.toml` on the
-database of flow commit 6da6d89 gave `SIGNOFF PASS barite_psr: 29 passed`
-(2026-12-26, `runs/2026-12-26-clock-tree.rst`, figures in
-`runs/signoff.csv`). The fourth pass to GDS (flow commits fba581d to
-6da6d89) builds the clock tree as a designed structure (specification,
-section 4.5), places the capture flops and a buffer at every switching
-macro pin, holds long wires to 800 um ahead of the global route and routes
-each ECO pass globally from scratch. The same database under `make signoff`
-(Rev A's run started by the target) failed only on two pending rows of the
-third pass whose items no longer fail; with the rows removed the command
-passed; "sign-off, 6da6d89" in the table names that run. Rev B, the ECO of
-`eco/revb.tcl` on Rev A's final database, is
-**not signed off**: on this database its ECO stopped in its second pass, and
-the Rev B figures below marked "trial" come from `eco/revb.tcl` of commit
-e3f98c5 on the third pass's database (fd68ad4), with
-`signoff run --only timing,frozen,equiv,rtl,goals` and
-`--only gatesim,placement,goals` (`runs/2026-12-26-revb.rst`).
+Release 1.0 is commit 2872303. `make signoff SIGNOFF_FLAGS=--record
+FLOW_JOBS=7 SIGNOFF_JOBS=7` in a clone of the project whose build folder
+began empty ran every stage of Rev A, Rev B's ECO, the hand-off views, the
+project's own checks and the command's run on each revision
+(`runs/2026-12-27-release.rst`). The clone was made at 3cf0699, where Rev A's
+flow was built (`make finish FLOW_JOBS=8`), and brought to 2872303 before
+`make signoff`; the commits between change no input of Rev A's stages, so
+no stage ran again. Rev A's final database is byte-identical to that of
+6da6d89, which passed in two earlier runs and under `signoff run --release`,
+and Rev B's final database is byte-identical to that of the trial of
+37b3d48 in the build folder of 2026-12-26. "release, 2872303" in the table
+names the release run.
+
+Both revisions are **signed off** by the release run, and every own check
+in it passed:
+
+```
+SIGNOFF PASS barite_psr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS barite_psr_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+make signoff: every check passed
+```
+
+`signoff/pending` holds no row. `signoff run --release` passed on Rev A's
+database (30 passed). On Rev B's it failed only on `record`: Rev B's
+figures were not yet in `runs/signoff.csv`, which the release run wrote in
+its clone; every other check passed (`runs/2026-12-27-release.rst`).
 
 | Target | Specification | Rev A | Rev B | State |
 |---|---|---|---|---|
-| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.019 ns at slow, +1.803 typical, +2.569 fast in `func`; met in `shift` (sign-off, 6da6d89) | +0.008 ns at slow, +1.769 typical, +2.666 fast, in both modes (trial on the database of fd68ad4, `signoff run --only timing`) | Rev A closed; Rev B open |
-| hold | slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty | +0.067, +0.059, +0.032 ns at slow, typical, fast (sign-off, 6da6d89) | +0.055, +0.044, +0.021 ns at slow, typical, fast (trial) | Rev A closed; Rev B open |
-| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 57 ps at `A_DIN[51]` of `g_slot[1].g_bank[0]` (finish stage, 6da6d89, `reports/8_final.macro_hold.txt`); 80 ps in d9b4518 | none of the 1,004 inputs needed a hold change (trial) | open for 6da6d89 |
-| APB clock | 50 MHz | met at every corner (sign-off, 6da6d89) | met (trial) | Rev A closed; Rev B open |
-| macro pin limits | the kit's Liberty slew and load | no pin over a limit (sign-off electrical, 6da6d89), with every capture flop under its `A_DOUT` pin and a buffer under each of 1,046 switching inputs; two pins over in d9b4518 | `A_DOUT[43]` of `g_slot[0].g_bank[0]` at 64.99 fF against 64 (trial) | Rev A closed; Rev B open |
-| port buffers | a buffer at every switching port | every port (sign-off, 6da6d89) | -- | closed |
-| clock-pin slew at typical | 150 ps | 126.35 ps worst (sign-off clocks, 6da6d89); 152.25 ps in d9b4518 | Rev A's tree, frozen | Rev A closed |
-| clock tree | flow's own: 0.45 ns at tree pins, group means within 0.3 ns, insertion under 2.5 ns | group means 2.57 to 2.81 ns at slow, every sink between 2.35 and 3.20 ns (3.08 to 3.57 and 2.76 to 4.57 in d9b4518), `reports/8_final.clock_groups.txt`, 6da6d89 | the tree is Rev A's | met for the group means; insertion 2.57 ns at the register tree's mean |
-| parasitics | every loaded net annotated | every net at every corner (sign-off, 6da6d89) | `net31519` extracted in pieces (trial) | open for Rev B |
-| antenna | ratio 200 | no net over (sign-off, 6da6d89) | not run | Rev A closed |
-| throughput | 16 cycles a pixel | 16.0 (`workload`, sign-off, 6da6d89) | not run | Rev A closed |
-| latency | at most 20 cycles | 14 in every run (sign-off, 6da6d89) | not run | Rev A closed |
-| outline | 1.6:1, long edge north, 4,476,000 to 4,732,000 um2 | 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (`.ci/run` on a clean clone of fba581d, `check_floorplan`) | Rev A's | closed |
-| utilisation | 52% | 53.58% of the core in cells and macros (sign-off, 6da6d89; 53.48% by `check-utilisation`) | -- | closed |
-| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape (sign-off and `check-gds-layers`, 6da6d89) | not run | Rev A closed |
-| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (DRC 2,853 s, sign-off, 6da6d89) | not run | Rev A closed |
-| clock slew | 0.5 ns at every tree pin (flow's own 0.45 ns) | 0.439 ns worst tree pin and 0.168 ns worst register clock pin at slow (`check-clock-tree`, `make signoff`, 6da6d89); 0.528 ns in d9b4518 | Rev A's tree | Rev A closed |
-| port-register skew | 3% of the period or 500 ps with macros | 0.303 ns at slow on `clk` (sign-off, 6da6d89) | -- | closed |
-| static IR drop | 3% per rail | 0.63% at 118.2 mW (sign-off, 6da6d89) | not run | Rev A closed |
-| scan, reset | every chain shifts, no unknown control output; reset from a random start | 8 chains shift, no control output unknown after reset (`make signoff`, 6da6d89); reset runs from three random start states (sign-off bench, 6da6d89) | not run on Rev B's netlist yet | closed |
-| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass (sign-off, 6da6d89) | equiv, rtl, gatesim and frozen pass (trial) | Rev A closed; Rev B open |
-| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, the smallest window accepted, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) (sign-off, 6da6d89) | -- | closed |
-| coverage | 90% of lines and branches | 98.8% and 98.75% (sign-off, 6da6d89) | -- | closed |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (sign-off, 6da6d89); the four survivors are proved to change no output (`make formal`, `make signoff`, 6da6d89) | -- | closed |
+| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.019 ns at slow, +1.803 typical, +2.691 fast in `func`; met in `shift` (release, 2872303) | +0.006 ns at slow, +1.809 typical, +2.695 fast in `func`; met in `shift` (release, 2872303) | closed |
+| hold | slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty | +0.067, +0.059, +0.032 ns at slow, typical, fast (release, 2872303) | +0.058, +0.045, +0.024 ns at slow, typical, fast (release, 2872303) | closed |
+| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 57 ps at `A_DIN[51]` of `g_slot[1].g_bank[0]` (finish stage, `reports/8_final.macro_hold.txt`) | none of the 1,004 inputs needed a change; the worst has 71 ps of slack under Rev B's 60 ps (`reports/8_final.macro_hold.txt` of Rev B) | 57 ps against 70 planned; Rev B needed none |
+| APB clock | 50 MHz | met at every corner (release, 2872303) | met at every corner (release, 2872303) | closed |
+| data slew | 1.2 ns (Rev A), 0.8 ns (Rev B) | within the kit's limits (release, 2872303) | worst 0.773 ns at slow, `_060538_/A2` (release, 2872303) | closed |
+| macro pin limits | the kit's Liberty slew and load | no pin over a limit, with every capture flop under its `A_DOUT` pin and a buffer under each of 1,046 switching inputs (release, 2872303) | no pin over a limit (release, 2872303) | closed |
+| port buffers | a buffer at every switching port | every port (release, 2872303) | every port (release, 2872303) | closed |
+| clock-pin slew at typical | 150 ps | 126.35 ps worst (release, 2872303) | 130 ps worst (release, 2872303) | closed |
+| clock tree | flow's own: 0.45 ns at tree pins, group means within 0.3 ns, insertion under 2.5 ns | group means 2.57 to 2.81 ns at slow, every sink between 2.35 and 3.20 ns (`reports/8_final.clock_groups.txt`) | Rev A's tree, unchanged (`frozen`, release, 2872303) | group means met; insertion 2.57 ns at the register tree's mean |
+| parasitics | every loaded net annotated | every net at every corner (release, 2872303) | every net at every corner (release, 2872303) | closed |
+| antenna | ratio 200 | no net over (release, 2872303) | no net over (release, 2872303) | closed |
+| throughput | 16 cycles a pixel | 16.0 (`workload`, release, 2872303) | 16.0 (release, 2872303) | closed |
+| latency | at most 20 cycles | 14 in every run (release, 2872303) | 14 in every run (release, 2872303) | closed |
+| outline | 1.6:1, long edge north, 4,476,000 to 4,732,000 um2 | 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (goals, release, 2872303) | Rev A's | closed |
+| utilisation | 52% | 53.58% of the core in cells and macros (release, 2872303) | 53.6% | closed |
+| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape (release, 2872303) | the same (release, 2872303) | closed |
+| DRC, LVS | no marker, no mismatch | both pass, the kit's main and extra rules included (release, 2872303) | both pass (release, 2872303) | closed |
+| clock slew | 0.5 ns at every tree pin (flow's own 0.45 ns) | 0.439 ns worst tree pin and 0.168 ns worst register clock pin at slow (`check-clock-tree`) | Rev A's tree | closed |
+| port-register skew | 3% of the period or 500 ps with macros | 0.303 ns at slow on `clk` (release, 2872303) | 0.293 ns (release, 2872303) | closed |
+| static IR drop | 3% per rail | 0.63% at 118.2 mW (release, 2872303) | 0.635% at 118.2 mW (release, 2872303) | closed |
+| scan, reset | every chain shifts, no unknown control output; reset from a random start | 8 chains shift, no control output unknown after reset (`make signoff`, release); reset runs from three random start states (bench) | 8 chains shift on Rev B's netlist (`make signoff`, release) | closed |
+| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass (release, 2872303) | gatesim on Rev B's netlist, equiv, rtl, structure and crossings (release, 2872303) | closed |
+| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, the smallest window accepted, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) | the same netlist | closed |
+| coverage | 90% of lines and branches | 98.8% and 98.75% (release, 2872303) | -- | closed |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (release, 2872303); the four survivors are proved to change no output (`make formal`) | -- | closed |
 | RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4, commit 462ecf7) | the same RTL | closed |
-| Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area | -- | 58 of 83,051 instances (0.07%), hold buffers 1.39% (trial); the ECO on 6da6d89 stopped in its second pass (RSZ-0074) | open |
+| Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area | -- | 41 of 83,276 instances (0.05%, 23 of them antenna diodes), hold buffers 0.64% of the standard-cell area, no unchanged cell moved (`check-revb`, release); the command's figure 0.022% | closed |
+
+Worst setup path of Rev A, `func` at the slow corner (release, 2872303,
+`build/signoff/barite_psr/timing/func/slow_1p08V_125C/setup.rpt`), 22 cells
+inside one tile: from `index_last`, which selects the ambient level
+(`ambient[index_last]`), through the ambient product into bit 8 of the net
+count `net[2]` (bit 32 of the flat register):
+
+```
+  2.5889 ^ g_slot[2].g_bank[1].u_tile.index_last[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+  3.2024 v g_slot[2].g_bank[1].u_tile.index_last[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+  3.5712 ^ _077058_/Y (sg13g2_inv_2)
+  3.9767 ^ place24557/X (sg13g2_buf_4)
+  ...
+  9.1143 v g_slot[2].g_bank[1].u_tile.net[32]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+  9.5384 ^ g_slot[2].g_bank[1].u_tile.net[32]$_DFFE_PP_/CLK, then -0.2100 uncertainty,
+          +0.1611 reconvergence pessimism, -0.3561 setup: required 9.1333
+  slack +0.0190
+```
+
+Worst setup path of Rev B, `func` at the slow corner (release, 2872303,
+`build/signoff/barite_psr_revb/timing/func/slow_1p08V_125C/setup.rpt`): a
+`bypass_data` register, clocked 0.48 ns after the tile register that
+captures, over the broadcast buffers into the tile's window logic:
+
+```
+  2.7994 ^ bypass_data[42]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  3.2996 v bypass_data[42]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+  3.4956 ^ _061839_/Y (sg13g2_inv_8)            331 fF
+  4.0178 ^ place25509/X (sg13g2_buf_8)          267 fF
+  ...
+  6.3695 ^ wire31205/X (sg13g2_buf_8)           283 fF
+  ...
+  8.9940 v g_slot[0].g_bank[1].u_tile.low_by_place[58]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+  9.5509 ^ g_slot[0].g_bank[1].u_tile.low_by_place[58]$_DFF_P_/CLK, then -0.2100 uncertainty,
+          +0.0232 reconvergence pessimism, -0.3644 setup: required 8.9997
+  slack +0.0057
+```
 
 ## Status
 
-Rev A is **signed off** on the database of 6da6d89, by a run of the command
-alone after the pending list was updated; `make signoff` from a clean
-checkout on one commit has not yet given `SIGNOFF PASS`. Setup is met by
-19 ps at the slow corner, limited by the `bypass_data` broadcasts into the
-tiles' window logic (`runs/2026-12-26-clock-tree.rst`); the 50 ps of margin
-that Rev B's hold changes would want is not reached. The R8 hold margin at
-the macro inputs is 57 ps against the 70 ps planned. Rev B is **not signed
-off**: its ECO stopped on the signed-off database (`signoff/pending`), and
-its corrected script has not run. The hand-off views of Rev A pass
-`check-views`; Rev B has none yet.
+Release 1.0 (commit 2872303) signs off Rev A and Rev B. What is not met:
+
+- **Setup margin.** Rev A meets setup by 19 ps and Rev B by 6 ps at the
+  slow corner, against the 50 ps aimed at. Rev A's worst path is the
+  tile's ambient select into the ambient product (above); registering the
+  selected ambient is the RTL change that the freeze rule would allow with
+  that report as its reason, and was not made. Rev B's worst path is a
+  `bypass_data` broadcast, whose register is clocked 0.48 ns after the
+  capturing tile register; the ECO's routing moved it by up to 34 ps
+  between its passes (`runs/2026-12-27-release.rst`).
+- **R8 margin** at the macro inputs is 57 ps in Rev A against the 70 ps
+  planned; Rev B needed no change at any of the 1,004 inputs.
+- **Flow targets of the clock tree**: the register tree's mean insertion
+  is 2.57 ns against the 2.5 ns aimed at (`runs/2026-12-26-clock-tree.rst`).
+- In the command's first run on Rev B's database (commit 37b3d48) the `rtl`
+  check failed after an hour on a loaded machine; alone on the same
+  database it passed in 148 s, and in the release run in 876 s. Its cause
+  was not found.
+
+The hand-off views of both revisions pass `check-views`
+(`doc/integration.rst`, section 7).
 
 RTL freeze is declared on the RTL of commit 9d53a8e (specification, section
 8.4): no miss of any pass was traced to the RTL. From here on an RTL
@@ -82,8 +140,8 @@ change needs a reason from a report, a review or a failing test, written in
 its commit message.
 
 `make signoff` builds every stage that changed, starts the command's run on
-Rev A, builds Rev B's ECO meanwhile and runs the project's own checks on
-both revisions, then the command's run on Rev B. The own checks are the
+Rev A, builds Rev B's ECO meanwhile, then starts the command's run on Rev B
+and runs the project's own checks on both revisions beside it. The own checks are the
 scan shift through every chain (`scripts/scan_shift.py`), the four-state
 simulation after reset (`scripts/x_reset.py`), clock-tree slew, skew and
 insertion delay (`scripts/check_clock_tree.tcl`), utilisation
@@ -97,8 +155,9 @@ runs the function checks of `signoff`, the flow through placement,
 `signoff run --early` and the floorplan check
 (`scripts/check_floorplan.tcl`).
 
-The layout picture shows the routed design after the ECO stage of 6da6d89,
-drawn by `flow/layout_image.py` from `build/barite_psr/7_eco.def`.
+The layout picture shows Rev A's routed design after the ECO stage of
+6da6d89, drawn by `flow/layout_image.py` from `build/barite_psr/7_eco.def`;
+the release run's ECO database is byte-identical to it.
 
 ## Tools
 
