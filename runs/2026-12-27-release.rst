@@ -302,5 +302,9 @@ while the release run was still going, gave::
 
 Every check but ``record`` passed, ``rtl`` included. ``record`` wants Rev
 B's figures in ``runs/signoff.csv``, which the release run's ``--record``
-wrote in its clone at the end of the run; the file is now committed with
-them.
+wrote in its clone at the end of the run. With the file committed with
+them (2cefaa2), the same command at seven jobs on the same database gave::
+
+    SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+A clean clone of 2cefaa2 passed ``.ci/run`` with an empty HOME.

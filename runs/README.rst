@@ -22,9 +22,9 @@ estimates. A trial ECO row ran on a copy of a routed database (4189761's, or
 sign-off's where ``signoff run --only`` checked it.
 A second sign-off row on one commit (``sign-off 2``) is a run of the
 command alone on the same database after the pending list changed. A
-``release`` or ``Rev B rel`` row is ``signoff run --release``; the Rev B
-one of 37b3d48 failed only on its ``record`` check (section 5 of its
-record). The rows of 2872303 are the
+``release`` or ``Rev B rel`` row is ``signoff run --release``; the first Rev
+B one failed only on its ``record`` check, and the second, once the figures
+were committed, passed (section 5 of its record). The rows of 2872303 are the
 release run, ``make signoff`` in a clone whose build folder began empty
 (Rev A's stages built at 3cf0699, whose flow inputs are the same). The
 ``Rev B s-o`` row of 37b3d48 failed (its ``rtl`` check in the whole run
@@ -94,4 +94,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  2872303   sign-off    +0.019    0.000     +0.032   --        0      2,417,872    2026-12-27-release.rst
 2026-12-27  2872303   Rev B s-o   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 2026-12-27  37b3d48   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
+2026-12-27  2cefaa2   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

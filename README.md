@@ -38,10 +38,11 @@ SIGNOFF PASS barite_psr_revb: 30 passed; not applicable: rebuilt, levels, faults
 make signoff: every check passed
 ```
 
-`signoff/pending` holds no row. `signoff run --release` passed on Rev A's
-database (30 passed). On Rev B's it failed only on `record`: Rev B's
-figures were not yet in `runs/signoff.csv`, which the release run wrote in
-its clone; every other check passed (`runs/2026-12-27-release.rst`).
+`signoff/pending` holds no row. `signoff run --release` passed on both
+revisions' databases: `SIGNOFF PASS barite_psr: 30 passed` and
+`SIGNOFF PASS barite_psr_revb: 31 passed`, the latter once Rev B's figures
+from the release run were in `runs/signoff.csv` (its first `--release` run
+had failed only on `record`; `runs/2026-12-27-release.rst`).
 
 | Target | Specification | Rev A | Rev B | State |
 |---|---|---|---|---|
