@@ -290,8 +290,8 @@ Check                         Result
 =======================
 
 ``signoff run signoff/barite_psr_revb.toml --release -j 4`` on Rev B's
-database of section 2 (byte-identical to the release run's), started
-while the release run was still going, gave::
+database of section 2 (byte-identical to the release run's), with 2872303
+checked out and started while the release run was still going, gave::
 
     PASS  drc          3 of 3 items passed, 1698 s
             note: the kit's extra rules were not run: this is a release of over 10,000 cells

@@ -93,6 +93,6 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  6da6d89   release     +0.019    0.000     +0.032   --        0      2,417,872    2026-12-27-release.rst
 2026-12-27  2872303   sign-off    +0.019    0.000     +0.032   --        0      2,417,872    2026-12-27-release.rst
 2026-12-27  2872303   Rev B s-o   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
-2026-12-27  37b3d48   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
+2026-12-27  2872303   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 2026-12-27  2cefaa2   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
