@@ -160,6 +160,9 @@ runs the function checks of `signoff`, the flow through placement,
 The layout picture shows Rev A's routed design after the ECO stage of
 6da6d89, drawn by `flow/layout_image.py` from `build/barite_psr/7_eco.def`;
 the release run's ECO database is byte-identical to it.
+`doc/images/barite_psr_revb_final.png` shows Rev B's final database with
+its metal fill, drawn by the same script in the release run (2872303) as
+`build/barite_psr_revb/reports/8_final.png`.
 
 ## Tools
 
