@@ -5,8 +5,47 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 
+# ------------------------------------------------------------------
+# Settings of the clock tree
+# ------------------------------------------------------------------
+
+# Leaf drivers: registers to a clock-gate clone, free registers to a leaf
+# buffer, and the leaf buffer of each macro (section "Leaf drivers")
+set gate_leaf_size    4
+set free_leaf_size    8
+set leaf_buffer_cell  sg13g2_buf_2
+set macro_leaf_cell   sg13g2_buf_1
+# A flop that stands in for a leaf driver while the tree is built
+set cts_proxy_cell    sg13g2_dfrbpq_1
+# The builder's leaf clusters, within each region
+set cts_cluster_um    60
+# Gaps between macros that count as channels
+set channel_min_um    100
+# The trunk's buffers and their spacing
+set trunk_buffer      sg13g2_buf_16
+set trunk_step_um     600
+# Delay pads: cell, largest delay taken for one, rounds
+set clock_pad_cell    sg13g2_buf_2
+set clock_pad_step    0.15
+set clock_pad_rounds  3
+# Placement estimate for clock wires (ohm/um and fF/um in the platform's units)
+set clock_wire_res    1.34e-3
+set clock_wire_cap    1.52e-4
+
+# The platform's estimate for clock wires (2.49 ohm/um) is a short net's.
+# The long clock nets of release 1.0 were routed 17% on Metal2, 37% on
+# Metal3, 17% on Metal4 and 27% on Metal5 (its final DEF, nets over 600 um),
+# which at the platform's layer values gives 1.34 ohm/um and 0.152 fF/um. The
+# tree is balanced on placement estimates, and with the short-net value its
+# long trunk lines read up to twice as slow as routed.
+proc set_clock_wire_rc {} {
+    global clock_wire_res clock_wire_cap
+    set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
+}
+
 read_checkpoint 5_place
 read_constraints
+set_clock_wire_rc
 set_route_layers
 set_dont_use $dont_use
 
@@ -102,8 +141,8 @@ detailed_placement
 # The tree builder gives macros a tree of their own with few, far-apart
 # buffers, balanced by delay chains at the root. Its long wires detoured at
 # global route and clocked a macro up to 2.6 ns after the flops that feed it.
-# The macros' clock pins leave the clock net here and hang on the register
-# tree after it is built.
+# The macros' clock pins leave the clock net here; each gets a leaf buffer of
+# its own below (section "Leaf drivers").
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -120,22 +159,429 @@ if {[llength $macro_clock_pins] != 14} {
 }
 
 # ------------------------------------------------------------------
+# Clock gates at their leaf clusters
+# ------------------------------------------------------------------
+
+# Each clock gate of the RTL clocks 33 to 224 registers spread over a tile or
+# a unit. Given a tree of its own below it, each gated tree was balanced
+# against the free registers only coarsely, by delay buffers at the root, and
+# the sinks of clk spread over 0.85 ns in release 1.0. Here each gate is
+# cloned once for every leaf cluster of at most gate_leaf_size of its
+# registers, which the clone drives directly and which lie within a few tens
+# of microns. Every clone takes the gate's enable, test enable and clock, so
+# each register sees the same enable as before. The clones are then sinks of
+# the one tree, beside the free registers, and no gated tree is left to
+# balance. The original gate keeps the first cluster and its net.
+
+proc split_cluster {items size} {
+    # items: {iterm x y}. Bisect along the longer side until each part holds
+    # at most size items; the first part takes a whole number of clusters.
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set clusters [expr {([llength $items] + $size - 1) / $size}]
+    set first [expr {$size * (($clusters + 1) / 2)}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$first - 1}]] $size] \
+                   [split_cluster [lrange $sorted $first end] $size]]
+}
+
+set gate_master [$db findMaster sg13g2_slgcp_1]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master} { lappend gates $inst }
+}
+set clones 0
+foreach gate $gates {
+    set out_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![string match sg13g2_sdf* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            error "clock gate [$gate getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register clock pin"
+        }
+        lappend loads [list $iterm {*}[iterm_xy $iterm]]
+    }
+    set parts [split_cluster $loads $gate_leaf_size]
+    set index 0
+    foreach part $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach item $part {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set cx [expr {$sum_x / [llength $part]}]
+        set cy [expr {$sum_y / [llength $part]}]
+        if {$index == 0} {
+            $gate setLocation $cx $cy
+        } else {
+            set clone [odb::dbInst_create $block $gate_master [$gate getName]_leaf$index]
+            set clone_net [odb::dbNet_create $block [$out_net getName]_leaf$index]
+            $clone_net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            foreach item $part {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            $clone setLocation $cx $cy
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        incr index
+    }
+}
+puts "clock gates: [llength $gates] gates, $clones clones, at most $gate_leaf_size registers each"
+global_connect
+
+# ------------------------------------------------------------------
+# Leaf drivers
+# ------------------------------------------------------------------
+
+# Every register and macro clock pin hangs on a leaf driver: a clock gate for
+# gated registers, a leaf buffer for the free ones, a buffer of its own for
+# each macro. The free registers of each clock are clustered like the gated
+# ones, at most free_leaf_size to a leaf buffer. The leaf buffer is sized so
+# that it drives its cluster about as fast as a clock gate drives its own,
+# so every register sits at the same depth below the tree and behind a cell
+# of about the same delay.
+set leaf_master       [$db findMaster $leaf_buffer_cell]
+set macro_leaf_master [$db findMaster $macro_leaf_cell]
+set leaf_drivers 0
+set leaf_inputs {}
+foreach clock_name {clk pclk} {
+    set clock_net [$block findNet $clock_name]
+    set free {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$master eq $gate_master && $pin eq "CLK"} {
+            lappend leaf_inputs $iterm
+        } elseif {[string match sg13g2_sdf* [$master getName]] && $pin eq "CLK"} {
+            lappend free [list $iterm {*}[iterm_xy $iterm]]
+        } else {
+            error "clock $clock_name drives [$inst getName]/$pin, neither a register nor a clock gate"
+        }
+    }
+    set index 0
+    foreach part [split_cluster $free $free_leaf_size] {
+        set sum_x 0
+        set sum_y 0
+        foreach item $part {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set name clkleaf_${clock_name}_$index
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm X] connect $net
+        foreach item $part {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        lappend leaf_inputs [$buffer findITerm A]
+        incr index
+        incr leaf_drivers
+    }
+}
+set clk_net [$block findNet clk]
+set index 0
+foreach iterm $macro_clock_pins {
+    lassign [iterm_xy $iterm] px py
+    set name clkleaf_macro_$index
+    set buffer [odb::dbInst_create $block $macro_leaf_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clk_net
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    # Beside the pin, inside the channel under the macro's pin edge
+    set macro_box [[$iterm getInst] getBBox]
+    if {$py < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set by [expr {$py - 3 * $row}]
+    } else {
+        set by [expr {$py + 2 * $row}]
+    }
+    $buffer setLocation $px $by
+    $buffer setPlacementStatus PLACED
+    lappend leaf_inputs [$buffer findITerm A]
+    incr index
+    incr leaf_drivers
+}
+puts "leaf drivers: $leaf_drivers buffers, [llength $gates] gates and $clones clones"
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------
+# Regions of the clk tree
+# ------------------------------------------------------------------
+
+# The floorplan has three kinds of free area: the north band above the
+# macros, the spine between the two macro columns, and the six channels
+# between the macro pairs, each reached only from the spine. The tree
+# builder's H-tree over the whole die put branch points at the spine's edge
+# and fed the channels with branches up to 1.3 mm long, which clocked the
+# channels 0.3 ns after the spine. Here the leaf drivers of clk are split by
+# region, each region gets a tree of its own from a tap at its centre, and a
+# trunk of the project's own feeds the taps (below).
+set core [$block getCoreArea]
+set mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+set north_edge 0
+set column_boxes(W) {}
+set column_boxes(E) {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set side [expr {[$box xMin] < $mid_x ? "W" : "E"}]
+    lappend column_boxes($side) [list [$box yMin] [$box yMax]]
+    if {$side eq "W" && [$box xMax] > $west_edge} { set west_edge [$box xMax] }
+    if {$side eq "E" && [$box xMin] < $east_edge} { set east_edge [$box xMin] }
+    if {[$box yMax] > $north_edge} { set north_edge [$box yMax] }
+}
+# Channels: gaps of at least channel_min_um between the macros of a column
+set channels {}
+foreach side {W E} {
+    set boxes [lsort -integer -index 0 $column_boxes($side)]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        set low  [lindex $boxes [expr {$i - 1}] 1]
+        set high [lindex $boxes $i 0]
+        if {$high - $low >= [ord::microns_to_dbu $channel_min_um]} {
+            lappend channels [list $side[llength $channels] $side $low $high]
+        }
+    }
+}
+set spine_mid_y [expr {([$core yMin] + $north_edge) / 2}]
+puts "clock regions: north band above [ord::dbu_to_microns $north_edge] um, spine [ord::dbu_to_microns $west_edge] to [ord::dbu_to_microns $east_edge] um, [llength $channels] channels"
+if {[llength $channels] != 6} { error "found [llength $channels] channels, expected 6" }
+
+proc clock_region {x y} {
+    global north_edge west_edge east_edge channels spine_mid_y
+    if {$y >= $north_edge} {
+        if {$x < $west_edge} { return north_W }
+        if {$x > $east_edge} { return north_E }
+        return north_C
+    }
+    if {$x >= $west_edge && $x <= $east_edge} { return [expr {$y >= $spine_mid_y ? "spine_N" : "spine_S"}] }
+    set side [expr {$x < $west_edge ? "W" : "E"}]
+    set best ""
+    foreach channel $channels {
+        lassign $channel name channel_side low high
+        if {$channel_side ne $side} continue
+        set d [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+        if {$best eq "" || $d < $best_d} { set best $name; set best_d $d }
+    }
+    return $best
+}
+
+set clk_net [$block findNet clk]
+set region_inputs [dict create]
+foreach iterm $leaf_inputs {
+    if {[$iterm getNet] ne $clk_net} continue
+    lassign [iterm_xy $iterm] x y
+    dict lappend region_inputs [clock_region $x $y] $iterm
+}
+set tap_master [$db findMaster $cts_root_buffer]
+set taps [dict create]
+set tap_nets {}
+foreach region [lsort [dict keys $region_inputs]] {
+    set inputs [dict get $region_inputs $region]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $inputs {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set tap [odb::dbInst_create $block $tap_master clktap_$region]
+    set net [odb::dbNet_create $block clktap_${region}_net]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $clk_net
+    [$tap findITerm X] connect $net
+    foreach iterm $inputs {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $tap setLocation [expr {$sum_x / [llength $inputs]}] [expr {$sum_y / [llength $inputs]}]
+    $tap setPlacementStatus PLACED
+    dict set taps $region $tap
+    lappend tap_nets [$net getName]
+    puts [format "clock region %-6s %4d leaf drivers, tap at %.0f %.0f um" $region [llength $inputs] \
+        [ord::dbu_to_microns [expr {$sum_x / [llength $inputs]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $inputs]}]]]
+}
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
+# The tree builder takes only register clock pins as sinks of one tree. A
+# clock gate is to it a sink with a tree below it, which it clusters apart and
+# balances by delay buffers at the root. Each leaf driver's input therefore
+# leaves its clock net for the build, and a stand-in flop at the driver takes
+# its place as the sink. Afterwards each driver takes the stand-in's net and
+# the stand-in is removed, so every leaf driver is a sink of one tree.
+set proxy_master [$db findMaster $cts_proxy_cell]
+set proxies {}
+foreach iterm $leaf_inputs {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set proxy [odb::dbInst_create $block $proxy_master ctsproxy_[llength $proxies]]
+    $proxy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $proxy setPlacementStatus PLACED
+    $iterm disconnect
+    [$proxy findITerm CLK] connect $net
+    lappend proxies [list $proxy $iterm]
+}
+
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters stay at 8.
-# Wire segments of 300 um, against 100 um in the third pass, took the
-# register tree from 15 buffers deep to 9. The clock gates are the
-# builder's insertion-delay sinks, which it clusters in pairs within 200 um
-# and balances against the register tree by delay buffers at its root.
+# Wire segments of 300 um took the register tree from 15 buffers deep to 9 in
+# release 1.0.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
+    -clk_nets [concat $tap_nets pclk] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter 60 -distance_between_buffers $cts_buf_distance \
-    -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_um \
+    -sink_clustering_max_diameter $cts_cluster_um -distance_between_buffers $cts_buf_distance \
     -apply_ndr none
+
+foreach pair $proxies {
+    lassign $pair proxy iterm
+    set net [[$proxy findITerm CLK] getNet]
+    if {$net eq "NULL"} { error "stand-in [$proxy getName] left the clock tree" }
+    odb::dbInst_destroy $proxy
+    $iterm connect $net
+}
+puts "clock tree: [llength $proxies] leaf drivers back on the tree"
+
+# ------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------
+
+# The trunk runs from the clk pin on the west edge east along the north band
+# and down the spine to a root buffer at the spine's centre. From the root a
+# line of its own runs to each region's tap: down or up the spine, then
+# along the channel or the band. Lines are buffered every trunk_step_um, so
+# that each tap is reached through a known chain of equal stages; the
+# regions are then balanced against each other by delay pads (below).
+set trunk_count 0
+
+# Buffers along an L-shaped path from (x0, y0) to (x1, y1), driven by net and
+# driving the pin load at the end. order hv goes east or west first.
+proc trunk_line {net x0 y0 x1 y1 order load} {
+    global block trunk_master trunk_count trunk_step_um
+    if {$order eq "hv"} { set corner [list $x1 $y0] } else { set corner [list $x0 $y1] }
+    lassign $corner cx cy
+    set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+    set stages [expr {int(ceil(double($length) / [ord::microns_to_dbu $trunk_step_um]))}]
+    for {set i 1} {$i < $stages} {incr i} {
+        set d [expr {double($length) * $i / $stages}]
+        set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+        if {$d <= $first} {
+            set f [expr {$first > 0 ? $d / $first : 0}]
+            set x [expr {round($x0 + ($cx - $x0) * $f)}]
+            set y [expr {round($y0 + ($cy - $y0) * $f)}]
+        } else {
+            set rest [expr {$length - $first}]
+            set f [expr {($d - $first) / $rest}]
+            set x [expr {round($cx + ($x1 - $cx) * $f)}]
+            set y [expr {round($cy + ($y1 - $cy) * $f)}]
+        }
+        set buffer [odb::dbInst_create $block $trunk_master clktrunk_$trunk_count]
+        set out [odb::dbNet_create $block clktrunk_${trunk_count}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $out
+        incr trunk_count
+    }
+    $load disconnect
+    $load connect $net
+}
+
+set spine_x [expr {($west_edge + $east_edge) / 2}]
+# The root stands at the top of the spine, on the way from the clk pin to
+# every channel, so that no line to a channel turns back, and the north band
+# is fed without a detour through the spine's centre.
+set root_y [expr {$north_edge - 8 * $row}]
+set trunk_master [$db findMaster $trunk_buffer]
+proc trunk_buffer {name x y} {
+    global block trunk_master
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set root [trunk_buffer clkroot $spine_x $root_y]
+set clk_port [$block findBTerm clk]
+set port_box [$clk_port getBBox]
+trunk_line $clk_net [$port_box xMax] [$port_box yMin] $spine_x $root_y hv [$root findITerm A]
+set root_net [[$root findITerm X] getNet]
+# The root feeds the spine and the north band's centre directly, and a hub at
+# each macro column's edge feeds that side's channels and north band.
+foreach side {W E} edge [list $west_edge $east_edge] {
+    set hub($side) [trunk_buffer clkhub_$side $edge $root_y]
+    trunk_line $root_net $spine_x $root_y $edge $root_y hv [$hub($side) findITerm A]
+}
+dict for {region tap} $taps {
+    lassign [inst_xy $tap] x y
+    if {[string match W* $region] || $region eq "north_W"} {
+        trunk_line [[$hub(W) findITerm X] getNet] $west_edge $root_y $x $y vh [$tap findITerm A]
+    } elseif {[string match E* $region] || $region eq "north_E"} {
+        trunk_line [[$hub(E) findITerm X] getNet] $east_edge $root_y $x $y vh [$tap findITerm A]
+    } else {
+        trunk_line $root_net $spine_x $root_y $x $y vh [$tap findITerm A]
+    }
+}
+set port_loads 0
+foreach iterm [$clk_net getITerms] { if {[$iterm isInputSignal]} { incr port_loads } }
+if {$port_loads != 1} { error "the clk pin drives $port_loads loads, expected the trunk alone" }
+# The builder puts a root buffer of its own at the centre of each region, so
+# the tap buffer in front of it is taken out, and the trunk's line drives the
+# region's root directly.
+foreach region [dict keys $taps] {
+    set tap [dict get $taps $region]
+    set tap_out [[$tap findITerm X] getNet]
+    set tap_in [[$tap findITerm A] getNet]
+    set loads [lmap iterm [$tap_out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { error "tap of region $region drives [llength $loads] loads, expected the region's root" }
+    set region_root [[lindex $loads 0] getInst]
+    [lindex $loads 0] disconnect
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_out
+    [$region_root findITerm A] connect $tap_in
+    dict set taps $region $region_root
+}
+puts "clock trunk: root at [ord::dbu_to_microns $spine_x] [ord::dbu_to_microns $root_y] um, $trunk_count trunk buffers"
+global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups clk "after the tree builder"
+# CTS_STOP=tree, prepad or edits ends a trial run of this stage early, with
+# the database written at that point, so that a tree can be judged before
+# repair.
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
+    write_db $build_dir/6_tree.odb
+    exit
+}
 
 # ------------------------------------------------------------------
 # Clock buffers beside their loads
@@ -221,97 +667,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "clock buffers: moved $moved_buffers beside their loads"
 detailed_placement
-
-# ------------------------------------------------------------------
-# Macros onto the register tree
-# ------------------------------------------------------------------
-
-# Each macro gets a buffer of its own at its clock pin, driven by the net that
-# drives a nearby leaf buffer of clk. The macro is then clocked one leaf
-# level down, like the flops around it. The parent net is chosen by the
-# distance from its driver, not from the leaf, takes one macro at most and
-# must stay within the fanout limit. Nearest-leaf choices in the third pass
-# hung two macro buffers on a branch whose driver was 240 to 390 um away,
-# which gave the flops on it 152 ps of clock slew at the typical corner.
-
-# Leaves of pclk and of gated clocks are left out: a leaf counts only if
-# buffers alone lead back from it to the port clk.
-proc on_free_clk {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[$net getName] eq "clk"} { return 1 }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-# Leaves that drive clock gates arrive about 1.5 ns before those that drive
-# flops, so only leaves with a flop among their loads are taken.
-proc drives_flop {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
-
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set in [$inst findITerm A]
-    set parent_net [$in getNet]
-    if {![on_free_clk $parent_net] || ![drives_flop [[$inst findITerm X] getNet]]} continue
-    set driver ""
-    foreach iterm [$parent_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lappend leaf_buffers [list $inst $parent_net [iterm_xy $driver]]
-}
-if {![llength $leaf_buffers]} { error "no leaf buffers of clk found" }
-
-set buffer_master [$db findMaster $cts_buffer]
-set used_parents {}
-set index 0
-foreach iterm $macro_clock_pins {
-    lassign [iterm_xy $iterm] px py
-    set best ""
-    set best_d 0
-    foreach leaf $leaf_buffers {
-        lassign $leaf inst net xy
-        if {[dict exists $used_parents [$net getName]]} continue
-        if {[llength [clock_loads $net]] >= $cts_cluster_size} continue
-        lassign $xy lx ly
-        if {[route_blocked $xy [list $px $py]]} continue
-        set d [expr {abs($lx - $px) + abs($ly - $py)}]
-        if {$best eq "" || $d < $best_d} { set best $leaf; set best_d $d }
-    }
-    if {$best eq ""} { error "no parent net left for the clock of [[$iterm getInst] getName]" }
-    dict set used_parents [[lindex $best 1] getName] 1
-    lassign $best leaf_inst parent_net
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-    set net    [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    # Beside the pin, inside the channel under the macro's pin edge
-    set macro_box [[$iterm getInst] getBBox]
-    if {$py < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
-        set by [expr {$py - 3 * [ord::microns_to_dbu 3.78]}]
-    } else {
-        set by [expr {$py + 2 * [ord::microns_to_dbu 3.78]}]
-    }
-    $buffer setLocation $px $by
-    $buffer setPlacementStatus PLACED
-    puts [format "macro clock: %s on %s beside %s (%.0f um away)" \
-        [[$iterm getInst] getName] [$buffer getName] [$leaf_inst getName] [ord::dbu_to_microns $best_d]]
-    incr index
-}
-global_connect
 
 # ------------------------------------------------------------------
 # Clock fanout
@@ -412,32 +767,6 @@ foreach pin [concat [get_pins clkbuf_*/A] [get_pins delaybuf_*/A]] {
 puts "clock branches: $repeated repeaters on slow branches over $clock_branch_um um"
 global_connect
 
-# ------------------------------------------------------------------
-# Gated trees' roots beside their gates
-# ------------------------------------------------------------------
-
-# sg13g2_slgcp_1, the kit's only clock gate with a test enable, drives
-# weakly. The tree builder put each gated tree's root buffer (and a split
-# root's twin) at the centre of its registers, up to 260 um from the gate,
-# which gave 1.12 to 1.59 ns of slew at the gate's output in the first full
-# pass. Each buffer on a gate's output moves beside the gate, so the gate
-# drives a short net and the buffer the long one.
-set gate_roots 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    lassign [inst_xy $inst] gx gy
-    foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
-        set load [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
-        lassign [inst_xy $load] x y
-        if {abs($x - $gx) + abs($y - $gy) < [ord::microns_to_dbu 20]} continue
-        set box [$inst getBBox]
-        $load setLocation [$box xMax] [$box yMin]
-        incr gate_roots
-    }
-}
-puts "gated trees: moved $gate_roots root buffers beside their gates"
-
 # The clk port stands on the west edge, far from the tree's root buffer
 estimate_parasitics -placement
 repair_clock_nets
@@ -445,12 +774,192 @@ global_connect
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# ------------------------------------------------------------------
+# Balance by delay pads
+# ------------------------------------------------------------------
+
+# The regions' trees differ in depth and the trunk's lines in length, so the
+# sinks of clk arrive over several tenths of a nanosecond. Each sink's slack
+# to the latest arrival is taken up the tree as the least over its subtree.
+# From the root down, a node whose subtree can wait by a pad's delay or more
+# gets pads (buffers) in front of its input, and its subtree counts the delay
+# as spent. Pads go as high in the tree as they can, so few are needed. A
+# pad's delay is taken as its largest on placement estimates, so that no
+# round overshoots, and later rounds fill in what remains.
+set pad_master [$db findMaster $clock_pad_cell]
+set pad_count 0
+
+# Register and macro clock pins by instance and pin name
+proc clock_pin_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_sink_pins {} {
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] { dict set pins [clock_pin_key [sta::sta_to_db_pin $pin]] $pin }
+    return $pins
+}
+
+proc clock_out_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+proc clock_in_iterm {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && $iterm ne ""} { return $iterm }
+    }
+    error "no clock input on [$inst getName]"
+}
+
+# Least slack to the target over the sinks below a net; fills node_slack
+proc clock_subtree_slack {net target} {
+    global sink_pins node_slack
+    set least ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set key [clock_pin_key $iterm]
+        if {[dict exists $sink_pins $key]} {
+            set arrival [clock_rise_arrival [dict get $sink_pins $key] clk]
+            if {$arrival eq ""} continue
+            set slack [expr {$target - $arrival}]
+        } else {
+            set inst [$iterm getInst]
+            set out [clock_out_net $inst]
+            if {$out eq ""} continue
+            set slack [clock_subtree_slack $out $target]
+            if {$slack eq ""} continue
+            dict set node_slack $inst $slack
+        }
+        if {$least eq "" || $slack < $least} { set least $slack }
+    }
+    return $least
+}
+
+proc clock_pad {inst count} {
+    global block pad_master pad_count
+    set iterm [clock_in_iterm $inst]
+    set net [$iterm getNet]
+    lassign [inst_xy $inst] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set pad [odb::dbInst_create $block $pad_master clkpad_$pad_count]
+        set out [odb::dbNet_create $block clkpad_${pad_count}_net]
+        $out setSigType CLOCK
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $out
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net $out
+        incr pad_count
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc clock_pad_down {net spent step} {
+    global node_slack
+    set padded 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![dict exists $node_slack $inst]} continue
+        set free [expr {[dict get $node_slack $inst] - $spent}]
+        set count [expr {int(floor($free / $step + 0.1))}]
+        set here $spent
+        if {$count > 0} {
+            clock_pad $inst $count
+            set here [expr {$spent + $count * $step}]
+            incr padded $count
+        }
+        set out [clock_out_net $inst]
+        if {$out ne ""} { incr padded [clock_pad_down $out $here $step] }
+    }
+    return $padded
+}
+
+# Arrival at each region's tap and at the sinks below it
+proc clock_net_sinks {net} {
+    global sink_pins
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set key [clock_pin_key $iterm]
+        if {[dict exists $sink_pins $key]} {
+            lappend found [dict get $sink_pins $key]
+        } else {
+            set out [clock_out_net [$iterm getInst]]
+            if {$out ne ""} { lappend found {*}[clock_net_sinks $out] }
+        }
+    }
+    return $found
+}
+
+proc report_clock_regions {title} {
+    global taps block
+    sta::worst_slack_cmd max
+    puts "Clock arrival by region, clk, late rising edge (ns) $title"
+    puts [format "%-8s %6s %7s %7s %7s %7s" region sinks tap earliest mean latest]
+    set regions [dict keys $taps]
+    foreach region [lsort $regions] {
+        set tap [dict get $taps $region]
+        set tap_pin [get_pins [string map {[ \\[ ] \\]} [$tap getName]]/A]
+        set values {}
+        foreach pin [clock_net_sinks [clock_out_net $tap]] {
+            set arrival [clock_rise_arrival $pin clk]
+            if {$arrival ne ""} { lappend values $arrival }
+        }
+        if {![llength $values]} { error "region $region: no sinks below [$tap getName]" }
+        set sum 0.0
+        foreach v $values { set sum [expr {$sum + $v}] }
+        puts [format "%-8s %6d %7.3f %7.3f %7.3f %7.3f" $region [llength $values] [clock_rise_arrival $tap_pin clk] \
+            [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sink_pins [clock_sink_pins]
+report_clock_regions "before the delay pads"
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "prepad"} {
+    write_db $build_dir/6_prepad.odb
+    exit
+}
+set target ""
+foreach item [clock_group_sinks clk] {
+    set arrival [clock_rise_arrival [lindex $item 0] clk]
+    if {$arrival ne "" && ($target eq "" || $arrival > $target)} { set target $arrival }
+}
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    set node_slack [dict create]
+    clock_subtree_slack [$block findNet clk] $target
+    set padded [clock_pad_down [$block findNet clk] 0.0 $clock_pad_step]
+    puts [format "clock balance: round %d, %d pads towards %.3f ns" $round $padded $target]
+    if {!$padded} break
+    global_connect
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+detailed_placement
+estimate_parasitics -placement
+if {[info exists ::env(CTS_STOP)]} { write_db $build_dir/6_pads.odb }
+report_clock_regions "after the delay pads"
+report_clock_groups clk "after the delay pads"
+
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_constraints
+set_clock_wire_rc
 estimate_parasitics -placement
 report_stage 6_cts_tree
 report_clock_groups clk "after the tree's own edits"
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "edits"} {
+    write_db $build_dir/6_edits.odb
+    exit
+}
 
 # ------------------------------------------------------------------
 # Repair

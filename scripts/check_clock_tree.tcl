@@ -49,11 +49,14 @@ set spef_file   [setting CHECK_SPEF ""]
 set mode        [setting CHECK_MODE func]
 set corner      [setting CHECK_CORNER slow]
 set report_file [setting CHECK_REPORT ""]
-set slew_limit  [setting CLOCK_SLEW_LIMIT 0.5]
+set slew_limit  [setting CLOCK_SLEW_LIMIT 0.45]
 set port_pct    [setting PORT_SKEW_PCT 2.0]
 set port_floor  [setting PORT_SKEW_NS 0.300]
 set macro_pct   [setting MACRO_SKEW_PCT 3.0]
 set macro_floor [setting MACRO_SKEW_NS 0.500]
+set spread_limit    [setting CLOCK_SPREAD_LIMIT 0.400]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 2.500]
+set judged_corner   [setting CLOCK_JUDGED_CORNER slow]
 set_thread_count [setting CHECK_THREADS 4]
 
 if {$report_file ne ""} {
@@ -300,6 +303,76 @@ foreach clock {clk pclk} {
 }
 result latency [expr {![llength $unclocked]}] [expr {[llength $unclocked] ? \
     "no rising clock latency at [llength $unclocked] pins: [lrange $unclocked 0 4]" : "rising clock latency at every register"}]
+
+# ------------------------------------------------------------------
+# Spread and insertion of clk
+# ------------------------------------------------------------------
+
+# The latest rising arrival at every register and macro clock pin of clk,
+# behind a clock gate or not. At the slow corner the spread over all of them
+# and the mean over the free registers (those with no gate above them) and
+# over all registers are judged; at other corners they are only reported.
+proc late_arrival {pin clock} {
+    set late ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+        if {$late eq "" || [$path arrival] > $late} { set late [$path arrival] }
+    }
+    $paths finish
+    if {$late eq ""} { return "" }
+    return [sta::time_sta_ui [expr {$late - [[sta::find_clock $clock] time rise]}]]
+}
+
+set late_all {}
+set late_free {}
+set late_gated {}
+set late_macro {}
+set earliest_pin ""
+set latest_pin ""
+set no_arrival 0
+foreach item $network(clk) {
+    lassign $item pin kind gated
+    if {$kind ni {flop macro}} continue
+    set time [late_arrival $pin clk]
+    if {$time eq ""} { incr no_arrival; continue }
+    lappend late_all $time
+    if {$kind eq "macro"} {
+        lappend late_macro $time
+    } elseif {$gated} {
+        lappend late_gated $time
+    } else {
+        lappend late_free $time
+    }
+    if {$earliest_pin eq "" || $time < $earliest_time} { set earliest_time $time; set earliest_pin [get_full_name $pin] }
+    if {$latest_pin eq "" || $time > $latest_time} { set latest_time $time; set latest_pin [get_full_name $pin] }
+}
+note ""
+note [format "Arrival of clk at its sinks, latest rising edge (ns), limits: spread %.3f, mean insertion %.3f" $spread_limit $insertion_limit]
+note [format "%-16s %6s %7s %7s %7s %7s" sinks count min max mean spread]
+foreach {label values} [list "free registers" $late_free "gated registers" $late_gated "macros" $late_macro "all" $late_all] {
+    if {![llength $values]} { note [format "%-16s %6d" $label 0]; continue }
+    note [format "%-16s %6d %7.3f %7.3f %7.3f %7.3f" $label [llength $values] {*}[statistics $values]]
+}
+if {$earliest_pin ne ""} {
+    note [format "earliest %.3f at %s" $earliest_time $earliest_pin]
+    note [format "latest   %.3f at %s" $latest_time $latest_pin]
+}
+if {$no_arrival || ![llength $late_free] || ![llength $late_gated] || [llength $late_macro] != 14} {
+    result clk_arrival 0 [format "not measured: %d sinks without a rising arrival, %d free, %d gated, %d macros (14 expected)" \
+        $no_arrival [llength $late_free] [llength $late_gated] [llength $late_macro]]
+} elseif {$corner eq $judged_corner} {
+    lassign [statistics $late_all] low high mean spread
+    set free_mean [lindex [statistics $late_free] 2]
+    result clk_spread [expr {$spread <= $spread_limit}] \
+        [format "%.3f ns between the earliest and the latest of %d sinks, limit %.3f" $spread [llength $late_all] $spread_limit]
+    result clk_insertion [expr {$free_mean <= $insertion_limit && $mean <= $insertion_limit}] \
+        [format "mean %.3f ns over the free registers and %.3f over all sinks, limit %.3f" $free_mean $mean $insertion_limit]
+} else {
+    note "spread and insertion are judged at the $judged_corner corner only"
+}
 
 # ------------------------------------------------------------------
 # Port registers
