@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 # buffer, and the leaf buffer of each macro (section "Leaf drivers")
 set gate_leaf_size    4
 set free_leaf_size    8
+# Largest half-perimeter of a leaf cluster's box: over it, a clone or leaf
+# buffer drove up to 0.6 ns of slew into its registers at the slow corner
+set leaf_span_um      50
 set leaf_buffer_cell  sg13g2_buf_2
 set macro_leaf_cell   sg13g2_buf_1
 # A flop that stands in for a leaf driver while the tree is built
@@ -173,20 +176,26 @@ if {[llength $macro_clock_pins] != 14} {
 # the one tree, beside the free registers, and no gated tree is left to
 # balance. The original gate keeps the first cluster and its net.
 
-proc split_cluster {items size} {
+proc split_cluster {items size span} {
     # items: {iterm x y}. Bisect along the longer side until each part holds
-    # at most size items; the first part takes a whole number of clusters.
-    if {[llength $items] <= $size} { return [list $items] }
+    # at most size items within span (half the perimeter of their box, in
+    # database units). While a part has too many items, the first half takes
+    # a whole number of clusters; a part too wide is cut at its median.
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && $dx + $dy <= $span)} { return [list $items] }
     set axis [expr {$dx >= $dy ? 1 : 2}]
     set sorted [lsort -integer -index $axis $items]
-    set clusters [expr {([llength $items] + $size - 1) / $size}]
-    set first [expr {$size * (($clusters + 1) / 2)}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$first - 1}]] $size] \
-                   [split_cluster [lrange $sorted $first end] $size]]
+    if {[llength $items] > $size} {
+        set clusters [expr {([llength $items] + $size - 1) / $size}]
+        set first [expr {$size * (($clusters + 1) / 2)}]
+    } else {
+        set first [expr {([llength $items] + 1) / 2}]
+    }
+    return [concat [split_cluster [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+                   [split_cluster [lrange $sorted $first end] $size $span]]
 }
 
 set gate_master [$db findMaster sg13g2_slgcp_1]
@@ -206,7 +215,7 @@ foreach gate $gates {
         }
         lappend loads [list $iterm {*}[iterm_xy $iterm]]
     }
-    set parts [split_cluster $loads $gate_leaf_size]
+    set parts [split_cluster $loads $gate_leaf_size [ord::microns_to_dbu $leaf_span_um]]
     set index 0
     foreach part $parts {
         set sum_x 0
@@ -239,7 +248,7 @@ foreach gate $gates {
         incr index
     }
 }
-puts "clock gates: [llength $gates] gates, $clones clones, at most $gate_leaf_size registers each"
+puts "clock gates: [llength $gates] gates, $clones clones, at most $gate_leaf_size registers within $leaf_span_um um each"
 global_connect
 
 # ------------------------------------------------------------------
@@ -274,7 +283,7 @@ foreach clock_name {clk pclk} {
         }
     }
     set index 0
-    foreach part [split_cluster $free $free_leaf_size] {
+    foreach part [split_cluster $free $free_leaf_size [ord::microns_to_dbu $leaf_span_um]] {
         set sum_x 0
         set sum_y 0
         foreach item $part {
