@@ -447,6 +447,13 @@ proc diodes_follow {diodes moved_diodes} {
 # again.
 set hold_margin 0.02
 
+# Setup is repaired to setup_margin on the pass's own parasitics. A pass
+# whose extraction leaves less than setup_target at any corner is not the
+# last, and the stage fails if its final extraction does (below). In release
+# 1.0 setup moved by up to 34 ps between a pass's repair and its extraction.
+set setup_margin 0.06
+set setup_target 0.05
+
 proc eco_pass {pass spef} {
     global block master_before report_dir hold_margin
 
@@ -481,8 +488,8 @@ proc eco_pass {pass spef} {
             set diodes [diodes_follow $diodes [long_net_repeaters $pass $violators $diodes]]
             mark_changes repeater
         }
-        repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
-            -skip_gate_cloning -repair_tns 100
+        repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -skip_buffer_removal \
+            -skip_pin_swap -skip_gate_cloning -repair_tns 100
         mark_changes setup
         repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap \
             -skip_gate_cloning
@@ -580,11 +587,11 @@ proc split_nets_out {spef} {
 # meets setup and hold at every corner, with no pin over a slew or load
 # limit and no net in pieces, is the last.
 proc pass_misses {spef} {
-    global corners
+    global corners setup_target
     set misses {}
     foreach corner $corners {
         set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0} { lappend misses "setup at $corner" }
+        if {[sta::worst_slack_scene $scene max] < $setup_target} { lappend misses "setup under $setup_target ns at $corner" }
         if {[sta::worst_slack_scene $scene min] < 0} { lappend misses "hold at $corner" }
     }
     set violators [dict size [limit_violators]]
@@ -773,3 +780,19 @@ foreach pair [lrange [lsort -real -index 1 $macro_hold] 0 19] {
 puts $out "[llength $macro_pins] macro data and address inputs"
 puts $out "$start_macro_misses under Rev B's hold on Rev A's database, $changed_macro_pins with a driver that Rev B added or resized"
 close $out
+
+# ------------------------------------------------------------------
+# Setup on the final extraction
+# ------------------------------------------------------------------
+
+# The last pass's routing and fill can still move setup after its repair,
+# so the stage ends with the setup slack at the slow corner in func on the
+# final extraction, and fails below setup_target. The reports above are
+# written first, so that a failed stage leaves its worst paths behind.
+set final_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+puts [format "revb: setup slack %.4f ns at slow in func on the final extraction, target %.3f ns" \
+    $final_setup $setup_target]
+if {$final_setup < $setup_target} {
+    error [format "setup slack %.4f ns at slow in func on the final extraction, under %.3f ns" \
+        $final_setup $setup_target]
+}

@@ -36,6 +36,13 @@ report_stage 7_eco_extracted
 set block [ord::get_db_block]
 set antenna_cell sg13g2_antennanp
 set eco_passes 3
+
+# Setup is repaired to eco_setup_margin on the pass's own parasitics, and a
+# pass whose extraction leaves less than setup_target is not the last. The
+# specification asks for 50 ps of setup slack at sign-off; release 1.0,
+# repaired to zero, signed off at +0.019 ns.
+set eco_setup_margin 0.06
+set setup_target     0.05
 set flow_dir [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------
@@ -498,7 +505,8 @@ proc eco_pass {pass spef} {
     for {set round 1} {$round <= 2} {incr round} {
         repair_design -slew_margin 10 -cap_margin 10
         if {$round == 1} { hold_cell_recovery }
-        repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+        repair_timing -setup -setup_margin $::eco_setup_margin -skip_last_gasp -skip_buffer_removal \
+            -repair_tns 100
         repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
         if {$round == 2} { set diode_nets [diodes_back $diodes] }
         legalise_changed
@@ -551,15 +559,16 @@ proc eco_pass {pass spef} {
 
 # After each pass the routed database is extracted in a session of its own
 # (extraction drops the router's patches from the database in memory), and
-# its parasitics replace the estimates here. A pass that leaves setup and
-# hold met at both corners, no pin over its slew or load limit, no register
-# clock pin over clock_pin_slew and no net in pieces is the last.
+# its parasitics replace the estimates here. A pass that leaves setup at
+# setup_target and hold met at both corners, no pin over its slew or load
+# limit, no register clock pin over clock_pin_slew and no net in pieces is
+# the last.
 proc pass_misses {spef} {
-    global corners clock_pin_slew
+    global corners clock_pin_slew setup_target
     set misses {}
     foreach corner $corners {
         set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0} { lappend misses "setup at $corner" }
+        if {[sta::worst_slack_scene $scene max] < $setup_target} { lappend misses "setup under $setup_target ns at $corner" }
         if {[sta::worst_slack_scene $scene min] < 0} { lappend misses "hold at $corner" }
     }
     set violators [dict size [limit_violators]]
