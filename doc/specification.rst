@@ -375,48 +375,62 @@ frame therefore does not reach those pixels, and a set sent again after
 4.5 Clock tree
 --------------
 
-The ``clk`` tree is built in three groups of sinks, whose arrivals are
-balanced against each other at the slow corner.
+The ``clk`` tree is one tree, built in four levels from the clock pin to
+the register clock pins. Every register and macro clock pin sits one leaf
+driver below the tree, and every leaf driver is a sink of the same tree.
+The structure is built by ``flow/cts.tcl`` and sized by the figures below.
 
-==================  =====  ================================================
-Group               Sinks  Clocking
-==================  =====  ================================================
-register tree       3,075  H-tree from the root in the spine, leaf clusters
-                           of 8 flops within 60 um
-gated trees         4,351  45 clock gates (12 tiles x 3, the sequencer's
-                           window, the APB counters and snapshot), each
-                           with a tree of its own below it
-macro clock pins    14     one buffer beside each ``A_CLK``, driven by a
-                           branch of the register tree one level above a
-                           leaf
-==================  =====  ================================================
+=================  ===========================================================
+Level              Structure
+=================  ===========================================================
+trunk              From the ``clk`` pin on the west edge east along the north
+                   band and down to a root buffer at the top of the spine,
+                   then a line of its own from the root to each region's
+                   root: down or up the spine, then along the channel or the
+                   band. Each macro column's side has a hub at the column's
+                   edge. ``sg13g2_buf_16`` every 600 um at most.
+regions            Eleven: the north band in three (west, centre, east of the
+                   spine), the spine in two (north and south of its middle)
+                   and the six channels between the macro pairs. The tree
+                   builder builds each region's tree from the region's own
+                   root at its centre, ``sg13g2_buf_8`` every 300 um, leaf
+                   clusters of at most 8 within 60 um.
+leaf drivers       The sinks of the region trees. A clock gate's registers
+                   are split into clusters of at most 4 within 50 um of
+                   half-perimeter, and the gate is cloned once for each
+                   cluster: each clone (``sg13g2_slgcp_1``) takes the gate's
+                   enable, test enable and clock and drives its cluster
+                   directly. The free registers are split the same way into
+                   clusters of at most 8, each driven by a ``sg13g2_buf_2``.
+                   Each macro's ``A_CLK`` has a ``sg13g2_buf_1`` of its own
+                   beside the pin.
+delay pads         ``sg13g2_buf_2`` in front of tree nodes whose whole
+                   subtree arrives early, placed as high in the tree as its
+                   slack allows, in three rounds towards the latest arrival
+                   on placement estimates.
+=================  ===========================================================
 
-``clk`` enters at the west edge in the north band. The root buffer is a
-``sg13g2_buf_16`` and the tree buffers are ``sg13g2_buf_8``, on Metal2 to
-Metal5 without a non-default rule. Wires are buffered every 300 um, and no
-clock load lies more than 400 um from its driver (longer branches get a
-repeater halfway). The kit's fanout limit of 8 holds at every tree buffer,
-and a clock gate (``sg13g2_slgcp_1``, which drives weakly) drives only one
-buffer placed beside it.
+The gates therefore sit at their leaf clusters, with no subtree below them,
+and their registers are balanced against the free registers as sinks of the
+same region trees; no gated tree is balanced as a whole. The tree builder
+takes only register clock pins as sinks of one tree, so while it builds, a
+stand-in flop takes the place of each leaf driver's clock input. The tree is
+balanced on placement estimates with the clock wire taken at 1.34 ohm/um and
+0.152 fF/um, the weighted values of the layers on which the long clock nets
+of release 1.0 were routed.
 
-The clock gates are clocked from a tree of their own from the same root,
-in pairs within 200 um. The tree builder balances the insertion delay of
-the gated trees against the register tree with delay buffers at the
-register tree's root. The macros leave the tree builder, because it gives
-them a separate sparse tree with long wires, and are hung on the register
-tree afterwards. Their clock pins are held to 0.35 ns of slew (section 3.1).
-
-The flow's own targets at the slow corner, under the sign-off limits, are
-listed below. No deliberate skew between the groups is used.
+The flow's own targets for ``clk`` at the slow corner on the final database
+with the flow's extraction are listed below; the project's clock-tree check
+(``scripts/check_clock_tree.tcl``) judges the first two.
 
 =================================================  ==========
 Item                                               Target
 =================================================  ==========
+spread of the arrival over every register and
+macro clock pin                                    0.40 ns
+mean insertion delay of the registers              2.5 ns
 slew at every clock-tree pin                       0.45 ns
-slew at every register clock pin, typical corner   140 ps
-insertion delay                                    2.5 ns
-spread of the group means (tile trees, register
-tree, macro clock pins)                            0.3 ns
+slew at every register clock pin, typical corner   150 ps
 =================================================  ==========
 
 5 Scan and clock gating

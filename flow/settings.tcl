@@ -140,8 +140,6 @@ set cts_root_buffer   sg13g2_buf_16
 set cts_buffer        sg13g2_buf_8
 set cts_cluster_size  8
 set cts_buf_distance  300
-set gate_cluster_size 2
-set gate_cluster_um   200
 set clock_branch_um   400
 set clock_branch_slew 0.35
 set pin_buffer_cell   sg13g2_buf_2
