@@ -153,7 +153,7 @@ if {![dict size $clock_nets]} {
     exit 1
 }
 
-foreach kind {hold delay clock_buffer clock_gate} {
+foreach kind {hold delay hold_or_delay clock_buffer clock_gate} {
     set count($kind) 0
     set area($kind) 0.0
 }
@@ -168,6 +168,7 @@ foreach inst [$block getInsts] {
     set kinds {}
     if {[string match hold* $name]} { lappend kinds hold }
     if {[string match sg13g2_dlygate* $master_name]} { lappend kinds delay }
+    if {[llength $kinds]} { lappend kinds hold_or_delay }
     if {[string match sg13g2_*lgcp* $master_name]} {
         lappend kinds clock_gate
     } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
@@ -187,6 +188,7 @@ line [format "%-34s %7s %12s %9s" kind count "area um2" "% of cells"]
 foreach {kind label} {
     hold         "hold cells (named hold*)"
     delay        "delay cells (sg13g2_dlygate*)"
+    hold_or_delay "hold or delay cells, either kind"
     clock_buffer "clock buffers and inverters"
     clock_gate   "clock gates"
 } {
