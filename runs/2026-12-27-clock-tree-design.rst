@@ -1,0 +1,151 @@
+.. ----------------------------------------------------------------
+.. 2026-12-27-clock-tree-design.rst  A clock tree balanced by design
+.. ----------------------------------------------------------------
+
+================================
+A clock tree balanced by design
+================================
+
+Release 1.0 (2872303) signed off with +0.019 ns of setup slack in Rev A and
++0.006 ns in Rev B at the slow corner in ``func``. On its final database
+(flow's extraction, slow corner) every one of the 100 worst setup paths
+lost time to a capture clock earlier than its launch, 0.298 ns on average
+and 0.500 ns at most (``scripts/report_clock_costs.tcl``). The sinks of
+``clk`` arrived between 2.347 and 3.198 ns, 0.851 ns apart, and the free
+registers at 2.574 ns on average. The project's clock-tree check, extended
+here to judge the spread and the mean insertion, fails that database::
+
+    FAIL clk_spread     0.851 ns between the earliest and the latest of 7440 sinks, limit 0.400
+    FAIL clk_insertion  mean 2.574 ns over the free registers and 2.658 over all sinks, limit 2.500
+    FAIL clock tree func slow: 2 checks failed
+
+The cause was the tree builder's treatment of the 45 clock gates of ``clk``:
+each gate got a tree of its own below it, the gates were clustered as a
+separate sparse tree, and the gated trees were balanced against the free
+registers by four delay buffers (0.66 ns) at the register tree's root. The
+register tree itself spread 0.48 ns: its H-tree over the whole die put
+branch points on the spine's edge and fed the channels between the macro
+pairs with branches up to 1.3 mm long.
+
+This record covers the design of the new tree at the clock-tree stage and a
+full pass of the flow with it. The RTL, the netlist up to placement, the
+floorplan and the placement are those of release 1.0: every stage up to
+placement was taken from the build folder of 6da6d89 (byte-identical to the
+release's), and only the clock-tree stage and later ones ran again.
+
+Trials at the clock-tree stage
+==============================
+
+Each trial ran ``flow/cts.tcl`` on that placement, at eight or four
+threads, and was judged on placement estimates at the slow corner with
+``report_clock_groups`` (the spread over all 7,440 sinks of ``clk`` and the
+mean over the free registers) before any repair. "Builder" is the state
+just after ``clock_tree_synthesis``, "edits" after the stage's own edits
+(buffers beside their loads, fanout split, long branches, and from trial E
+on the delay pads).
+
+=====  ================================================  =========  =========  ========
+Trial  Change                                            Spread,    Spread,    Free
+                                                         builder    edits      mean
+=====  ================================================  =========  =========  ========
+1.0    release 1.0's stage                               0.734      0.779      2.713
+A      each gate cloned for clusters of at most 4        0.668      --         3.097 [1]_
+       registers (1,109 clones), one tree; the builder
+       still clustered the clones apart
+B      every leaf driver (clone, leaf buffer of 8 free   0.924      0.945      2.706
+       registers, macro buffer) replaced by a stand-in
+       flop while the builder runs: one tree of 1,567
+       sinks
+C      eight regions (six channels, spine, north band),  0.776      --         --
+       each built from a tap at its centre; a trunk of
+       ``sg13g2_buf_8`` every 300 um from a root at the
+       spine's centre
+D      eleven regions (north band and spine split), a    --         0.157      2.771
+       hub at each column's edge, trunk of
+       ``sg13g2_buf_16`` every 600 um, delay pads in
+       three rounds towards the latest arrival
+E      D with the root at the top of the spine, the tap  --         0.150      2.265
+       buffers taken out, and clock wires estimated at
+       1.34 ohm/um and 0.152 fF/um
+F      E with leaf clusters bounded to 50 um of          --         0.151      2.253
+       half-perimeter (committed, 70728cd)
+G      F with a pad taken as 0.10 ns in four rounds      --         0.188      --
+=====  ================================================  =========  =========  ========
+
+.. [1] after the builder; the edits were not run
+
+Findings, in order:
+
+* The tree builder takes a clock gate's clock pin as a sink with a tree
+  below it, clusters such sinks apart and balances them by delay buffers,
+  whatever their number (trial A: "Clock net clk for macros has 1099
+  sinks"). Only register clock pins make one tree. In trial B the stand-in
+  flops gave one tree (1,498 sinks of ``clk``), but its H-tree still fed the
+  channels from the spine's edge: the channels' sinks came 0.25 to 0.35 ns
+  after the spine's.
+* Regions fed by a trunk of the project's own removed that (trial C), and
+  the trunk's lines differ only in length, which the pads take up (trial D:
+  1,065 pads).
+* In trial D the north band was reached through the spine's centre, up to
+  4 mm from the clock pin; the latest region set the pads' target at
+  2.85 ns. With the root at the top of the spine no line turns back, and the
+  longest lines are those to the southern channels, which no root on the way
+  can shorten. The builder adds a root buffer of its own at each region's
+  centre, so the tap buffer in front of it was one stage too many (trial E).
+* The platform's clock-wire estimate (2.49 ohm/um) is a short net's. On
+  release 1.0's final DEF the clock nets over 600 um ran 17% on Metal2, 37%
+  on Metal3, 17% on Metal4 and 27% on Metal5, 1.34 ohm/um and 0.152 fF/um at
+  the platform's layer values. With it the trunk's lines read as routed,
+  and the target fell from 2.63 to 2.34 ns (trial E).
+* Bisection alone made clusters of free registers hundreds of microns wide
+  (the ``bypass_data`` registers), whose leaf buffers drove up to 0.6 ns of
+  slew; 784 register clock pins were over 0.2 ns at slow. Bounded to 50 um,
+  the clusters gave 1,811 clones and 1,159 leaf buffers and no register
+  clock pin over 0.2 ns (trial F).
+* A pad's delay is about 0.09 to 0.12 ns. Taken as 0.15 ns, no round
+  overshoots and three rounds leave 0.15 ns; taken as 0.10 ns the chains
+  overshot the target by up to 0.10 ns (trial G). Trial F's setting stands.
+
+The equivalence of the cloned gates was checked on trial A's clock-tree
+database with the command's ``equiv``, ``rtl`` and ``structure`` checks
+(``--only``, a configuration naming that database): all three passed, the
+gates proved as enables.
+
+Full pass
+=========
+
+``make finish FLOW_JOBS=8`` ran from the clock-tree stage on the flow of
+70728cd with the ECO margins of 6521ecf, in a build folder whose stages up
+to placement were copied from 6da6d89's. The flow's own figures at the slow
+corner in ``func``:
+
+==========================  ========  ========  ========  =====================
+Stage                       WNS (ns)  TNS (ns)  Hold (ns) Parasitics
+==========================  ========  ========  ========  =====================
+clock tree                  +0.008    0.000     +0.033    placement estimates
+global route, initial       -0.976    -44.187   -0.116    global route
+global route                -0.103    -0.174    -0.131    global route
+route                       +0.046    0.000     -0.273    flow's extraction
+ECO, pass 1 (repair)        +0.066    0.000     +0.030    extraction and
+                                                          estimates
+==========================  ========  ========  ========  =====================
+
+The clock-tree stage needed 29 hold buffers (release 1.0: 58) and the first
+ECO round 27. After routing, against release 1.0's -0.565 ns, setup read
++0.046 ns. The worst path at global route was the clock-gating check of
+the APB counter gate ``u_apb_regs.g_counter[4].u_gate.u_cell``: its enable
+now reaches nine clones, and the clone's clock comes one stage before its
+registers'. It was met after routing.
+
+On the routed database with the flow's extraction, the clock-tree check
+read::
+
+    PASS clock_slew     every clock-network pin at or under 0.45 ns   (worst 0.248 ns)
+    free registers     3075   2.039   2.288   2.180   0.249
+    gated registers    4351   2.022   2.321   2.181   0.299
+    macros               14   2.077   2.220   2.156   0.143
+    PASS clk_spread     0.299 ns between the earliest and the latest of 7440 sinks, limit 0.400
+    PASS clk_insertion  mean 2.180 ns over the free registers and 2.180 over all sinks, limit 2.500
+
+The spread grew from 0.151 ns on placement estimates to 0.299 ns after
+routing.

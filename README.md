@@ -114,7 +114,22 @@ captures, over the broadcast buffers into the tile's window logic:
 
 ## Status
 
-Release 1.0 (commit 2872303) signs off Rev A and Rev B. What is not met:
+Release 1.0 (commit 2872303) is the signed-off release. It signs off Rev A
+and Rev B, and stays buildable from its commit.
+
+**Main's own state (release 1.1 in progress).** Main builds a new clock
+tree for `clk` (specification, section 4.5): the clock gates are cloned
+at their leaf clusters, every register and macro clock pin sits one leaf
+driver below one tree, eleven regions are fed by a trunk of the project's
+own, and delay pads balance the regions. On release 1.0's placement, a
+full pass of main's flow (`runs/2026-12-27-clock-tree-design.rst`, flow of
+70728cd and 6521ecf) read +0.046 ns of setup after routing (1.0: -0.565 ns),
+and the sinks of `clk` spread 0.299 ns around a mean of 2.18 ns on the
+routed extraction (1.0's final database: 0.851 ns and 2.574 ns). No
+sign-off run has judged main's flow yet; the figures in the table above
+are release 1.0's.
+
+What is not met in release 1.0:
 
 - **Setup margin.** Rev A meets setup by 19 ps and Rev B by 6 ps at the
   slow corner, against the 50 ps aimed at. Rev A's worst path is the
