@@ -568,7 +568,7 @@ proc pass_misses {spef} {
     set misses {}
     foreach corner $corners {
         set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < $setup_target} { lappend misses "setup under $setup_target ns at $corner" }
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $setup_target} { lappend misses "setup under $setup_target ns at $corner" }
         if {[sta::worst_slack_scene $scene min] < 0} { lappend misses "hold at $corner" }
     }
     set violators [dict size [limit_violators]]
