@@ -43,6 +43,7 @@ set eco_passes 3
 # repaired to zero, signed off at +0.019 ns.
 set eco_setup_margin 0.06
 set setup_target     0.05
+
 set flow_dir [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------
@@ -511,6 +512,17 @@ proc eco_pass {pass spef} {
         if {$round == 2} { set diode_nets [diodes_back $diodes] }
         legalise_changed
         report_stage 7_eco_pass${pass}_round$round
+        # The cells that round 1 added, resized or legalised left the global
+        # routes of their nets behind; the third pass of 70728cd stopped in
+        # round 2 with RSZ-0074 on a net whose route no longer reached its
+        # pins. Their nets are routed again before the next round, as in
+        # Rev B's ECO.
+        if {$round == 1} {
+            global_route -end_incremental -allow_congestion \
+                -congestion_report_file $report_dir/7_eco.congestion_pass${pass}_round1.rpt
+            global_route -start_incremental
+            est::set_parasitics_src placement
+        }
     }
     check_placement -verbose
     global_connect
