@@ -116,26 +116,37 @@ Full pass
 
 ``make finish FLOW_JOBS=8`` ran from the clock-tree stage on the flow of
 70728cd with the ECO margins of 6521ecf, in a build folder whose stages up
-to placement were copied from 6da6d89's. The flow's own figures at the slow
-corner in ``func``:
+to placement were copied from 6da6d89's. A clean clone of a6ec5a2 (the same
+flow inputs) built every stage from synthesis in parallel, as the intended
+release run of 1.1; its placement, clock-tree and routed databases are
+byte-identical to those of the build above and of release 1.0 up to
+placement. The flow's own figures at the slow corner in ``func``:
 
 ==========================  ========  ========  ========  =====================
 Stage                       WNS (ns)  TNS (ns)  Hold (ns) Parasitics
 ==========================  ========  ========  ========  =====================
 clock tree                  +0.008    0.000     +0.033    placement estimates
 global route, initial       -0.976    -44.187   -0.116    global route
-global route                -0.103    -0.174    -0.131    global route
-route                       +0.046    0.000     -0.273    flow's extraction
-ECO, pass 1 (repair)        +0.066    0.000     +0.030    extraction and
-                                                          estimates
+global route                -0.106    -0.199    -0.128    global route
+route                       +0.046    0.000     -0.489    global route
+route                       -1.025    -11.879   -0.072    flow's extraction
+ECO, pass 1                 -0.363    -2.121    +0.012    flow's extraction
+ECO, pass 2                 -0.126    -0.191    +0.030    flow's extraction
 ==========================  ========  ========  ========  =====================
 
-The clock-tree stage needed 29 hold buffers (release 1.0: 58) and the first
-ECO round 27. After routing, against release 1.0's -0.565 ns, setup read
-+0.046 ns. The worst path at global route was the clock-gating check of
-the APB counter gate ``u_apb_regs.g_counter[4].u_gate.u_cell``: its enable
-now reaches nine clones, and the clone's clock comes one stage before its
-registers'. It was met after routing.
+Release 1.0's routed extraction read -0.565 ns. The clock-tree stage
+needed 29 hold buffers (release 1.0: 58) and the first ECO round 27. The
+worst path at global route was the clock-gating check of the APB counter
+gate ``u_apb_regs.g_counter[4].u_gate.u_cell``: its enable now reaches nine
+clones, and a clone's clock comes one stage before its registers'. It was
+met after routing.
+
+The ECO's third pass stopped in its second round with the RSZ-0074 of
+Rev B's ECO in release 1.0 (``net29108``, a route that no longer reached its
+pins). Rev A's ECO now ends and restarts the incremental route after round
+1, as Rev B's does (010c6a6). The release run of a6ec5a2 was stopped in its
+ECO stage, since its inputs were those of this build and would have stopped
+the same way.
 
 On the routed database with the flow's extraction, the clock-tree check
 read::
@@ -148,4 +159,55 @@ read::
     PASS clk_insertion  mean 2.180 ns over the free registers and 2.180 over all sinks, limit 2.500
 
 The spread grew from 0.151 ns on placement estimates to 0.299 ns after
-routing.
+routing. ``scripts/report_clock_costs.tcl`` on the same database:
+
+==========================================  ==================  ==================
+Figure (slow, ``func``, flow's extraction)  Release 1.0 final   70728cd routed
+==========================================  ==================  ==================
+worst 100 setup paths losing to the         100                 100
+capture clock
+mean and largest loss                       0.298, 0.500 ns     0.227, 0.444 ns
+hold or delay cells                         470, 7,490 um2      118, 1,809 um2
+clock buffers and inverters                 2,244, 80,255 um2   3,815, 51,168 um2
+clock gates                                 46, 1,419 um2       1,857, 57,279 um2
+==========================================  ==================  ==================
+
+The loss is the launch clock's late arrival less the capture clock's early
+one, so it holds the 5% timing derate on the part of the two clock paths
+that they do not share as well as the skew. On the new tree two registers in
+different regions share only the trunk up to the root, and about 0.2 ns of
+the loss is that derate.
+
+What limits setup now
+=====================
+
+Seventy of the 100 worst routed setup paths start at a ``bypass_data``
+register, and the worst of all run from ``bypass_data[29]`` and
+``bypass_data[42]`` to tile registers in the eastern channels. The
+broadcast that feeds them is a chain, not a tree. ``bypass_data[42]`` stands
+in the west column's northern channel at (384, 1089) um, and its net reaches
+a tile register in the east column's northern channel at (2207, 1013) um
+through the repair buffers below (routed database of the full pass):
+
+==========  ==============  ==============  =======
+Level       Cell            Place (um)      Fanout
+==========  ==============  ==============  =======
+0           ``_061839_``    401, 1089       3
+1           ``place25509``  347, 680        3
+2           ``place25508``  574, 272        3
+3           ``place25507``  1306, 204       1
+4           ``wire31397``   1768, 204       2
+5           ``place25506``  2186, 212       3
+6           ``place25505``  2465, 612       3
+==========  ==============  ==============  =======
+
+The chain runs down the west column's channels, along the south of the
+spine and up the east column's channels, about 5 mm for a distance of
+1.8 mm, and its buffers drive nets of 0.27 to 0.40 pF. About 3 ns of the
+7.2 ns period is spent on it. Each ECO pass that resizes one of these
+buffers reroutes its net, and the routed result differed from the pass's
+estimate by 0.21 to 0.43 ns (pass 1: +0.066 ns repaired, -0.363 ns
+extracted; pass 2: +0.082 and -0.126 ns). No clock tree mends that; the
+broadcast needs a topology of its own (a buffer tree by region, as the
+clock's, or a copy of the source register for each region, which the
+command's equivalence checks take as cloned registers).

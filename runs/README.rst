@@ -97,7 +97,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  2cefaa2   Rev B rel   +0.006    0.000     +0.024   --        0      2,418,262    2026-12-27-release.rst
 2026-12-27  70728cd   clock tree  +0.008    0.000     +0.033   --        --     2,430,342    2026-12-27-clock-tree-design.rst
 2026-12-27  70728cd   global rt   -0.106    -0.199    -0.128   0         --     2,439,721    2026-12-27-clock-tree-design.rst
-2026-12-27  70728cd   route       +0.046    0.000     -0.489   0         0      2,442,388    2026-12-27-clock-tree-design.rst
+2026-12-27  70728cd   route       -1.025    -11.879   -0.072   0         0      2,442,388    2026-12-27-clock-tree-design.rst
 2026-12-27  6521ecf   ECO         stopped   --        --       --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  a6ec5a2   rel. run    stopped   --        --       --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  trial     ECO, trial  failed    --        --       --        --     --           2026-12-27-clock-tree-design.rst

@@ -117,17 +117,27 @@ captures, over the broadcast buffers into the tile's window logic:
 Release 1.0 (commit 2872303) is the signed-off release. It signs off Rev A
 and Rev B, and stays buildable from its commit.
 
-**Main's own state (release 1.1 in progress).** Main builds a new clock
-tree for `clk` (specification, section 4.5): the clock gates are cloned
-at their leaf clusters, every register and macro clock pin sits one leaf
-driver below one tree, eleven regions are fed by a trunk of the project's
-own, and delay pads balance the regions. On release 1.0's placement, a
-full pass of main's flow (`runs/2026-12-27-clock-tree-design.rst`, flow of
-70728cd and 6521ecf) read +0.046 ns of setup after routing (1.0: -0.565 ns),
-and the sinks of `clk` spread 0.299 ns around a mean of 2.18 ns on the
-routed extraction (1.0's final database: 0.851 ns and 2.574 ns). No
-sign-off run has judged main's flow yet; the figures in the table above
-are release 1.0's.
+**Main's own state (release 1.1 in progress, not signed off).** Main
+builds a new clock tree for `clk` (specification, section 4.5): the clock
+gates are cloned at their leaf clusters, every register and macro clock pin
+sits one leaf driver below one tree, eleven regions are fed by a trunk of
+the project's own, and delay pads balance the regions. On release 1.0's
+placement, a full pass of main's flow (`runs/2026-12-27-clock-tree-design.rst`,
+flow of 70728cd, 6521ecf and 010c6a6) gave, on the flow's extraction at the
+slow corner:
+
+- the sinks of `clk` within 0.299 ns of each other around a mean of
+  2.18 ns on the routed database (1.0's final database: 0.851 ns and
+  2.574 ns); the project's clock-tree check, which now judges both, passes
+  it and fails 1.0's database;
+- setup -1.025 ns after routing (1.0: -0.565 ns), and -0.126 ns after the
+  ECO's second pass: the ECO does not yet reach the 50 ps aimed at. Seventy
+  of the 100 worst paths start at a `bypass_data` register, whose broadcast
+  is a 5 mm chain of repair buffers through all six channels; each ECO pass
+  reroutes parts of it and loses 0.2 to 0.4 ns against its own estimate.
+
+No sign-off run has judged main's flow. The table above gives release
+1.0's figures.
 
 What is not met in release 1.0:
 
