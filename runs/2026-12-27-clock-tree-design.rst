@@ -178,6 +178,53 @@ that they do not share as well as the skew. On the new tree two registers in
 different regions share only the trunk up to the root, and about 0.2 ns of
 the loss is that derate.
 
+ECO trials
+==========
+
+Three copies of the ECO stage ran on the routed database of the full pass,
+each outside the stamped build, with the incremental route restarted after
+round 1:
+
+=====  ===========================================  ========  ========  ========  =========
+Trial  Setup repair                                 Pass 1    Pass 2    Pass 3    Hold
+=====  ===========================================  ========  ========  ========  =========
+e1     to 60 ps on global-route parasitics          -0.756    failed    --        --
+e2     to 200 ps on placement estimates             -0.338    -0.097    +0.023    +0.031
+e3     to 60 ps on placement estimates (010c6a6)    -0.284    stopped   --        --
+=====  ===========================================  ========  ========  ========  =========
+
+Slack in ns at the slow corner in ``func`` on each pass's extraction; hold
+is the worst of both corners after the last pass. In e1 the global-route
+parasitics replaced the extraction on every net (setup read -0.726 ns
+before any change), and the detailed router stopped in pass 2 with
+DRT-0073 (no access point for ``wire31726/X``). e3 was stopped in its second
+pass to give its cores to e2's final stage and sign-off run. e2 ended with
+five pins over a slew or load limit on its extraction.
+
+e2's database went on through the final stage (``flow/finish.tcl``, fill
+and extraction) and the GDS, in its own folder. On that final database, at
+the slow corner in ``func`` with the flow's extraction:
+
+* setup +0.023 ns, hold +0.043 ns at fast (``reports/8_final.summary.txt``);
+* the clock-tree check: every sink of ``clk`` within 0.269 ns, the free
+  registers at 2.166 ns on average and all sinks at 2.164 ns, worst tree
+  pin 0.344 ns, all passed;
+* ``scripts/report_clock_costs.tcl``:
+
+==========================================  ==================  ==================
+Figure (slow, ``func``, flow's extraction)  Release 1.0 final   e2 final
+==========================================  ==================  ==================
+worst 100 setup paths losing to the         100                 100
+capture clock
+mean and largest loss                       0.298, 0.500 ns     0.226, 0.387 ns
+hold or delay cells                         470, 7,490 um2      149, 2,281 um2
+clock buffers and inverters                 2,244, 80,255 um2   3,815, 51,168 um2
+clock gates                                 46, 1,419 um2       1,857, 57,279 um2
+==========================================  ==================  ==================
+
+The clock network's cells take 108,447 um2 against 81,674 um2 in release
+1.0, most of it in the gate clones (each ``sg13g2_slgcp_1`` is 30.8 um2).
+
 What limits setup now
 =====================
 
@@ -207,7 +254,10 @@ spine and up the east column's channels, about 5 mm for a distance of
 7.2 ns period is spent on it. Each ECO pass that resizes one of these
 buffers reroutes its net, and the routed result differed from the pass's
 estimate by 0.21 to 0.43 ns (pass 1: +0.066 ns repaired, -0.363 ns
-extracted; pass 2: +0.082 and -0.126 ns). No clock tree mends that; the
-broadcast needs a topology of its own (a buffer tree by region, as the
+extracted; pass 2: +0.082 and -0.126 ns). At placement (the database that release 1.0 and
+this pass share), 111 registers drive buffered nets that reach both macro
+columns: 63 ``bypass_data``, 16 ``capture_select``, 11 of the candidate
+store's, 20 inside the tiles and one of the sequencer's. No clock tree
+mends that; the broadcast needs a topology of its own (a buffer tree by region, as the
 clock's, or a copy of the source register for each region, which the
 command's equivalence checks take as cloned registers).
