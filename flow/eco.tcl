@@ -40,10 +40,13 @@ set eco_passes 3
 # Setup is repaired to eco_setup_margin on the pass's own parasitics, and a
 # pass whose extraction leaves less than setup_target is not the last. The
 # specification asks for 50 ps of setup slack at sign-off; release 1.0,
-# repaired to zero, signed off at +0.019 ns.
-set eco_setup_margin 0.06
+# repaired to zero, signed off at +0.019 ns. Each pass's rerouting still
+# lost 0.2 to 0.4 ns against its estimates on the broadcast nets; with
+# 0.20 ns in hand the third pass ended at +0.023 ns (trial e2 of
+# runs/2026-12-27-clock-tree-design.rst), where 0.06 ns had reached -0.126 ns
+# after two.
+set eco_setup_margin 0.20
 set setup_target     0.05
-
 set flow_dir [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------
