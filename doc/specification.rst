@@ -419,6 +419,40 @@ balanced on placement estimates with the clock wire taken at 1.34 ohm/um and
 0.152 fF/um, the weighted values of the layers on which the long clock nets
 of release 1.0 were routed.
 
+The tree is sized by the figures below, from the clock-tree stage of the
+full pass on release 1.0's placement (``runs/2026-12-27-clock-tree-design.rst``,
+flow of 70728cd; slow corner, placement estimates). "Root" is the arrival
+at the region's own root, "sinks" the mean and latest arrival at its
+register and macro clock pins before the pads.
+
+===========================  ===========  =====  =====  =====  ======
+Region                       Leaf         Root   Sinks  Sinks  Sinks
+                             drivers      (ns)   count  mean   latest
+===========================  ===========  =====  =====  =====  ======
+north band, west             263          1.111  708    1.893  1.978
+north band, centre           507          0.814  1303   1.708  1.795
+north band, east             134          1.267  457    1.920  1.953
+spine, north                 981          0.836  2094   1.882  1.984
+spine, south                 488          1.057  1252   2.035  2.124
+west channel, north (W2)     109          1.303  322    2.001  2.053
+west channel, middle (W1)    101          1.350  168    1.959  2.003
+west channel, south (W0)     51           1.503  164    2.085  2.132
+east channel, north (E5)     115          1.335  324    2.075  2.135
+east channel, middle (E4)    101          1.387  305    2.097  2.154
+east channel, south (E3)     63           1.558  205    2.234  2.324
+===========================  ===========  =====  =====  =====  ======
+
+The eleven regions hold all 2,913 leaf drivers of ``clk``: 1,782 clock
+gates (the 45 of the RTL and their clones), 1,117 leaf buffers and the 14
+macro buffers. ``pclk`` has 103 leaf drivers (its gate with 74 clones, and
+28 leaf buffers) on a tree of its own. The trunk has 12 line buffers, the
+root and two hubs; the region trees have 784 buffers and 391 dummy loads. The southern channels, which no root on the way from the clock pin
+can bring nearer, set the pads' target of 2.324 ns; 1,857 pads were placed
+in three rounds (818, 822, 217). After them the sinks of ``clk`` spread
+0.151 ns around 2.25 ns on placement estimates. On the final database of the
+same pass (trial e2 of the record) they spread 0.269 ns around 2.164 ns
+with the flow's extraction.
+
 The flow's own targets for ``clk`` at the slow corner on the final database
 with the flow's extraction are listed below; the project's clock-tree check
 (``scripts/check_clock_tree.tcl``) judges the first two.
