@@ -225,6 +225,21 @@ clock gates                                 46, 1,419 um2       1,857, 57,279 um
 The clock network's cells take 108,447 um2 against 81,674 um2 in release
 1.0, most of it in the gate clones (each ``sg13g2_slgcp_1`` is 30.8 um2).
 
+``scripts/compare_def.py`` compared e2's final DEF with release 1.0's,
+section by section::
+
+    PASS units          1000
+    PASS die area       ( 0 0 ) ( 2721600 1701000 )
+    PASS pins           315 the same
+    PASS special nets   2 the same
+    PASS macros         14 the same
+    PASS compare_def: every section the same
+
+On a copy of 1.0's DEF with one macro moved by 0.48 um it failed::
+
+    FAIL macros         1 of 14 differ: g_slot\[0\].g_bank\[0\].u_tile.u_sram.u_macro: (..., ('FIXED', '16320', '1135240', 'N')) -> (..., ('FIXED', '16800', '1135240', 'N'))
+    FAIL compare_def: macros differ
+
 What limits setup now
 =====================
 
