@@ -122,17 +122,17 @@ release run of 1.1; its placement, clock-tree and routed databases are
 byte-identical to those of the build above and of release 1.0 up to
 placement. The flow's own figures at the slow corner in ``func``:
 
-==========================  ========  ========  ========  =====================
-Stage                       WNS (ns)  TNS (ns)  Hold (ns) Parasitics
-==========================  ========  ========  ========  =====================
-clock tree                  +0.008    0.000     +0.033    placement estimates
-global route, initial       -0.976    -44.187   -0.116    global route
-global route                -0.106    -0.199    -0.128    global route
-route                       +0.046    0.000     -0.489    global route
-route                       -1.025    -11.879   -0.072    flow's extraction
-ECO, pass 1                 -0.363    -2.121    +0.012    flow's extraction
-ECO, pass 2                 -0.126    -0.191    +0.030    flow's extraction
-==========================  ========  ========  ========  =====================
+=====================  ========  ========  =========  ===================
+Stage                  WNS (ns)  TNS (ns)  Hold (ns)  Parasitics
+=====================  ========  ========  =========  ===================
+clock tree             +0.008    0.000     +0.033     placement estimates
+global route, initial  -0.976    -44.187   -0.116     global route
+global route           -0.106    -0.199    -0.128     global route
+route                  +0.046    0.000     -0.489     global route
+route                  -1.025    -11.879   -0.072     flow's extraction
+ECO, pass 1            -0.363    -2.121    +0.012     flow's extraction
+ECO, pass 2            -0.126    -0.191    +0.030     flow's extraction
+=====================  ========  ========  =========  ===================
 
 Release 1.0's routed extraction read -0.565 ns. The clock-tree stage
 needed 29 hold buffers (release 1.0: 58) and the first ECO round 27. The
@@ -224,6 +224,38 @@ clock gates                                 46, 1,419 um2       1,857, 57,279 um
 
 The clock network's cells take 108,447 um2 against 81,674 um2 in release
 1.0, most of it in the gate clones (each ``sg13g2_slgcp_1`` is 30.8 um2).
+
+The command's whole run on e2's final database and GDS (a configuration
+equal to ``signoff/barite_psr.toml`` but for the two file names, run as
+``trial_e2`` with ``-j 8``) ended::
+
+    SIGNOFF FAIL trial_e2 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for trial_e2: run once with --record, and commit it
+
+``record`` fails because the configuration's name has no row in
+``runs/signoff.csv``; every other check passed, ``drc`` (2,489 s),
+``lvs``, ``rtl``, ``equiv``, ``clocks`` and ``slack`` among them. Its
+figures against release 1.0's run:
+
+===========================================  =========================  =========================
+Figure                                       Release 1.0                e2 final
+===========================================  =========================  =========================
+setup slack, slow, typical, fast (``func``)  +0.019, +1.803, +2.569 ns  +0.023, +1.902, +2.596 ns
+hold slack, slow, typical, fast (``func``)   +0.067, +0.059, +0.032 ns  +0.188, +0.104, +0.047 ns
+setup slack, ``shift``, slow                 +33.510 ns                 +33.480 ns
+worst register clock-pin slew, typical       126.35 ps                  108.72 ps
+port-register skew                           0.303 ns                   0.100 ns
+clock arrival at the port registers, slow    2.531 ns                   2.061 ns
+power at the workload; clock network         118.2 mW; 29.3 mW          128.3 mW; 39.6 mW
+static IR drop                               0.635%                     0.688%
+utilisation                                  53.58%                     54.16%
+placed cells                                 83,262                     86,911
+===========================================  =========================  =========================
+
+The clock network's power rose by 10.3 mW: every one of the 1,857 clock
+gates toggles its latch and output each cycle its enable is open, where 46
+did before.
 
 ``scripts/compare_def.py`` compared e2's final DEF with release 1.0's,
 section by section::

@@ -104,4 +104,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  trial     ECO, trial  +0.023    0.000     +0.031   --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  010c6a6   ECO, trial  stopped   --        --       --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  trial     final       +0.023    0.000     +0.043   --        --     2,444,160    2026-12-27-clock-tree-design.rst
+2026-12-27  trial     sign-off    +0.023    0.000     +0.047   --        0      2,444,160    2026-12-27-clock-tree-design.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

@@ -130,14 +130,29 @@ slow corner:
   2.18 ns on the routed database (1.0's final database: 0.851 ns and
   2.574 ns); the project's clock-tree check, which now judges both, passes
   it and fails 1.0's database;
-- setup -1.025 ns after routing (1.0: -0.565 ns), and -0.126 ns after the
-  ECO's second pass: the ECO does not yet reach the 50 ps aimed at. Seventy
-  of the 100 worst paths start at a `bypass_data` register, whose broadcast
-  is a 5 mm chain of repair buffers through all six channels; each ECO pass
-  reroutes parts of it and loses 0.2 to 0.4 ns against its own estimate.
+- setup -1.025 ns after routing (1.0: -0.565 ns). With the ECO's setup
+  margin at 0.20 ns (7160728) its third pass ended at +0.023 ns, hold
+  +0.043 ns, short of the 50 ps aimed at. Seventy of the 100 worst routed
+  paths start at a `bypass_data` register, whose broadcast is a 5 mm chain
+  of repair buffers through all six channels; each ECO pass reroutes parts
+  of it and loses 0.2 to 0.4 ns against its own estimate;
+- on that trial's final database the sinks of `clk` spread 0.269 ns
+  around 2.164 ns, 149 hold or delay cells stand where 1.0 had 470, and the
+  100 worst setup paths lose 0.226 ns on average to an earlier capture
+  clock (1.0: 0.298 ns).
 
-No sign-off run has judged main's flow. The table above gives release
-1.0's figures.
+The command's whole run on that trial database, through a configuration
+that names it (`signoff run`, 2026-12-27; the record of the run is in
+`runs/2026-12-27-clock-tree-design.rst`), passed every check but `record`,
+which failed only because `runs/signoff.csv` has no row for that
+configuration's name: setup +0.023 ns and hold +0.047 ns (fast, `func`),
+worst register clock-pin slew 108.7 ps at typical (1.0: 126.35 ps),
+port-register skew 0.100 ns (1.0: 0.303 ns), 128.3 mW at the workload
+(1.0: 118.2 mW, of which the clock network 39.6 mW against 29.3 mW), IR
+drop 0.69%.
+
+Rev B has not been built on the new Rev A, and no release run of main has
+finished. The table above gives release 1.0's figures.
 
 What is not met in release 1.0:
 
