@@ -253,6 +253,11 @@ utilisation                                  53.58%                     54.16%
 placed cells                                 83,262                     86,911
 ===========================================  =========================  =========================
 
+Design review R8 at the macro inputs (``reports/8_final.macro_hold.txt`` of
+e2's final stage, the flow's constraints at both corners): the worst input,
+``A_DIN[19]`` of ``g_slot[0].g_bank[0]``, has 0.091 ns of hold slack over
+sign-off's 0.04 ns, against the 70 ps planned (release 1.0: 57 ps).
+
 The clock network's power rose by 10.3 mW: every one of the 1,857 clock
 gates toggles its latch and output each cycle its enable is open, where 46
 did before.

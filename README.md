@@ -137,7 +137,9 @@ slow corner:
   of repair buffers through all six channels; each ECO pass reroutes parts
   of it and loses 0.2 to 0.4 ns against its own estimate;
 - on that trial's final database the sinks of `clk` spread 0.269 ns
-  around 2.164 ns, 149 hold or delay cells stand where 1.0 had 470, and the
+  around 2.164 ns, the macro inputs keep 91 ps of hold slack over
+  sign-off's 40 ps (R8 asks 70; 1.0 had 57), 149 hold or delay cells stand
+  where 1.0 had 470, and the
   100 worst setup paths lose 0.226 ns on average to an earlier capture
   clock (1.0: 0.298 ns).
 
