@@ -33,6 +33,14 @@ checks. Rev B
 rows are the ECO of ``eco/revb.tcl`` on Rev A's final database (the trial of
 e3f98c5 on that of fd68ad4, outside the stamped build) and Rev B's sign-off
 run (``Rev B s-o``).
+The rows of 2026-12-27 from 70728cd on are the clock tree of section 4.5
+of the specification: a full pass from the clock-tree stage on 1.0's
+placement, the ``rel. run`` of a6ec5a2 (``make signoff`` in a clean clone,
+stopped in its ECO stage), ECO trials on that pass's routed database
+(``failed`` with global-route parasitics, +0.023 with a 0.20 ns margin,
+``stopped`` with 0.06 ns), the final stage of the 0.20 ns trial
+(``final``) and the command's run on it (``sign-off``, a configuration
+naming that database; all passed but ``record``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
