@@ -232,6 +232,8 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make revb` | Rev B, the ECO of `eco/revb.tcl` on Rev A's final database, into `build/barite_psr_revb` |
 | `make views`, `check-views` | the hand-off views of both revisions into `build/views`, and their check against each final DEF |
 | `make formal` | every SBY proof in `formal/` |
+| `scripts/report_clock_costs.tcl` | by hand on a database and its SPEF: what the worst setup paths lose to a capture clock earlier than the launch, and the hold, delay, clock-buffer and clock-gate cells with their areas (usage in its header) |
+| `scripts/compare_def.py OLD NEW --macros 'RM_IHPSG13_*'` | by hand: die area, pins, special nets and macro placements of two DEFs, section by section; fails where any differs |
 | `make check-layout`, `check-scan-shift`, `check-x-reset`, `check-revb` | the project's own checks alone |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the
