@@ -277,6 +277,48 @@ On a copy of 1.0's DEF with one macro moved by 0.48 um it failed::
     FAIL macros         1 of 14 differ: g_slot\[0\].g_bank\[0\].u_tile.u_sram.u_macro: (..., ('FIXED', '16320', '1135240', 'N')) -> (..., ('FIXED', '16800', '1135240', 'N'))
     FAIL compare_def: macros differ
 
+Rev B on e2's final database
+============================
+
+``eco/revb.tcl`` of 9643dfd (setup to 0.06 ns, a pass is the last at
++0.050 ns, and the stage fails below that on its final extraction) ran on
+e2's final database at eight threads, into a folder of its own. Rev B
+started at +0.023 ns of setup and met its 60 ps hold uncertainty at every
+corner (``reports/revb_start.summary.txt``), with five data pins over its
+0.8 ns slew limit. Its first pass changed 11 cells and ended clean::
+
+    revb: pass 1, 8 cells changed, wires of 0 nets destroyed
+    revb: pass 1 ends clean on its extraction
+    revb: setup slack 0.1771 ns at slow in func on the final extraction, target 0.050 ns
+
+======  ========  ========
+Corner  Setup     Hold
+======  ========  ========
+slow    +0.177    +0.155
+typ     +1.926    +0.079
+fast    +2.583    +0.023
+======  ========  ========
+
+Slack in ns in ``func`` under Rev B's constraints on the final extraction
+(``reports/8_final.summary.txt``). The changes were two flops and one
+buffer resized for slew, the broadcast buffer ``place25506`` resized from
+``sg13g2_buf_4`` to ``sg13g2_buf_8`` for setup, three repeaters on long
+nets, one slew buffer and three antenna diodes. The worst setup path is now
+the write enable ``A_WEN`` of a candidate macro. ``scripts/check_revb.py``::
+
+    PASS changed cells  7 added, 4 resized, 0 removed; 11 of Rev A's 86925 cells (0.01%), limit 4%, none removed
+    PASS hold buffers   149 cells, 2280.7 um2 of 1225130.1 um2 of standard cells (0.19%), limit 10%; Rev B added 0 (0.0 um2)
+    PASS moved cells    0 unchanged cells moved, 0 of them farther than 20 um and 2 rows from an added or resized cell
+    PASS macros         14 in Rev A, 14 in Rev B, 0 added, removed, moved, turned or changed
+    PASS supply shapes  shapes of Rev A: VDD 39341, VSS 40058; 0 nets changed
+    PASS check_revb
+
+A single resize of the broadcast buffer that Rev A's three passes had left
+at ``sg13g2_buf_4`` took Rev B from +0.023 to +0.177 ns, with no rerouting
+beyond the touched nets. Rev A's own ECO reroutes far more per pass (197 to
+211 cells changed in a first pass), which is where its estimate and its
+extraction part.
+
 What limits setup now
 =====================
 

@@ -39,8 +39,9 @@ placement, the ``rel. run`` of a6ec5a2 (``make signoff`` in a clean clone,
 stopped in its ECO stage), ECO trials on that pass's routed database
 (``failed`` with global-route parasitics, +0.023 with a 0.20 ns margin,
 ``stopped`` with 0.06 ns), the final stage of the 0.20 ns trial
-(``final``) and the command's run on it (``sign-off``, a configuration
-naming that database; all passed but ``record``).
+(``final``), the command's run on it (``sign-off``, a configuration
+naming that database; all passed but ``record``) and Rev B's ECO on its
+final database (``Rev B ECO``).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -113,4 +114,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  010c6a6   ECO, trial  stopped   --        --       --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  trial     final       +0.023    0.000     +0.043   --        --     2,444,160    2026-12-27-clock-tree-design.rst
 2026-12-27  trial     sign-off    +0.023    0.000     +0.047   --        0      2,444,160    2026-12-27-clock-tree-design.rst
+2026-12-27  trial     Rev B ECO   +0.177    0.000     +0.023   --        0      2,444,275    2026-12-27-clock-tree-design.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

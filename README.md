@@ -153,8 +153,11 @@ port-register skew 0.100 ns (1.0: 0.303 ns), 128.3 mW at the workload
 (1.0: 118.2 mW, of which the clock network 39.6 mW against 29.3 mW), IR
 drop 0.69%.
 
-Rev B has not been built on the new Rev A, and no release run of main has
-finished. The table above gives release 1.0's figures.
+Rev B's ECO of `eco/revb.tcl` on that trial's final database changed 11
+cells (0.01%, three of them antenna diodes) and ended its first pass clean
+at +0.177 ns of setup at slow and +0.023 ns of hold at fast under Rev B's
+60 ps, and `scripts/check_revb.py` passed it (record above). No release run
+of main has finished. The table above gives release 1.0's figures.
 
 What is not met in release 1.0:
 
