@@ -35,7 +35,13 @@ report_stage 7_eco_extracted
 
 set block [ord::get_db_block]
 set antenna_cell sg13g2_antennanp
-set eco_passes 3
+# Four passes: with the setup margin below, the first three ended at
+# -0.338, -0.097 and +0.023 ns on their extractions, and a fourth, run on
+# the third's database, at +0.204 ns (trials e2 and e4 of
+# runs/2026-12-27-clock-tree-design.rst). Five data pins stayed over the
+# flow's own 0.8 ns bound (sign-off's is 1.2 ns for Rev A), so the passes run
+# to the last.
+set eco_passes 4
 
 # Setup is repaired to eco_setup_margin on the pass's own parasitics, and a
 # pass whose extraction leaves less than setup_target is not the last. The

@@ -39,7 +39,8 @@ placement, the ``rel. run`` of a6ec5a2 (``make signoff`` in a clean clone,
 stopped in its ECO stage), ECO trials on that pass's routed database
 (``failed`` with global-route parasitics, +0.023 with a 0.20 ns margin,
 ``stopped`` with 0.06 ns), the final stage of the 0.20 ns trial
-(``final``), the command's run on it (``sign-off``, a configuration
+(``final``), a fourth ECO pass on its result (``ECO, trial`` of 7160728),
+the command's run on it (``sign-off``, a configuration
 naming that database; all passed but ``record``) and Rev B's ECO on its
 final database (``Rev B ECO``).
 ``signoff.csv`` holds the figures of the last whole
@@ -115,4 +116,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  trial     final       +0.023    0.000     +0.043   --        --     2,444,160    2026-12-27-clock-tree-design.rst
 2026-12-27  trial     sign-off    +0.023    0.000     +0.047   --        0      2,444,160    2026-12-27-clock-tree-design.rst
 2026-12-27  trial     Rev B ECO   +0.177    0.000     +0.023   --        0      2,444,275    2026-12-27-clock-tree-design.rst
+2026-12-27  7160728   ECO, trial  +0.204    0.000     +0.034   --        --     --           2026-12-27-clock-tree-design.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
