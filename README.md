@@ -132,7 +132,10 @@ slow corner:
   it and fails 1.0's database;
 - setup -1.025 ns after routing (1.0: -0.565 ns). With the ECO's setup
   margin at 0.20 ns (7160728) its third pass ended at +0.023 ns, hold
-  +0.043 ns, short of the 50 ps aimed at. Seventy of the 100 worst routed
+  +0.043 ns, short of the 50 ps aimed at; a fourth pass on that result
+  reached +0.204 ns and hold +0.034 ns on its extraction (trial e4), so
+  the ECO now runs four passes (71722f3), which no single run has made
+  yet. Seventy of the 100 worst routed
   paths start at a `bypass_data` register, whose broadcast is a 5 mm chain
   of repair buffers through all six channels; each ECO pass reroutes parts
   of it and loses 0.2 to 0.4 ns against its own estimate;
