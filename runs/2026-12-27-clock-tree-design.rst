@@ -319,6 +319,21 @@ the write enable ``A_WEN`` of a candidate macro. ``scripts/check_revb.py``::
     PASS supply shapes  shapes of Rev A: VDD 39341, VSS 40058; 0 nets changed
     PASS check_revb
 
+The command's whole run on that Rev B database (``signoff run
+signoff/barite_psr_revb.toml`` with ``-D reva=`` and ``-D revb=`` naming the
+trial folders, ``-j 8``) ended::
+
+    SIGNOFF FAIL barite_psr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    FAIL  record       14 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.17706, recorded as 0.005708 (within 0.145)
+
+``record`` compares the figures with release 1.0's row in
+``runs/signoff.csv``, which this design no longer matches (setup, power,
+cell area, changed cells and timed endpoints differ); every other check
+passed, ``frozen``, ``drc``, ``lvs``, ``slack`` and ``clocks`` among them:
+setup +0.177 ns, hold +0.027 ns, worst register clock-pin slew 108.7 ps at
+typical, 128.3 mW, Rev B's changed cells 0.0092% by the command's count.
+
 A single resize of the broadcast buffer that Rev A's three passes had left
 at ``sg13g2_buf_4`` took Rev B from +0.023 to +0.177 ns, with no rerouting
 beyond the touched nets. Rev A's own ECO reroutes far more per pass (197 to

@@ -117,4 +117,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  trial     sign-off    +0.023    0.000     +0.047   --        0      2,444,160    2026-12-27-clock-tree-design.rst
 2026-12-27  trial     Rev B ECO   +0.177    0.000     +0.023   --        0      2,444,275    2026-12-27-clock-tree-design.rst
 2026-12-27  7160728   ECO, trial  +0.204    0.000     +0.034   --        --     --           2026-12-27-clock-tree-design.rst
+2026-12-27  trial     Rev B s-o   +0.177    0.000     +0.027   --        0      2,444,275    2026-12-27-clock-tree-design.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================

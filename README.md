@@ -159,7 +159,9 @@ drop 0.69%.
 Rev B's ECO of `eco/revb.tcl` on that trial's final database changed 11
 cells (0.01%, three of them antenna diodes) and ended its first pass clean
 at +0.177 ns of setup at slow and +0.023 ns of hold at fast under Rev B's
-60 ps, and `scripts/check_revb.py` passed it (record above). No release run
+60 ps, and `scripts/check_revb.py` passed it; the command's run on it
+passed every check but `record`, whose figures are release 1.0's (record
+above). No release run
 of main has finished. The table above gives release 1.0's figures.
 
 What is not met in release 1.0:
