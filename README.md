@@ -164,6 +164,27 @@ passed every check but `record`, whose figures are release 1.0's (record
 above). No release run
 of main has finished. The table above gives release 1.0's figures.
 
+Release 1.1's targets on main, as the trial runs of 2026-12-27 left them
+(`runs/2026-12-27-clock-tree-design.rst`, excerpts in
+`runs/2026-12-27-clock-tree-design.excerpts.txt`):
+
+| Target | Figure on main | Run | State |
+|---|---|---|---|
+| every sink of `clk` within 0.40 ns at slow | 0.269 ns | final stage of ECO trial e2, flow of 7160728 | met on a trial; open until the release run |
+| register tree's mean insertion at most 2.5 ns | 2.166 ns (free registers), 2.164 ns (all sinks) | the same | met on a trial; open |
+| tree pins at most 0.45 ns, register clock pins at most 150 ps at typical | 0.344 ns; 108.7 ps | the same; the command's run on it | met on a trial; open |
+| Rev A setup at least +0.050 ns at slow in `func` by sign-off | +0.023 ns (three ECO passes); +0.204 ns on the flow's extraction after a fourth pass, not judged by sign-off | trial sign-off of e2; ECO trial e4 | **open** |
+| hold at every corner, R8's 70 ps at the macro inputs | hold +0.047 ns at fast; 91 ps over sign-off's 40 ps | trial sign-off of e2; e2's `8_final.macro_hold.txt` | met on a trial; open |
+| Rev B setup at least +0.050 ns, within its change limits | +0.177 ns; 11 cells (0.01%), hold cells 0.19%, no unchanged cell moved | Rev B trial on e2, its sign-off run and `check-revb` | met on a trial; open |
+| outline, pins, grid, macros as in 1.0 | every section of the final DEF the same (`scripts/compare_def.py`) | e2's final DEF against 1.0's | met on a trial; open |
+| release run from a clean clone, `--release` on both, views, CI | not run to the end (the run of a6ec5a2 was stopped in its ECO stage) | -- | **open** |
+
+![Main's trial final database](doc/images/barite_psr_main_trial_final.png)
+
+The picture shows the final database of ECO trial e2 (main's clock tree,
+four ECO passes not yet in one run), drawn by `flow/layout_image.py` from
+its `8_final.def`.
+
 What is not met in release 1.0:
 
 - **Setup margin.** Rev A meets setup by 19 ps and Rev B by 6 ps at the
