@@ -13,18 +13,16 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-Both revisions are delivered from release 1.0, commit 2872303 (section 8).
-Figures marked "release, 2872303" come from ``make signoff
-SIGNOFF_FLAGS=--record`` in a clone whose build folder began empty, which
-built Rev A, Rev B, the views and the project's own checks and ran the
-sign-off command on each revision (``runs/2026-12-27-release.rst``). Rev A's
-final database there is byte-identical to that of flow commit 6da6d89, so
-figures marked "sign-off, 6da6d89" or "finish stage, 6da6d89" hold for the
-release. Figures marked "``make signoff``, d9b4518" come from the third
-pass's run, on commit d9b4518, and have not been refreshed. Figures marked
-"DEF, fd68ad4" were read from the final DEF written by ``make finish`` on
-commit fd68ad4; the release's final DEF has the same die area, pins and
-special nets, section by section.
+Both revisions are delivered from release 1.1, commit 5a39145. Every figure
+below comes from its release run, ``make signoff SIGNOFF_FLAGS=--record``
+in a clone of that commit whose build folder began empty, which built Rev A,
+Rev B, the views and the project's own checks and ran the sign-off command
+on each revision (``runs/2026-12-27-release-1.1.rst``). Figures marked "release 1.1" are
+those of the command's run or of the own checks, and figures marked "DEF,
+release 1.1" were read from the run's final DEF by
+``scripts/def_figures.py``. What changed from release 1.0 is given in
+section 9, and the figures of earlier runs are kept in
+``runs/2026-12-27-datasheet-history.rst``.
 
 1 The block
 ===========
@@ -39,17 +37,16 @@ Its figures are given below.
 ====================  ==============================================  =========================
 Quantity              Value                                           Run
 ====================  ==============================================  =========================
-die                   2,721.60 x 1,701.00 um, 4.629 mm2               ``make signoff``, d9b4518
-aspect                1.600:1, long edge north                        ``make signoff``, d9b4518
-core                  2,688.96 x 1,678.32 um                          ``make signoff``, d9b4518
-margins               16.32 um east and west, 11.34 um north and      DEF, fd68ad4
+die                   2,721.60 x 1,701.00 um, 4.629 mm2               DEF, release 1.1
+aspect                1.600:1, long edge north                        DEF, release 1.1
+core                  2,688.96 x 1,678.32 um                          DEF, release 1.1
+margins               16.32 um east and west, 11.34 um north and      DEF, release 1.1
                       south
-rows and sites        450 rows of 3.78 um in the die height, sites    DEF, fd68ad4
-                      of 0.48 um
-macro columns         1,242.68 um high from the core's south edge     DEF, fd68ad4
-north band            435.64 um, above the columns                    DEF, fd68ad4
-spine                 1,120.00 um between the columns                 DEF, fd68ad4
-cells and macros      2,398,978 um2, 53.16% of the core               ``make signoff``, d9b4518
+rows and sites        444 rows of 3.78 um, sites of 0.48 um           DEF, release 1.1
+macro columns         1,242.68 um high from the core's south edge     DEF, release 1.1
+north band            435.64 um, above the columns                    DEF, release 1.1
+spine                 1,120.00 um between the columns                 DEF, release 1.1
+cells and macros      2,444,217 um2, 54.16% of the core               release 1.1
 ====================  ==============================================  =========================
 
 1.2 Layers
@@ -61,17 +58,17 @@ their whole area. The wire lengths are those of the routed signal nets.
 ===========  ==========================================================  =========================
 Layer        Use in the block                                            Run
 ===========  ==========================================================  =========================
-Metal1       standard-cell rails and cell wiring, no routed signal wire  ``make signoff``, d9b4518
-Metal2       signals, 1,503,902 um                                       ``make signoff``, d9b4518
-Metal3       signals, 2,602,619 um, and the west pins                    ``make signoff``, d9b4518
-Metal4       signals, 467,372 um, the north pins and the macros'         ``make signoff``, d9b4518
+Metal1       standard-cell rails and cell wiring, no routed signal wire  release 1.1
+Metal2       signals, 1,576,318 um                                       release 1.1
+Metal3       signals, 2,649,726 um, and the west pins                    release 1.1
+Metal4       signals, 459,340 um, the north pins and the macros'         release 1.1
              supply pins
-Metal5       signals, 910,895 um, and east-west supply straps            ``make signoff``, d9b4518
-TopMetal1    north-south supply straps, which are the supply pins, and   ``make signoff``, d9b4518
+Metal5       signals, 950,509 um, and east-west supply straps            release 1.1
+TopMetal1    north-south supply straps, which are the supply pins, and   release 1.1
              fill
-TopVia2      nothing                                                     ``make signoff``, d9b4518
+TopVia2      nothing                                                     release 1.1
                                                                          (``check-gds-layers``)
-TopMetal2    nothing, kept for the chip                                  ``make signoff``, d9b4518
+TopMetal2    nothing, kept for the chip                                  release 1.1
                                                                          (``check-gds-layers``)
 ===========  ==========================================================  =========================
 
@@ -89,8 +86,7 @@ band, which also holds the histogram ingress, the candidate control, the
 result FIFO and the APB registers. The spine between the columns holds the
 sequencer, support and ranking, the tiles' compares and the root of the
 ``clk`` tree. The netlist has 58,241 logic cells and 7,748 scan flops, and
-83,037 standard cells are placed in all, fill aside (``make signoff``,
-d9b4518).
+86,917 standard cells are placed in all, fill aside (release 1.1).
 
 2 Pins
 ======
@@ -102,12 +98,12 @@ The 313 signal pins stand on the north and west edges, and the south and
 east edges carry none. Each edge is given below, with pin centres in um from
 the die's south-west corner.
 
-=====  ======  ====  ========  ====================================  ===============  ============
+=====  ======  ====  ========  ====================================  ===============  ================
 Edge   Layer   Pins  Pitch     Pin centres (um)                      Pin shape        Run
-=====  ======  ====  ========  ====================================  ===============  ============
-north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, fd68ad4
-west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, fd68ad4
-=====  ======  ====  ========  ====================================  ===============  ============
+=====  ======  ====  ========  ====================================  ===============  ================
+north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, release 1.1
+west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, release 1.1
+=====  ======  ====  ========  ====================================  ===============  ================
 
 Every pin touches the die edge. The north row is centred on the edge, and
 the west column stays within the north band part of the edge.
@@ -133,42 +129,42 @@ bus without a crossing.
 The port groups are listed below in edge order. The first pin of a group is
 the one at its west or north end, and bit 0 of a bus is its first pin.
 
-===============  ====  =====  =====  ======================  ======================  ============
+===============  ====  =====  =====  ======================  ======================  ================
 Group            Dir   Width  Edge   First pin (x, y)        Last pin (x, y)         Run
-===============  ====  =====  =====  ======================  ======================  ============
-``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, fd68ad4
-``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, fd68ad4
-``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, fd68ad4
-``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, fd68ad4
-``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, fd68ad4
-``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, fd68ad4
-``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, fd68ad4
-``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, fd68ad4
-``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, fd68ad4
-``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, fd68ad4
-``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, fd68ad4
-``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, fd68ad4
-``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, fd68ad4
-``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, fd68ad4
-``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, fd68ad4
-``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, fd68ad4
-``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, fd68ad4
-``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, fd68ad4
-``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, fd68ad4
-``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, fd68ad4
-``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, fd68ad4
-``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, fd68ad4
-``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, fd68ad4
-``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, fd68ad4
-``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, fd68ad4
-``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, fd68ad4
-``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, fd68ad4
-``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, fd68ad4
-``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, fd68ad4
-``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, fd68ad4
-``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, fd68ad4
-``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, fd68ad4
-===============  ====  =====  =====  ======================  ======================  ============
+===============  ====  =====  =====  ======================  ======================  ================
+``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, release 1.1
+``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, release 1.1
+``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, release 1.1
+``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, release 1.1
+``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, release 1.1
+``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, release 1.1
+``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, release 1.1
+``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, release 1.1
+``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, release 1.1
+``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, release 1.1
+``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, release 1.1
+``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, release 1.1
+``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, release 1.1
+``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, release 1.1
+``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, release 1.1
+``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, release 1.1
+``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, release 1.1
+``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, release 1.1
+``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, release 1.1
+``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, release 1.1
+``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, release 1.1
+``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, release 1.1
+``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, release 1.1
+``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, release 1.1
+``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, release 1.1
+``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, release 1.1
+``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, release 1.1
+``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, release 1.1
+``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, release 1.1
+``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, release 1.1
+``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, release 1.1
+``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, release 1.1
+===============  ====  =====  =====  ======================  ======================  ================
 
 3 Supplies
 ==========
@@ -181,15 +177,15 @@ south over the core and connect down to Metal5 straps (1.2 um at 45.36 um
 pitch, with pairs 24 um apart over the macros) and the Metal1 rails. The
 straps are given below.
 
-===  ======  ==================================  ======  =================================  ============
+===  ======  ==================================  ======  =================================  ================
 Net  Straps  Centres x (um)                      Width   Ends y (um)                        Run
-===  ======  ==================================  ======  =================================  ============
-VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, fd68ad4
+===  ======  ==================================  ======  =================================  ================
+VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, release 1.1
              up to 2,638.12
-VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, fd68ad4
+VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, release 1.1
              up to 2,675.92                              straps from x = 861.52 to
                                                          1,844.32 starting at 10.71
-===  ======  ==================================  ======  =================================  ============
+===  ======  ==================================  ======  =================================  ================
 
 Sign-off feeds the grid at one point 2.0 um inside the north end and one
 2.0 um inside the south end of every strap, 70 points on VDD and 72 on VSS,
@@ -208,23 +204,23 @@ last sign-off run is given below. The analysis is static, at the typical
 corner (1.20 V), with the activity of the ``workload`` run and the feed
 points held at the ideal supply.
 
-====  =====  =================  ===================================  =========================
-Rail  Limit  Worst drop         Worst point                          Run
-====  =====  =================  ===================================  =========================
-VDD   3%     7.44 mV, 0.62%     a clock buffer at (575.0, 696.0) um  ``make signoff``, d9b4518
-VSS   3%     7.18 mV, 0.60%     a clock buffer at (665.7, 692.0) um  ``make signoff``, d9b4518
-====  =====  =================  ===================================  =========================
+====  =====  =================  =======================================  =========================
+Rail  Limit  Worst drop         Worst point                              Run
+====  =====  =================  =======================================  =========================
+VDD   3%     8.26 mV, 0.69%     a clock buffer at (2,682.2, 1,089.1) um  release 1.1
+VSS   3%     7.88 mV, 0.66%     a repair buffer at (2,462.3, 707.2) um   release 1.1
+====  =====  =================  =======================================  =========================
 
-The drop on VDD is under a quarter of the 32 mV share. The power behind
+The drop on VDD is about a quarter of the 32 mV share. The power behind
 these figures is given below.
 
 =====================  ========  =========================
 Part                   mW        Run
 =====================  ========  =========================
-total                  115.6     ``make signoff``, d9b4518
-macros                 48.6      ``make signoff``, d9b4518
-clock network          26.7      ``make signoff``, d9b4518
-leakage                0.02      ``make signoff``, d9b4518
+total                  128.3     release 1.1
+macros                 48.5      release 1.1
+clock network          39.6      release 1.1
+leakage                0.02      release 1.1
 =====================  ========  =========================
 
 3.3 TopMetal2
@@ -278,8 +274,8 @@ largest distance of a port register from that mean.
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 Clock      Port registers  Slow      Typical   Fast      Skew, slow  Limit   Run
 =========  ==============  ========  ========  ========  ==========  ======  =========================
-``clk``    439             3.072 ns  1.903 ns  1.256 ns  0.413 ns    0.5 ns  ``make signoff``, d9b4518
-``pclk``   62              1.126 ns  0.698 ns  0.458 ns  0.036 ns    0.6 ns  ``make signoff``, d9b4518
+``clk``    439             2.066 ns  1.296 ns  0.860 ns  0.097 ns    0.5 ns  release 1.1
+``pclk``   62              0.672 ns  0.423 ns  0.277 ns  0.090 ns    0.6 ns  release 1.1
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 
 The skew limit is 3% of the period or 500 ps, whichever is larger, because
@@ -350,8 +346,8 @@ The slack left at the ports by the last sign-off run is given below, in mode
 ========================  ========  ========  ========  =========================
 Check                     Slow      Typical   Fast      Run
 ========================  ========  ========  ========  =========================
-output setup, worst port  1.272 ns  2.162 ns  2.668 ns  ``make signoff``, d9b4518
-output hold, worst port   0.262 ns  0.152 ns  0.095 ns  ``make signoff``, d9b4518
+output setup, worst port  1.012 ns  2.009 ns  2.576 ns  release 1.1
+output hold, worst port   0.420 ns  0.246 ns  0.150 ns  release 1.1
 ========================  ========  ========  ========  =========================
 
 4.4 Drive and load
@@ -372,7 +368,7 @@ on-chip variation                 5% early and late derate on cells and nets
 ================================  ==================================================
 
 Every port that switches has a buffer of its own inside the block
-(``make signoff``, d9b4518).
+(release 1.1).
 
 5 Scan chains and test mode
 ===========================
@@ -386,14 +382,14 @@ and shifted in simulation by ``check-scan-shift``.
 =====  ========  ===============  ================  =====  =========================
 Chain  Clock     Input            Output            Flops  Run
 =====  ========  ===============  ================  =====  =========================
-0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  ``make signoff``, d9b4518
-1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  ``make signoff``, d9b4518
-2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  ``make signoff``, d9b4518
-3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  ``make signoff``, d9b4518
-4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  ``make signoff``, d9b4518
-5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  ``make signoff``, d9b4518
-6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  ``make signoff``, d9b4518
-7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    ``make signoff``, d9b4518
+0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  release 1.1
+1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  release 1.1
+2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  release 1.1
+3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  release 1.1
+4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  release 1.1
+5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  release 1.1
+6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  release 1.1
+7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    release 1.1
 =====  ========  ===============  ================  =====  =========================
 
 In shift mode the tester drives both clocks at 50 ns (20 MHz), so the longest
@@ -417,8 +413,8 @@ last sign-off run is given below.
 ==============  ==========  ==========  ==========  =========================
 Slack           Slow        Typical     Fast        Run
 ==============  ==========  ==========  ==========  =========================
-setup           +33.484 ns  +35.649 ns  +36.840 ns  ``make signoff``, d9b4518
-hold            +0.040 ns   +0.005 ns   +0.025 ns   ``make signoff``, d9b4518
+setup           +33.480 ns  +35.647 ns  +36.841 ns  release 1.1
+hold            +0.188 ns   +0.104 ns   +0.047 ns   release 1.1
 ==============  ==========  ==========  ==========  =========================
 
 Only shift is a sign-off mode. The capture cycle between loads (``scan_en``
@@ -456,32 +452,33 @@ Rev A's hold repair gives the macro data and address inputs at least 70 ps of
 hold margin (design specification, section 8.3). The figures of each revision
 are given below.
 
-==============================  ===================================  ==================================
+==============================  ===================================  ===================================
 Figure                          Rev A                                Rev B
-==============================  ===================================  ==================================
-setup slack, ``func``, slow     +0.019 ns                            +0.006 ns
-hold slack, worst corner        +0.032 ns (fast)                     +0.024 ns (fast, 60 ps uncertainty)
-hold margin at macro inputs     57 ps over 40 ps (70 ps planned)     71 ps over 60 ps; none changed
-worst data slew, slow           within the kit's limits              0.773 ns against 0.8
+==============================  ===================================  ===================================
+setup slack, ``func``, slow     +0.202 ns                            +0.179 ns
+hold slack, worst corner        +0.047 ns (fast)                     +0.027 ns (fast, 60 ps uncertainty)
+hold margin at macro inputs     95 ps over 40 ps (70 ps planned)     75 ps over 60 ps; none changed
+worst data slew, slow           0.870 ns against 1.2                 0.790 ns against 0.8
 macro pins over a limit         none                                 none
-instances added or resized      not applicable                       41 of 83,276 (0.05%)
-hold-buffer area                not applicable                       0.64% of the standard cells
-static IR drop, VDD             0.63%                                0.635%
-power, ``workload``             118.2 mW                             118.2 mW
+instances added or resized      not applicable                       5 of 86,931 (0.01%)
+hold-buffer area                not applicable                       0.19% of the standard cells
+static IR drop, VDD             0.69%                                0.69%
+power, ``workload``             128.3 mW                             128.3 mW
 verdict                         ``SIGNOFF PASS``                     ``SIGNOFF PASS``
-==============================  ===================================  ==================================
+==============================  ===================================  ===================================
 
-All figures are from the release run (release, 2872303), except the hold
-margin at the macro inputs, which the finish stage of Rev A and the ECO of
-Rev B report (``reports/8_final.macro_hold.txt`` of each), and Rev B's
-changes, which ``make check-revb`` counts against Rev A's final database.
-Rev B is made by ``eco/revb.tcl`` (``make revb``) on Rev A's final
-database, with ``eco/revb.sdc`` read after each mode's constraints. Of its
-41 changes, 23 are antenna diodes of its routing, 9 are hold delay cells (8
-at register scan inputs, 1 in logic), 4 are repeaters on long nets and 5
-repair slew (three capture flops made ``sdfrbpq_2``, two of them on a macro
-output, one inverter upsized and one buffer added). None of the 1,004 macro data and address inputs needed a
-hold change: design review R8's margin in Rev A covered Rev B's 60 ps.
+All figures are from the release run (release 1.1), the hold margin at the
+macro inputs from the finish stage of Rev A and the ECO of Rev B
+(``reports/8_final.macro_hold.txt`` of each), and Rev B's changes from
+``make check-revb`` against Rev A's final database. Rev B is made by
+``eco/revb.tcl`` (``make revb``) on Rev A's final database, with
+``eco/revb.sdc`` read after each mode's constraints, and ends with a setup
+check on its final extraction that fails below +0.050 ns. Its five
+changes are three repeaters (``sg13g2_buf_8``) on long nets, one buffer
+that repairs slew, and one capture flop under a macro output made
+``sg13g2_sdfrbpq_2``. None of the 1,004 macro data and address inputs
+needed a hold change: design review R8's margin in Rev A covered Rev B's
+60 ps.
 
 7 Views and how to build them
 =============================
@@ -523,34 +520,44 @@ that the Liberty views give.
 ============
 
 Both revisions passed every check of the sign-off command in the release
-run (``runs/2026-12-27-release.rst``), and ``signoff/pending`` holds no
-row. The items below are targets of the design that no sign-off limit
-holds, and they stay open.
+run (``runs/2026-12-27-release-1.1.rst``), and ``signoff/pending`` holds no
+row. The design's own targets of release 1.1 are met in the same run. The
+weaknesses below are held by no limit, and they stay open.
 
-=====================  ================================  =====================  ========================  ==================================
-Item                   Where                             Limit                  Figure                    Run
-=====================  ================================  =====================  ========================  ==================================
-R8 margin              macro data and address inputs     70 ps over sign-off    57 ps (Rev B needed no    finish stage, 6da6d89
-                                                         in Rev A               change at 60 ps)
-setup margin           ``bypass_data`` broadcasts        50 ps aimed at         +0.019 ns (Rev A),        release, 2872303
-                                                                                +0.006 ns (Rev B) at slow
-=====================  ================================  =====================  ========================  ==================================
+====================  ============================================  ================================  ============
+Weakness              Detail                                        Figure                            Run
+====================  ============================================  ================================  ============
+setup by ECO pass     each ECO pass's routing moves setup by tens   +0.204 ns after the fourth pass;  release 1.1
+                      of picoseconds, so a later change to the      three more passes on a trial
+                      ECO stage can land anywhere in that range     gave +0.121 to +0.204 ns
+broadcast             ``bypass_data`` reaches every tile over a     about 5 mm of repair buffers      release 1.1
+                      chain of repair buffers through all six
+                      channels
+data slew, Rev A      five pins on three long nets are over the     0.84 to 0.87 ns, under Rev A's    release 1.1
+                      flow's own 0.8 ns; Rev B repeats each net     1.2 ns
+tree-pin slew         a dummy load of the tree is near the flow's   0.425 ns at ``clkload16/A``       release 1.1
+                      own 0.45 ns
+clock power           the gate clones and delay pads                39.6 mW of 128.3 mW (release      release 1.1
+                                                                    1.0: 29.3 of 118.2)
+Rev B's data slew     the worst pin is near Rev B's 0.8 ns          0.790 ns at ``_063214_/A1``       release 1.1
+====================  ============================================  ================================  ============
 
-Figures below this point are those of the third pass and are kept for
-comparison.
+9 Changes from release 1.0
+==========================
 
-The run record of the third pass also names the weaknesses below, which no
-sign-off limit tracks.
+Release 1.1 changes only the clock trees and the number of ECO passes, and
+takes the same RTL, netlist, floorplan and placement as release 1.0. The outline, the pins and their order, the macros, the power grid and
+the port budgets are those of release 1.0: ``scripts/compare_def.py`` finds
+the die area, every pin, the special nets and every macro placement of the
+two final DEFs equal. The tree of ``clk`` now puts each clock gate at its
+leaf clusters and balances every register and macro clock pin as a sink of
+one tree (design specification, section 4.5), ``pclk``'s gate is cloned in
+the same way, and Rev A's ECO stage runs four passes in place of three. The chip sees three differences. The mean
+arrival of ``clk`` at the port registers falls from 2.531 to 2.066 ns at
+slow (``pclk`` from 1.116 to 0.672 ns), and the Liberty views carry the new
+latency, so the chip's clock tree must be balanced to them again. The
+power at the ``workload`` activity rises from 118.2 to 128.3 mW, of which
+the clock network takes 39.6 mW against 29.3, because of the gate clones
+and delay pads. Setup slack at slow in ``func`` rises from +0.019 to
++0.202 ns in Rev A and from +0.006 to +0.179 ns in Rev B.
 
-=================  ==============================================  =================================  =========================
-Weakness           Detail                                          Figure                             Run
-=================  ==============================================  =================================  =========================
-setup margin       rests on the routing of a few broadcast nets    +0.008 ns, and a third ECO pass    ``make signoff``, d9b4518
-                                                                   of 13 cells moved it by 50 ps      and 5cc476a
-broadcast slew     the channel broadcasts are not held to Rev B's  17 to 23 standard-cell pins over   ``make signoff``, d9b4518
-                   0.8 ns in the flow's view (design review R8)    0.8 ns
-gated trees        not balanced against the register tree          2.73 to 4.57 ns against 2.91 to    ``make signoff``, d9b4518
-                                                                   3.56 ns at slow
-``net31519``       routed in pieces in two of three routings, so   whole in the final database        ``make signoff``, d9b4518
-                   a later routing may split it again
-=================  ==============================================  =================================  =========================

@@ -449,9 +449,10 @@ macro buffers. ``pclk`` has 103 leaf drivers (its gate with 74 clones, and
 root and two hubs; the region trees have 784 buffers and 391 dummy loads. The southern channels, which no root on the way from the clock pin
 can bring nearer, set the pads' target of 2.324 ns; 1,857 pads were placed
 in three rounds (818, 822, 217). After them the sinks of ``clk`` spread
-0.151 ns around 2.25 ns on placement estimates. On the final database of the
-same pass (trial e2 of the record) they spread 0.269 ns around 2.164 ns
-with the flow's extraction.
+0.151 ns around 2.25 ns on placement estimates. The release run of 1.1
+built a byte-identical clock-tree stage, and on its final database the
+sinks spread 0.280 ns around 2.169 ns with the flow's extraction
+(``runs/2026-12-27-release-1.1.rst``).
 
 The flow's own targets for ``clk`` at the slow corner on the final database
 with the flow's extraction are listed below; the project's clock-tree check

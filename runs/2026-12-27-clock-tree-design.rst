@@ -200,7 +200,8 @@ extraction of its third pass, as a fourth pass would: its first pass ended
 at +0.204 ns of setup and +0.034 ns of hold at fast on its extraction, with
 the same five pins over the flow's 0.8 ns slew bound (sign-off's bound for
 Rev A is 1.2 ns). Rev A's ECO stage now runs four passes (``eco_passes`` in
-``flow/eco.tcl``); no run has yet made all four in one session. In e1 the global-route
+``flow/eco.tcl``); the release run of 5a39145 made all four in one
+session (``runs/2026-12-27-release-1.1.rst``). In e1 the global-route
 parasitics replaced the extraction on every net (setup read -0.726 ns
 before any change), and the detailed router stopped in pass 2 with
 DRT-0073 (no access point for ``wire31726/X``). e3 was stopped in its second

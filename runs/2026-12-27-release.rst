@@ -308,3 +308,199 @@ them (2cefaa2), the same command at seven jobs on the same database gave::
     SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
 
 A clean clone of 2cefaa2 passed ``.ci/run`` with an empty HOME.
+
+6 Targets table of release 1.0
+===============================
+
+Until release 1.1 the README gave release 1.0's figures in the table below,
+each naming the run that made it ("release, 2872303" is the release run of
+section 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Rev A
+     - Rev B
+     - State
+   * - core clock, setup
+     - 138.24 MHz (7.2338 ns), slack 0
+     - +0.019 ns at slow, +1.803 typical, +2.691 fast in ``func``; met in ``shift`` (release, 2872303)
+     - +0.006 ns at slow, +1.809 typical, +2.695 fast in ``func``; met in ``shift`` (release, 2872303)
+     - closed
+   * - setup margin for Rev B
+     - flow's own: 50 ps at slow in ``func``
+     - +0.019 ns; worst path the tile's ambient select (release, 2872303)
+     - +0.006 ns; worst path a ``bypass_data`` broadcast (release, 2872303)
+     - open: limited by the paths shown below; the registered ambient select was not made
+   * - hold
+     - slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty
+     - +0.067, +0.059, +0.032 ns at slow, typical, fast (release, 2872303)
+     - +0.058, +0.045, +0.024 ns at slow, typical, fast (release, 2872303)
+     - closed
+   * - R8 hold margin at the macro inputs
+     - 70 ps over sign-off's 40 ps
+     - 57 ps at ``A_DIN[51]`` of ``g_slot[1].g_bank[0]`` (finish stage, release, 2872303, ``reports/8_final.macro_hold.txt``)
+     - none of the 1,004 inputs needed a change; the worst has 71 ps of slack under Rev B's 60 ps (Rev B's ECO, release, 2872303, ``reports/8_final.macro_hold.txt`` of Rev B)
+     - open: 57 ps against the 70 ps planned (no sign-off limit; Rev B needed no change)
+   * - APB clock
+     - 50 MHz
+     - met at every corner (release, 2872303)
+     - met at every corner (release, 2872303)
+     - closed
+   * - data slew
+     - 1.2 ns (Rev A), 0.8 ns (Rev B)
+     - within the kit's limits (release, 2872303)
+     - worst 0.773 ns at slow, ``_060538_/A2`` (release, 2872303)
+     - closed
+   * - macro pin limits
+     - the kit's Liberty slew and load
+     - no pin over a limit, with every capture flop under its ``A_DOUT`` pin and a buffer under each of 1,046 switching inputs (release, 2872303)
+     - no pin over a limit (release, 2872303)
+     - closed
+   * - port buffers
+     - a buffer at every switching port
+     - every port (release, 2872303)
+     - every port (release, 2872303)
+     - closed
+   * - clock-pin slew at typical
+     - 150 ps
+     - 126.35 ps worst (release, 2872303)
+     - 130 ps worst (release, 2872303)
+     - closed
+   * - clock tree
+     - flow's own: 0.45 ns at tree pins, group means within 0.3 ns, insertion under 2.5 ns
+     - group means 2.57 to 2.81 ns at slow, every sink between 2.35 and 3.20 ns (finish stage, release, 2872303, ``reports/8_final.clock_groups.txt``); worst tree pin 0.439 ns (``check-clock-tree``, release, 2872303)
+     - Rev A's tree, unchanged (``frozen``, release, 2872303)
+     - tree pins and group means closed; insertion open: 2.57 ns at the register tree's mean against 2.5
+   * - parasitics
+     - every loaded net annotated
+     - every net at every corner (release, 2872303)
+     - every net at every corner (release, 2872303)
+     - closed
+   * - antenna
+     - ratio 200
+     - no net over (release, 2872303)
+     - no net over (release, 2872303)
+     - closed
+   * - throughput
+     - 16 cycles a pixel
+     - 16.0 (``workload``, release, 2872303)
+     - 16.0 (release, 2872303)
+     - closed
+   * - latency
+     - at most 20 cycles
+     - 14 in every run (release, 2872303)
+     - 14 in every run (release, 2872303)
+     - closed
+   * - outline
+     - 1.6:1, long edge north, 4,476,000 to 4,732,000 um2
+     - 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (goals, release, 2872303)
+     - the same (goals and ``frozen``, release, 2872303)
+     - closed
+   * - utilisation
+     - 52%
+     - 53.58% of the core in cells and macros (sign-off, 6da6d89, same database); 53.48% (``check-layout``, release, 2872303)
+     - 53.49% (``check-layout``, release, 2872303)
+     - closed
+   * - routing
+     - signals Metal1 to Metal5, nothing on TopMetal2
+     - router violations 0, no TopMetal2 shape (release, 2872303)
+     - the same (release, 2872303)
+     - closed
+   * - DRC, LVS
+     - no marker, no mismatch
+     - both pass, the kit's main and extra rules included (release, 2872303)
+     - both pass (release, 2872303)
+     - closed
+   * - clock slew
+     - 0.5 ns at every tree pin (flow's own 0.45 ns)
+     - 0.439 ns worst tree pin and 0.168 ns worst register clock pin at slow (``check-clock-tree``, release, 2872303)
+     - Rev A's tree; every pin under 0.5 ns (``check-clock-tree`` on Rev B, release, 2872303)
+     - closed
+   * - port-register skew
+     - 3% of the period or 500 ps with macros
+     - 0.303 ns at slow on ``clk`` (release, 2872303)
+     - 0.293 ns (release, 2872303)
+     - closed
+   * - static IR drop
+     - 3% per rail
+     - 0.63% at 118.2 mW (release, 2872303)
+     - 0.635% at 118.2 mW (release, 2872303)
+     - closed
+   * - scan, reset
+     - every chain shifts, no unknown control output; reset from a random start
+     - 8 chains shift, no control output unknown after reset (``make signoff``, release, 2872303); reset runs from three random start states (bench and gatesim, release, 2872303)
+     - 8 chains shift on Rev B's netlist (``make signoff``, release, 2872303)
+     - closed
+   * - function, equivalence, crossings
+     - pass
+     - gatesim, equiv, rtl, structure and crossings pass (release, 2872303)
+     - gatesim on Rev B's netlist, equiv, rtl, structure and crossings (release, 2872303)
+     - closed
+   * - size
+     - about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000
+     - 58,241 logic cells at W = 1, the smallest window accepted, buffers and ties aside (the command's bound 96,000; size, release, 2872303); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6)
+     - the same netlist (size, release, 2872303)
+     - closed
+   * - coverage
+     - 90% of lines and branches
+     - 98.8% and 98.75% (release, 2872303)
+     - --
+     - closed
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20 (release, 2872303); the four survivors are proved to change no output (``make formal``, release, 2872303)
+     - --
+     - closed
+   * - RTL freeze
+     - declared after the first full pass
+     - declared on the RTL of 9d53a8e (specification, section 8.4, commit 462ecf7)
+     - the same RTL
+     - closed
+   * - Rev B changes
+     - at most 4% of instances added or resized, hold buffers under 10% of the cell area
+     - --
+     - 41 of 83,276 instances (0.05%, 23 of them antenna diodes), hold buffers 0.64% of the standard-cell area, no unchanged cell moved (``check-revb``, release, 2872303); the command's figure 0.022%
+     - closed
+
+The README also gave the worst setup paths of both revisions from the
+release run, as below.
+
+Worst setup path of Rev A, ``func`` at the slow corner (release, 2872303,
+``build/signoff/barite_psr/timing/func/slow_1p08V_125C/setup.rpt``), 22 cells
+inside one tile: from ``index_last``, which selects the ambient level
+(``ambient[index_last]``), through the ambient product into bit 8 of the net
+count ``net[2]`` (bit 32 of the flat register):
+
+.. code-block:: text
+
+      2.5889 ^ g_slot[2].g_bank[1].u_tile.index_last[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+      3.2024 v g_slot[2].g_bank[1].u_tile.index_last[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+      3.5712 ^ _077058_/Y (sg13g2_inv_2)
+      3.9767 ^ place24557/X (sg13g2_buf_4)
+      ...
+      9.1143 v g_slot[2].g_bank[1].u_tile.net[32]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+      9.5384 ^ g_slot[2].g_bank[1].u_tile.net[32]$_DFFE_PP_/CLK, then -0.2100 uncertainty,
+              +0.1611 reconvergence pessimism, -0.3561 setup: required 9.1333
+      slack +0.0190
+
+Worst setup path of Rev B, ``func`` at the slow corner (release, 2872303,
+``build/signoff/barite_psr_revb/timing/func/slow_1p08V_125C/setup.rpt``): a
+``bypass_data`` register, clocked 0.48 ns after the tile register that
+captures, over the broadcast buffers into the tile's window logic:
+
+.. code-block:: text
+
+      2.7994 ^ bypass_data[42]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      3.2996 v bypass_data[42]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+      3.4956 ^ _061839_/Y (sg13g2_inv_8)            331 fF
+      4.0178 ^ place25509/X (sg13g2_buf_8)          267 fF
+      ...
+      6.3695 ^ wire31205/X (sg13g2_buf_8)           283 fF
+      ...
+      8.9940 v g_slot[0].g_bank[1].u_tile.low_by_place[58]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+      9.5509 ^ g_slot[0].g_bank[1].u_tile.low_by_place[58]$_DFF_P_/CLK, then -0.2100 uncertainty,
+              +0.0232 reconvergence pessimism, -0.3644 setup: required 8.9997
+      slack +0.0057

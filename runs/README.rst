@@ -43,6 +43,11 @@ stopped in its ECO stage), ECO trials on that pass's routed database
 the command's run on it (``sign-off``, a configuration
 naming that database; all passed but ``record``) and Rev B's ECO on its
 final database (``Rev B ECO``).
+The rows of 5a39145 are release 1.1's run, ``make signoff`` in a clean
+clone with no stage built before; the ``trial`` rows just ahead of them
+are the command's run on the fourth ECO pass of trial e4 (after a finish
+stage of its own) and Rev B's ECO on that database, run while the release
+run built its early stages.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -118,4 +123,13 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  trial     Rev B ECO   +0.177    0.000     +0.023   --        0      2,444,275    2026-12-27-clock-tree-design.rst
 2026-12-27  7160728   ECO, trial  +0.204    0.000     +0.034   --        --     --           2026-12-27-clock-tree-design.rst
 2026-12-27  trial     Rev B s-o   +0.177    0.000     +0.027   --        0      2,444,275    2026-12-27-clock-tree-design.rst
+2026-12-27  trial     sign-off    +0.176    0.000     +0.047   --        0      2,444,200    2026-12-27-release-1.1.rst
+2026-12-27  trial     Rev B ECO   +0.194    0.000     +0.023   --        0      --           2026-12-27-release-1.1.rst
+2026-12-27  5a39145   route       -1.025    -11.879   -0.072   0         0      2,442,388    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   ECO         +0.204    0.000     +0.043   --        0      2,444,217    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   sign-off    +0.202    0.000     +0.047   --        0      2,444,217    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   Rev B ECO   +0.179    0.000     +0.023   --        0      2,444,298    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   Rev B s-o   +0.179    0.000     +0.027   --        0      2,444,298    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   release     +0.202    0.000     +0.047   --        0      2,444,217    2026-12-27-release-1.1.rst
+2026-12-27  5a39145   Rev B rel   +0.179    0.000     +0.027   --        0      2,444,298    2026-12-27-release-1.1.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
