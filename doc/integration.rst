@@ -200,7 +200,7 @@ connects every strap at both ends.
 
 The specification's limit is 3% of the supply on each rail, 32 mV at 1.08 V.
 The block is one level, so it takes the whole of that share. The drop of the
-last sign-off run is given below. The analysis is static, at the typical
+release run is given below. The analysis is static, at the typical
 corner (1.20 V), with the activity of the ``workload`` run and the feed
 points held at the ideal supply.
 
@@ -268,7 +268,8 @@ Clock      ``func``                      ``shift``  Uncertainty
 
 The block's own trees reach its registers after the delays below, given as
 the mean arrival at the port registers, from which the port budgets of
-section 4.3 count. The chip's clock tree must allow for them. Skew is the
+section 4.3 count. The tree of ``clk`` is described in the design
+specification, section 4.5. The chip's clock tree must allow for them. Skew is the
 largest distance of a port register from that mean.
 
 =========  ==============  ========  ========  ========  ==========  ======  =========================
@@ -340,7 +341,7 @@ the 50 ns shift period. In ``func`` the SDC keeps a fifth of the ``clk``
 period (1.447 ns) on the scan ports, only so that every port has a clock,
 and the sign-off configuration requires at least 1.4 ns there.
 
-The slack left at the ports by the last sign-off run is given below, in mode
+The slack left at the ports in the release run is given below, in mode
 ``func``.
 
 ========================  ========  ========  ========  =========================
@@ -408,7 +409,7 @@ reset synchronisers           in use                                  bypassed, 
 
 The chip must hold ``scan_en`` and ``test_mode`` low in functional use
 (interface specification, section 1.2). The timing of the shift mode in the
-last sign-off run is given below.
+release run is given below.
 
 ==============  ==========  ==========  ==========  =========================
 Slack           Slow        Typical     Fast        Run

@@ -10,7 +10,8 @@ Release 1.1 replaces the clock trees with those of the design
 specification, section 4.5 (``runs/2026-12-27-clock-tree-design.rst``),
 and runs Rev A's ECO stage in four passes. This record covers its release
 run, the release bars on both revisions and the figures before and after.
-Figures are at the slow corner in mode ``func`` unless noted.
+Figures are at the slow corner in mode ``func`` unless noted. Longer
+excerpts of the reports are in ``runs/2026-12-27-release-1.1.excerpts.txt``.
 
 1 The release run
 =================
@@ -275,9 +276,10 @@ Both took 18 minutes. At a release of over 10,000 cells the command leaves
 the kit's extra DRC rules out; the release run's own runs ran them and
 passed.
 
-``.ci/run`` passed with an empty HOME in a clean clone of 57350a8, whose
-flow, constraints, testbench and CI inputs are those of 5a39145 (the
-commits between add ``scripts/def_figures.py`` and records only).
+``.ci/run`` passed with an empty HOME in clean clones of 57350a8 and of
+b0a156b, the commit that first landed this record. Their flow,
+constraints, testbench and CI inputs are those of 5a39145; the commits
+between add ``scripts/def_figures.py``, documents and records only.
 
 8 Not run or not checked
 ========================
@@ -290,5 +292,5 @@ commits between add ``scripts/def_figures.py`` and records only).
   ``net25712``).
 * The command does not check metal density, and leaves the kit's extra DRC
   rules out of ``--release`` runs at this size.
-* ``.ci/run`` was not run again on the commit that lands this record; that
-  commit changes documents, ``runs/`` and ``signoff/pending`` only.
+* ``.ci/run`` was not run on the commit after b0a156b, which changes
+  documents and ``runs/`` only.
