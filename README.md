@@ -51,39 +51,42 @@ section 7).
 
 | Target | Specification | Rev A | Rev B | State |
 |---|---|---|---|---|
-| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.202 ns at slow, +1.900 typical, +2.576 fast in `func`; +33.480 ns at slow in `shift` | +0.179 ns at slow, +1.899 typical, +2.577 fast in `func`; +33.480 ns at slow in `shift` | met |
-| setup margin | at least +0.050 ns at slow in `func`, by sign-off | +0.202 ns; worst path the ingress's `word_valid` into `A_WEN` of a candidate macro | +0.179 ns, the same path; +0.179 ns as well on the ECO's final extraction, whose closing check fails below +0.050 ns | met |
-| hold | slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty | +0.188, +0.104, +0.047 ns at slow, typical, fast | +0.168, +0.084, +0.027 ns at slow, typical, fast | met |
-| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 95 ps at `A_DIN[51]` of `g_slot[0].g_bank[0]` (finish stage, `reports/8_final.macro_hold.txt`) | no input needed a change; the worst has 75 ps of slack under Rev B's 60 ps (`reports/8_final.macro_hold.txt` of Rev B) | met |
-| clock tree: spread of `clk` | every sink within 0.40 ns at slow on the final database, flow's extraction | 0.280 ns, 7,440 sinks from 2.024 to 2.303 ns (`check-clock-tree`) | Rev A's tree, unchanged (`frozen`) | met |
-| clock tree: insertion | register tree's mean at most 2.5 ns at slow | 2.171 ns over the free registers, 2.169 ns over all sinks (`check-clock-tree`) | Rev A's tree | met |
-| clock slew | 0.45 ns at every tree pin at slow (sign-off 0.5 ns); 150 ps at every register clock pin at typical | 0.425 ns worst tree pin (`check-clock-tree`); 108.7 ps worst register clock pin | Rev A's tree; 0.424 ns worst tree pin (`check-clock-tree` on Rev B); 108.7 ps | met |
-| APB clock | 50 MHz | met at every corner | met at every corner | met |
-| data slew | 1.2 ns (Rev A), 0.8 ns (Rev B) | worst 0.870 ns at slow, `place27271/A` | worst 0.790 ns at slow, `_063214_/A1` | met |
-| macro pin limits | the kit's Liberty slew and load | no pin over a limit | no pin over a limit | met |
-| port buffers | a buffer at every switching port | every port | every port | met |
-| port-register skew | 3% of the period or 500 ps with macros | 0.097 ns at slow on `clk`, 0.090 ns on `pclk` | 0.097 ns on `clk`, 0.090 ns on `pclk` | met |
-| parasitics | every loaded net annotated | every net at every corner | every net at every corner | met |
-| antenna | ratio 200 | no net over | no net over | met |
-| throughput | 16 cycles a pixel | 16.0 (`workload`) | 16.0 | met |
-| latency | at most 20 cycles | 14 in every run | 14 in every run | met |
-| outline | 1.6:1, long edge north, 4,476,000 to 4,732,000 um2 | 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (goals) | the same (goals and `frozen`) | met |
-| outline, pins, grid, macros as in release 1.0 | the final DEF equal to 1.0's, section by section | die area, 315 pins, 2 special nets and 14 macros the same (`scripts/compare_def.py` against 1.0's final DEF) | Rev A's, unchanged (`frozen`, `check-revb`) | met |
-| utilisation | 52% | 54.16% of the core in cells and macros; 54.07% (`check-layout`) | 54.16%; 54.07% (`check-layout`) | met |
-| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape | the same | met |
-| DRC, LVS | no marker, no mismatch | both pass; the kit's main and extra rule decks, 862 rules (density is not checked by the command) | both pass | met |
-| static IR drop | 3% per rail | 0.69% on VDD at 128.3 mW | 0.69% on VDD at 128.3 mW | met |
-| scan, reset | every chain shifts, no unknown control output; reset from a random start | 8 chains shift, no control output unknown after reset; reset runs from three random start states (bench and gatesim) | 8 chains shift on Rev B's netlist | met |
-| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass | gatesim on Rev B's netlist, equiv, rtl, structure and crossings | met |
-| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) | the same netlist | met |
-| coverage | 90% of lines and branches | 98.8% and 98.75% | -- | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors are proved to change no output (`make formal`) | -- | met |
-| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4, commit 462ecf7); release 1.1 changes no RTL | the same RTL | met |
-| Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area, no cell moved but beside a new one | -- | 5 of 86,931 instances (0.01%): 4 added and 1 resized, no hold buffer among them; hold buffers 0.19% of the standard-cell area, all Rev A's; no unchanged cell moved (`check-revb`); the command's figure 0.006% | met |
+| core clock, setup | 138.24 MHz (7.2338 ns), slack 0 | +0.202 ns at slow, +1.900 typical, +2.576 fast in `func`; +33.480 ns at slow in `shift` | +0.179 ns at slow, +1.899 typical, +2.577 fast in `func`; +33.480 ns at slow in `shift` | closed |
+| setup margin | at least +0.050 ns at slow in `func`, by sign-off | +0.202 ns; worst path the ingress's `word_valid` into `A_WEN` of a candidate macro | +0.179 ns, the same path; +0.179 ns as well on the ECO's final extraction, whose closing check fails below +0.050 ns | closed |
+| hold | slack 0 at every corner, 40 ps (Rev A) or 60 ps (Rev B) uncertainty | +0.188, +0.104, +0.047 ns at slow, typical, fast | +0.168, +0.084, +0.027 ns at slow, typical, fast | closed |
+| R8 hold margin at the macro inputs | 70 ps over sign-off's 40 ps | 95 ps at `A_DIN[51]` of `g_slot[0].g_bank[0]` (finish stage, `reports/8_final.macro_hold.txt`) | no input needed a change; the worst has 75 ps of slack under Rev B's 60 ps (`reports/8_final.macro_hold.txt` of Rev B) | closed |
+| clock tree: spread of `clk` | every sink within 0.40 ns at slow on the final database, flow's extraction | 0.280 ns, 7,440 sinks from 2.024 to 2.303 ns (`check-clock-tree`) | Rev A's tree, unchanged (`frozen`) | closed |
+| clock tree: insertion | register tree's mean at most 2.5 ns at slow | 2.171 ns over the free registers, 2.169 ns over all sinks (`check-clock-tree`) | Rev A's tree | closed |
+| clock slew | 0.45 ns at every tree pin at slow (sign-off 0.5 ns); 150 ps at every register clock pin at typical | 0.425 ns worst tree pin (`check-clock-tree`); 108.7 ps worst register clock pin | Rev A's tree; 0.424 ns worst tree pin (`check-clock-tree` on Rev B); 108.7 ps | closed |
+| APB clock | 50 MHz | met at every corner | met at every corner | closed |
+| data slew | 1.2 ns (Rev A), 0.8 ns (Rev B) | worst 0.870 ns at slow, `place27271/A` | worst 0.790 ns at slow, `_063214_/A1` | closed |
+| macro pin limits | the kit's Liberty slew and load | no pin over a limit | no pin over a limit | closed |
+| port buffers | a buffer at every switching port | every port | every port | closed |
+| port-register skew | 3% of the period or 500 ps with macros | 0.097 ns at slow on `clk`, 0.090 ns on `pclk` | 0.097 ns on `clk`, 0.090 ns on `pclk` | closed |
+| parasitics | every loaded net annotated | every net at every corner | every net at every corner | closed |
+| antenna | ratio 200 | no net over | no net over | closed |
+| throughput | 16 cycles a pixel | 16.0 (`workload`) | 16.0 | closed |
+| latency | at most 20 cycles | 14 in every run | 14 in every run | closed |
+| outline | 1.6:1, long edge north, 4,476,000 to 4,732,000 um2 | 2,721.60 x 1,701.00 um, 1.600000:1, 4,629,442 um2 (goals) | the same (goals and `frozen`) | closed |
+| outline, pins, grid, macros as in release 1.0 | the final DEF equal to 1.0's, section by section | die area, 315 pins, 2 special nets and 14 macros the same (`scripts/compare_def.py` against 1.0's final DEF) | Rev A's, unchanged (`frozen`, `check-revb`) | closed |
+| utilisation | 52% | 54.16% of the core in cells and macros; 54.07% (`check-layout`) | 54.16%; 54.07% (`check-layout`) | closed |
+| routing | signals Metal1 to Metal5, nothing on TopMetal2 | router violations 0, no TopMetal2 shape | the same | closed |
+| DRC, LVS | no marker, no mismatch | both pass; the kit's main and extra rule decks, 862 rules (density is not checked by the command) | both pass | closed |
+| static IR drop | 3% per rail | 0.69% on VDD at 128.3 mW | 0.69% on VDD at 128.3 mW | closed |
+| scan, reset | every chain shifts, no unknown control output; reset from a random start | 8 chains shift, no control output unknown after reset; reset runs from three random start states (bench and gatesim) | 8 chains shift on Rev B's netlist | closed |
+| function, equivalence, crossings | pass | gatesim, equiv, rtl, structure and crossings pass | gatesim on Rev B's netlist, equiv, rtl, structure and crossings | closed |
+| size | about 32,000 cells (estimate); the netlist within 1.5 times the locked plan of 64,000 | 58,241 logic cells at W = 1, buffers and ties aside (the command's bound 96,000); above the estimate because each tile maps to about twice the cells estimated, mostly in its candidate capture and ambient arithmetic (specification, section 6) | the same netlist | closed |
+| coverage | 90% of lines and branches | 98.8% and 98.75% | -- | closed |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors are proved to change no output (`make formal`) | -- | closed |
+| RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4, commit 462ecf7); release 1.1 changes no RTL | the same RTL | closed |
+| Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area, no cell moved but beside a new one | -- | 5 of 86,931 instances (0.01%): 4 added and 1 resized, no hold buffer among them; hold buffers 0.19% of the standard-cell area, all Rev A's; no unchanged cell moved (`check-revb`); the command's figure 0.006% | closed |
 
 Every figure in the table is from the release run (release 1.1, commit
-5a39145): the command's run on each revision unless a report or check is
-named, and `scripts/compare_def.py` run by hand on that run's final DEF.
+5a39145, `runs/2026-12-27-release-1.1.rst`): the command's run on each
+revision unless a report or check is named, and `scripts/compare_def.py`
+run by hand on that run's final DEF. "closed" means met in that run; no
+target of release 1.1 is open, and the weaknesses that no limit holds are
+listed under Status.
 
 The clock tree's cost, before and after, on each release's final database
 (`scripts/report_clock_costs.tcl`, slow corner, `func`; release 1.0 on the
@@ -126,7 +129,8 @@ Release 1.1 (commit 5a39145) is the signed-off release. It signs off Rev A
 and Rev B with the targets above met. Release 1.0 (2872303) stays buildable
 from its commit.
 
-What is left open or weak in release 1.1:
+What is left open or weak in release 1.1 (figures from the release run of
+5a39145 unless a trial is named):
 
 - **Rev A's setup rests on its fourth ECO pass.** The passes ended at
   -0.338, -0.097, +0.023 and +0.204 ns on their extractions. In a trial that
