@@ -379,6 +379,10 @@ The ``clk`` tree is one tree, built in four levels from the clock pin to
 the register clock pins. Every register and macro clock pin sits one leaf
 driver below the tree, and every leaf driver is a sink of the same tree.
 The structure is built by ``flow/cts.tcl`` and sized by the figures below.
+Release 1.2 keeps release 1.1's levels and changes their cells and the
+place where the tree is balanced: the regions are brought together at the
+trunk, and pads stand only in front of leaf drivers that a figure shows to
+be early.
 
 =================  ===========================================================
 Level              Structure
@@ -388,71 +392,126 @@ trunk              From the ``clk`` pin on the west edge east along the north
                    then a line of its own from the root to each region's
                    root: down or up the spine, then along the channel or the
                    band. Each macro column's side has a hub at the column's
-                   edge. ``sg13g2_buf_16`` every 600 um at most.
+                   edge. ``sg13g2_buf_16`` every 1,000 um at most. A chain of
+                   ``sg13g2_buf_2`` in front of a region's root delays that
+                   region, as many as bring the midpoint of its sinks'
+                   arrivals nearest the latest region's.
 regions            Eleven: the north band in three (west, centre, east of the
                    spine), the spine in two (north and south of its middle)
                    and the six channels between the macro pairs. The tree
                    builder builds each region's tree from the region's own
-                   root at its centre, ``sg13g2_buf_8`` every 300 um, leaf
-                   clusters of at most 8 within 60 um.
+                   root at its centre: an ``sg13g2_buf_8`` root,
+                   ``sg13g2_buf_4`` every 300 um, leaf clusters of at most 8
+                   within 60 um, each driven by an ``sg13g2_buf_4``, and no
+                   dummy loads. ``pclk``'s tree is built in the same call.
 leaf drivers       The sinks of the region trees. A clock gate's registers
                    are split into clusters of at most 4 within 50 um of
                    half-perimeter, and the gate is cloned once for each
                    cluster: each clone (``sg13g2_slgcp_1``) takes the gate's
                    enable, test enable and clock and drives its cluster
-                   directly. The free registers are split the same way into
-                   clusters of at most 8, each driven by a ``sg13g2_buf_2``.
-                   Each macro's ``A_CLK`` has a ``sg13g2_buf_1`` of its own
-                   beside the pin.
+                   directly. The free registers are split into clusters of
+                   at most 8 within 100 um, each driven by an
+                   ``sg13g2_buf_2``. Each macro's ``A_CLK`` has an
+                   ``sg13g2_buf_1`` of its own beside the pin.
 delay pads         ``sg13g2_buf_2`` in front of tree nodes whose whole
-                   subtree arrives early, placed as high in the tree as its
-                   slack allows, in three rounds towards the latest arrival
-                   on placement estimates.
+                   subtree arrives more than 0.10 ns before the latest sink,
+                   placed as high in the tree as the slack allows, in three
+                   rounds.
 =================  ===========================================================
 
 The gates therefore sit at their leaf clusters, with no subtree below them,
 and their registers are balanced against the free registers as sinks of the
 same region trees; no gated tree is balanced as a whole. The tree builder
 takes only register clock pins as sinks of one tree, so while it builds, a
-stand-in flop takes the place of each leaf driver's clock input. The tree is
-balanced on placement estimates with the clock wire taken at 1.34 ohm/um and
-0.152 fF/um, the weighted values of the layers on which the long clock nets
-of release 1.0 were routed.
+stand-in flop takes the place of each leaf driver's clock input.
 
-The tree is sized by the figures below, from the clock-tree stage of the
-full pass on release 1.0's placement (``runs/2026-12-27-clock-tree-design.rst``,
-flow of 70728cd; slow corner, placement estimates). "Root" is the arrival
-at the region's own root, "sinks" the mean and latest arrival at its
-register and macro clock pins before the pads.
+From the clock-tree stage on, the flow estimates wires with layer values
+fitted to its own extraction (``flow/wire_rc.tcl``; section 8.5). On
+release 1.1's databases these estimates put the clock 0.15 to 0.17 ns later
+than the extraction did, all of it on the trunk's long lines
+(``runs/2026-12-27-estimate-and-extraction.rst``): the registers' mean
+arrival at slow read 2.218 ns for ``clk`` and 0.725 ns for ``pclk`` on
+release 1.1's clock-tree database, against 2.066 and 0.672 ns on its final
+database. The stage's latency is read with that offset.
 
-===========================  ===========  =====  =====  =====  ======
-Region                       Leaf         Root   Sinks  Sinks  Sinks
-                             drivers      (ns)   count  mean   latest
-===========================  ===========  =====  =====  =====  ======
-north band, west             263          1.111  708    1.893  1.978
-north band, centre           507          0.814  1303   1.708  1.795
-north band, east             134          1.267  457    1.920  1.953
-spine, north                 981          0.836  2094   1.882  1.984
-spine, south                 488          1.057  1252   2.035  2.124
-west channel, north (W2)     109          1.303  322    2.001  2.053
-west channel, middle (W1)    101          1.350  168    1.959  2.003
-west channel, south (W0)     51           1.503  164    2.085  2.132
-east channel, north (E5)     115          1.335  324    2.075  2.135
-east channel, middle (E4)    101          1.387  305    2.097  2.154
-east channel, south (E3)     63           1.558  205    2.234  2.324
-===========================  ===========  =====  =====  =====  ======
+Sizing
+~~~~~~
 
-The eleven regions hold all 2,913 leaf drivers of ``clk``: 1,782 clock
-gates (the 45 of the RTL and their clones), 1,117 leaf buffers and the 14
-macro buffers. ``pclk`` has 103 leaf drivers (its gate with 74 clones, and
-28 leaf buffers) on a tree of its own. The trunk has 12 line buffers, the
-root and two hubs; the region trees have 784 buffers and 391 dummy loads. The southern channels, which no root on the way from the clock pin
-can bring nearer, set the pads' target of 2.324 ns; 1,857 pads were placed
-in three rounds (818, 822, 217). After them the sinks of ``clk`` spread
-0.151 ns around 2.25 ns on placement estimates. The release run of 1.1
-built a byte-identical clock-tree stage, and on its final database the
-sinks spread 0.280 ns around 2.169 ns with the flow's extraction
-(``runs/2026-12-27-release-1.1.rst``).
+The figures below size each level. Cell delays and slews are from the kit's
+Liberty tables at an input slew of 0.15 ns; the trial figures are from the
+clock-tree stage on release 1.1's placement (``runs/2026-12-27-clock-power.rst``),
+on the flow's placement estimates at the slow corner, and the power is the
+clock network's at the ``workload`` activity and the typical corner
+(``scripts/report_clock_power.tcl`` and ``scripts/clock_power_table.py``,
+which read release 1.1's clock-tree database at 39.48 mW and its final one
+at 39.61 mW, where the sign-off command read 39.61 mW).
+
+- Gate clones. ``sg13g2_slgcp_1`` is the kit's only gate with a test
+  enable. A register's clock pin is 2.8 fF. With 4 registers within 50 um
+  (about 19 fF with wire) the clone gives 0.256 ns and 0.138 ns of slew at
+  slow, 0.089 ns of slew at typical; with 8 registers (36 fF) it gives
+  0.156 ns at typical, over the 150 ps limit on register clock pins. The
+  50 um span binds before the count: with at most 5 registers the gates got
+  1,843 clones, with at most 4 they got 1,811, so the clusters stay at 4.
+  The clones take 6.2 mW of the clock network's power, 2.7 uW each for
+  their latch, whatever their load.
+- Free leaf buffers. An ``sg13g2_buf_2`` with 8 registers and about 130 um
+  of wire (45 fF) gives 0.26 ns at slow, near a clone's delay, and 0.10 ns
+  of slew at typical. Within 50 um, release 1.1's 1,145 leaf buffers drove
+  2.7 registers each; within 100 um, 574 drive 5.5 each (4.9 mW against
+  6.1 mW).
+- Region trees. With release 1.1's ``sg13g2_buf_8`` tree and
+  ``sg13g2_buf_16`` branch buffers the region trees took 16.6 mW; with
+  ``sg13g2_buf_4``, an ``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaf
+  clusters, 11.6 mW (trials b and c). The builder's 391 dummy loads of
+  release 1.1 (1.06 mW) are left out: the balance below does not need them.
+- Trunk. A line of ``sg13g2_buf_16`` every 1,000 um instead of 600 um has
+  5 line buffers instead of 12, and its lines' slew stays under 0.2 ns; the
+  regions' roots were reached between 0.83 ns (north band, centre) and
+  1.41 ns (southern channels), against 0.81 to 1.56 ns in release 1.1.
+- Balance at the trunk. Before it, the midpoints of the regions' sinks lay
+  between 2.03 ns (north band, centre) and 2.32 ns (south-east channel).
+  Sixteen ``sg13g2_buf_2`` in three rounds, at 0.11 to 0.12 ns each,
+  brought every midpoint to within 0.075 ns of 2.315 ns.
+- Spread budget. The final database's spread must stay within 0.40 ns.
+  Release 1.1's clock-tree database read 0.237 ns on these estimates and its
+  final database 0.280 ns extracted. Pads therefore fill in only sinks more
+  than 0.10 ns before the latest; a pad is taken at 0.15 ns, so the stage
+  leaves up to about 0.24 ns. That took 224 pads (178, 43 and 3 in the three
+  rounds), against 1,857 in release 1.1, and left the sinks of ``clk``
+  0.240 ns apart. With a budget of 0.16 ns the same tree took 257 pads and
+  spread 0.295 ns (trial e, clusters of 5).
+
+The tree-level figures of the trial that became the flow (trial f), before
+and after the trunk's delay, are listed below. "Root" is the arrival at the
+region's own root, "sinks" the mean and latest arrival at its register and
+macro clock pins before the pads.
+
+===========================  =====  =====  ======  ======  =====  ======
+Region                       Sinks  Root   Before  Before  After  After
+                                    (ns)   mean    latest  root   mean
+===========================  =====  =====  ======  ======  =====  ======
+north band, west             708    1.169  2.251   2.372   1.349  2.365
+north band, centre           1303   0.833  2.097   2.205   1.236  2.421
+north band, east             457    1.177  2.065   2.108   1.567  2.382
+spine, north                 2094   0.854  2.299   2.437   1.053  2.422
+spine, south                 1252   0.871  2.306   2.425   1.070  2.424
+west channel, north (W2)     322    1.172  2.130   2.207   1.456  2.343
+west channel, middle (W1)    306    1.389  2.294   2.346   1.519  2.407
+west channel, south (W0)     164    1.407  2.179   2.237   1.548  2.296
+east channel, north (E5)     324    1.182  2.166   2.223   1.475  2.384
+east channel, middle (E4)    305    1.402  2.307   2.356   1.536  2.423
+east channel, south (E3)     205    1.411  2.312   2.426   1.401  2.302
+===========================  =====  =====  ======  ======  =====  ======
+
+On these estimates the registers' mean arrival at slow is 2.300 ns for
+``clk`` and 0.813 ns for ``pclk``, which with the offset above puts them
+near 2.15 and 0.76 ns on the final database, within 0.15 ns of release
+1.1's 2.066 and 0.672 ns. The clock network takes 23.29 mW at this stage:
+11.33 mW in the trunk and region buffers (with the 16 trunk delay buffers),
+6.16 mW in the 1,857 gates and clones, 4.95 mW in the 574 leaf buffers,
+0.82 mW in the 224 pads and 0.04 mW in the 14 macro buffers. Release 1.1's
+clock-tree stage read 39.48 mW on the same estimate.
 
 The flow's own targets for ``clk`` at the slow corner on the final database
 with the flow's extraction are listed below; the project's clock-tree check
@@ -725,6 +784,41 @@ on this RTL. Each of their misses was traced to the flow or the testbench,
 none to the RTL, and coverage was 98.8% of lines and branches. From here on
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit message.
+
+8.5 Wire estimates
+------------------
+
+Every stage from the clock tree on estimates wires with layer values fitted
+to the flow's own extraction (``flow/extract.tcl``), which gave the
+sign-off command's setup figures within a few picoseconds in every release.
+``scripts/fit_layer_rc.py`` fits, over the 22,012 nets of release 1.1's
+routed database with 50 um or more of wire, the resistance and capacitance
+per micron of Metal2 to Metal5 and the resistance of a via; the result is
+``flow/layer_rc.tcl`` (generated, with its source named in it).
+
+=========  ===========  ===========  ============  ============
+Layer      C, fitted    C, platform  R, fitted     R, platform
+           (fF/um)      (fF/um)      (ohm/um)      (ohm/um)
+=========  ===========  ===========  ============  ============
+Metal2     0.1615       0.1691       0.438         2.535
+Metal3     0.1818       0.1828       0.441         1.543
+Metal4     0.1628       0.1665       0.437         0.631
+Metal5     0.1945       0.0857       0.440         0.684
+via        --           --           20.1 (each)   2.0 (each)
+=========  ===========  ===========  ============  ============
+
+The platform's values (``setRC.tcl``) put Metal5 at less than half its
+extracted capacitance, and the long broadcast nets run mostly on Metal5.
+``flow/wire_rc.tcl`` applies the fitted values at each corner, with the
+capacitance scaled by 1.12 at slow and 0.88 at fast as the extraction
+scales its SPEF, and gives placement estimates the values of the layer mix
+of release 1.1's routed nets. Placement keeps the platform's values, so
+that its database stays release 1.1's. On release 1.1's routed database
+the worst setup slack at slow read +0.046 ns on the platform's global-route
+estimate (-0.152 ns when the global route ran again in a session of its
+own) and -1.025 ns on the extraction; on the fitted estimate it reads
+-1.104 ns (``scripts/compare_parasitics.tcl``,
+``runs/2026-12-27-estimate-and-extraction.rst``).
 
 9 Verification
 ==============

@@ -51,6 +51,8 @@ proc read_revb_constraints {} {
     read_sdc $eco_dir/revb.sdc
     unset_case_analysis [get_ports scan_en]
     source $platform_dir/setRC.tcl
+    # Wire estimates fitted to the extraction, as in Rev A's flow
+    set_fitted_rc
 }
 
 proc read_parasitics {stage dir} {

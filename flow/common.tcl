@@ -42,7 +42,10 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     flow_macro_margins
     source $platform_dir/setRC.tcl
+    if {[info exists ::fitted_rc] && $::fitted_rc} { set_fitted_rc }
 }
+
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Design review R8: the flow gives the macro inputs 40 ps more hold uncertainty
 # than sign-off (with the hold repair's own 30 ps, at least 70 ps in all), so

@@ -16,6 +16,13 @@ set free_leaf_size    8
 # Largest half-perimeter of a leaf cluster's box: over it, a clone or leaf
 # buffer drove up to 0.6 ns of slew into its registers at the slow corner
 set leaf_span_um      50
+# Free registers' leaf buffers drive up to free_leaf_size registers within a
+# wider box: a buf_2 with 8 registers and 130 um of wire (45 fF) has about
+# the delay of a gate clone with 5 registers within 50 um (25 fF) at the slow
+# corner (0.26 against 0.28 ns in the Liberty tables), and 0.10 ns of slew
+# at the typical one. At 50 um, release 1.1's leaf buffers drove 2.7
+# registers each on average.
+set free_leaf_span_um 100
 set leaf_buffer_cell  sg13g2_buf_2
 set macro_leaf_cell   sg13g2_buf_1
 # A flop that stands in for a leaf driver while the tree is built
@@ -26,29 +33,26 @@ set cts_cluster_um    60
 set channel_min_um    100
 # The trunk's buffers and their spacing
 set trunk_buffer      sg13g2_buf_16
-set trunk_step_um     600
-# Delay pads: cell, largest delay taken for one, rounds
+set trunk_step_um     1000
+# Trunk delay: cell of the chains in front of early regions' roots, its
+# delay as first estimated, rounds
+set trunk_delay_cell  sg13g2_buf_2
+set trunk_delay_step  0.12
+set trunk_delay_rounds 3
+# Delay pads: cell, largest delay taken for one, rounds, and the spread of
+# clk's sinks left to them on placement estimates (section "Delay pads")
 set clock_pad_cell    sg13g2_buf_2
 set clock_pad_step    0.15
 set clock_pad_rounds  3
-# Placement estimate for clock wires (ohm/um and fF/um in the platform's units)
-set clock_wire_res    1.34e-3
-set clock_wire_cap    1.52e-4
-
-# The platform's estimate for clock wires (2.49 ohm/um) is a short net's.
-# The long clock nets of release 1.0 were routed 17% on Metal2, 37% on
-# Metal3, 17% on Metal4 and 27% on Metal5 (its final DEF, nets over 600 um),
-# which at the platform's layer values gives 1.34 ohm/um and 0.152 fF/um. The
-# tree is balanced on placement estimates, and with the short-net value its
-# long trunk lines read up to twice as slow as routed.
-proc set_clock_wire_rc {} {
-    global clock_wire_res clock_wire_cap
-    set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
-}
+set clock_pad_budget  0.10
+# Wires are estimated with the layer values fitted to the flow's extraction
+# (flow/wire_rc.tcl), clock wires too: release 1.1 used 1.34 ohm/um and
+# 0.152 fF/um here, the platform's values over the layer mix of its long
+# clock nets, where the extraction gives about 0.44 ohm/um and 0.18 fF/um.
+set ::fitted_rc 1
 
 read_checkpoint 5_place
 read_constraints
-set_clock_wire_rc
 set_route_layers
 set_dont_use $dont_use
 
@@ -283,7 +287,7 @@ foreach clock_name {clk pclk} {
         }
     }
     set index 0
-    foreach part [split_cluster $free $free_leaf_size [ord::microns_to_dbu $leaf_span_um]] {
+    foreach part [split_cluster $free $free_leaf_size [ord::microns_to_dbu $free_leaf_span_um]] {
         set sum_x 0
         set sum_y 0
         foreach item $part {
@@ -406,7 +410,7 @@ foreach iterm $leaf_inputs {
     lassign [iterm_xy $iterm] x y
     dict lappend region_inputs [clock_region $x $y] $iterm
 }
-set tap_master [$db findMaster $cts_root_buffer]
+set tap_master [$db findMaster $cts_tap_buffer]
 set taps [dict create]
 set tap_nets {}
 foreach region [lsort [dict keys $region_inputs]] {
@@ -461,11 +465,18 @@ foreach iterm $leaf_inputs {
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters stay at 8.
 # Wire segments of 300 um took the register tree from 15 buffers deep to 9 in
 # release 1.0.
+# The trees take small buffers (settings.tcl): with release 1.1's
+# sg13g2_buf_8 tree and sg13g2_buf_16 branch buffers the trees of clk took
+# 18.9 mW of its 39.6 mW; with sg13g2_buf_4 and an sg13g2_buf_8 root, 11.6 mW
+# at this stage (trials b and c of runs/2026-12-27-clock-power.rst). pclk's
+# registers then arrive 0.09 ns later than in release 1.1 on these
+# estimates; a second builder run for pclk with 1.1's buffers stopped with
+# CTS-0065 in its characterisation.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
     -clk_nets [concat $tap_nets pclk] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_um -distance_between_buffers $cts_buf_distance \
-    -apply_ndr none
+    -sink_clustering_buffer $cts_sink_buffer -dont_use_dummy_load -apply_ndr none
 
 foreach pair $proxies {
     lassign $pair proxy iterm
@@ -784,16 +795,15 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # ------------------------------------------------------------------
-# Balance by delay pads
+# Clock arrival by region and by subtree
 # ------------------------------------------------------------------
 
-# The regions' trees differ in depth and the trunk's lines in length, so the
-# sinks of clk arrive over several tenths of a nanosecond. Each sink's slack
-# to the latest arrival is taken up the tree as the least over its subtree.
-# From the root down, a node whose subtree can wait by a pad's delay or more
-# gets pads (buffers) in front of its input, and its subtree counts the delay
-# as spent. Pads go as high in the tree as they can, so few are needed. A
-# pad's delay is taken as its largest on placement estimates, so that no
+# Used by the balance at the trunk and by the delay pads below. For the
+# pads, each sink's slack to a target arrival is taken up the tree as the
+# least over its subtree. From the root down, a node whose subtree can wait
+# by a pad's delay or more gets pads (buffers) in front of its input, and its
+# subtree counts the delay as spent. Pads go as high in the tree as they can.
+# A pad's delay is taken as its largest on placement estimates, so that no
 # round overshoots, and later rounds fill in what remains.
 set pad_master [$db findMaster $clock_pad_cell]
 set pad_count 0
@@ -937,11 +947,113 @@ if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "prepad"} {
     write_db $build_dir/6_prepad.odb
     exit
 }
+
+# ------------------------------------------------------------------
+# Balance at the trunk
+# ------------------------------------------------------------------
+
+# The regions hang at different depths of the trunk: in release 1.1 the
+# roots of the southern channels were reached at 1.50 to 1.56 ns and the
+# north band's centre at 0.81 ns, and their sinks' midpoints lay up to
+# 0.5 ns apart. Release 1.1 took that up with pads at the leaves. Here each
+# region's sinks of clk are taken as a range, earliest to latest; the region
+# with the latest midpoint sets the target, and each other region gets a
+# chain of trunk delay buffers in front of its root, as many as bring its
+# midpoint nearest the target. The first round takes a buffer's delay as
+# trunk_delay_step; later rounds take the delay that the first round's
+# chains gave per buffer.
+proc region_range {region} {
+    global taps
+    set values {}
+    foreach pin [clock_net_sinks [clock_out_net [dict get $taps $region]]] {
+        set arrival [clock_rise_arrival $pin clk]
+        if {$arrival ne ""} { lappend values $arrival }
+    }
+    if {![llength $values]} { error "region $region: no sinks of clk" }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc clock_chain {inst count master prefix} {
+    global block chain_count
+    set iterm [clock_in_iterm $inst]
+    set net [$iterm getNet]
+    lassign [inst_xy $inst] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set cell [odb::dbInst_create $block $master ${prefix}_$chain_count]
+        set out [odb::dbNet_create $block ${prefix}_${chain_count}_net]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net $out
+        incr chain_count
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+set trunk_delay_master [$db findMaster $trunk_delay_cell]
+set chain_count 0
+set step $trunk_delay_step
+set trunk_delays 0
+set target ""
+for {set round 1} {$round <= $trunk_delay_rounds} {incr round} {
+    set mids [dict create]
+    foreach region [dict keys $taps] {
+        lassign [region_range $region] low high
+        dict set mids $region [expr {($low + $high) / 2.0}]
+    }
+    # The target is set once, so that a chain that overshoots by less than
+    # half a buffer does not raise it for the others
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $mids]] }
+    set added [dict create]
+    foreach region [dict keys $taps] {
+        set count [expr {int(floor(($target - [dict get $mids $region]) / $step + 0.5))}]
+        if {$count <= 0} continue
+        clock_chain [dict get $taps $region] $count $trunk_delay_master clkdly
+        dict set added $region $count
+        incr trunk_delays $count
+    }
+    set round_count 0
+    dict for {region count} $added { incr round_count $count }
+    puts [format "clock trunk balance: round %d, %d delay buffers towards a midpoint of %.3f ns (%.3f ns a buffer)" \
+        $round $round_count $target $step]
+    if {![dict size $added]} break
+    global_connect
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gained 0.0
+    set buffers 0
+    dict for {region count} $added {
+        lassign [region_range $region] low high
+        set gained [expr {$gained + ($low + $high) / 2.0 - [dict get $mids $region]}]
+        incr buffers $count
+    }
+    if {$gained > 0} { set step [expr {$gained / $buffers}] }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts "clock trunk balance: $trunk_delays delay buffers in all"
+report_clock_regions "after the trunk's delay"
+
+# ------------------------------------------------------------------
+# Delay pads
+# ------------------------------------------------------------------
+
+# Within a region the builder's tree leaves its leaf drivers over a few
+# tenths of a nanosecond. Only sinks earlier than the latest by more than
+# clock_pad_budget get pads: the spread at this stage that leaves room for
+# what routing and extraction add (release 1.1: 0.151 ns here, 0.280 ns on
+# the final database). Release 1.1 padded every sink towards the latest and
+# took 1,857 pads, most of them in front of gate clones.
 set target ""
 foreach item [clock_group_sinks clk] {
     set arrival [clock_rise_arrival [lindex $item 0] clk]
     if {$arrival ne "" && ($target eq "" || $arrival > $target)} { set target $arrival }
 }
+set target [expr {$target - $clock_pad_budget}]
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     set node_slack [dict create]
     clock_subtree_slack [$block findNet clk] $target
@@ -961,10 +1073,14 @@ report_clock_groups clk "after the delay pads"
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_constraints
-set_clock_wire_rc
 estimate_parasitics -placement
 report_stage 6_cts_tree
 report_clock_groups clk "after the tree's own edits"
+# The registers' mean arrival, as the port budgets take it. On release 1.1's
+# clock-tree database these estimates read 2.218 and 0.725 ns, where its
+# final database read 2.066 and 0.672 ns extracted (section 4.5).
+puts [format "clock mean arrival at slow on placement estimates: clk %.3f ns, pclk %.3f ns" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival pclk slow]]
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "edits"} {
     write_db $build_dir/6_edits.odb
     exit

@@ -12,6 +12,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Wire estimates fitted to the extraction (flow/wire_rc.tcl)
+set ::fitted_rc 1
 read_checkpoint 7_route
 set ::clock_tree_built 1
 read_constraints
@@ -35,13 +37,13 @@ report_stage 7_eco_extracted
 
 set block [ord::get_db_block]
 set antenna_cell sg13g2_antennanp
-# Four passes: with the setup margin below, the first three ended at
-# -0.338, -0.097 and +0.023 ns on their extractions, and a fourth, run on
-# the third's database, at +0.204 ns (trials e2 and e4 of
-# runs/2026-12-27-clock-tree-design.rst). Five data pins stayed over the
-# flow's own 0.8 ns bound (sign-off's is 1.2 ns for Rev A), so the passes run
-# to the last.
-set eco_passes 4
+# Two passes at most. In release 1.1, whose stages estimated wires with the
+# platform's layer values, the routed extraction read 1.07 ns below the
+# global-route estimate, and four passes were needed (-0.338, -0.097,
+# +0.023 and +0.204 ns). With the fitted values of flow/wire_rc.tcl the
+# global-route stage repairs what the extraction will see, and the ECO
+# starts near its target.
+set eco_passes 2
 
 # Setup is repaired to eco_setup_margin on the pass's own parasitics, and a
 # pass whose extraction leaves less than setup_target is not the last. The

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 
+# Wire estimates fitted to the extraction (flow/wire_rc.tcl)
+set ::fitted_rc 1
 read_checkpoint 7_eco
 
 # Metal fill by the kit's rules, from a run-time copy without TopMetal2, which

@@ -20,7 +20,7 @@ RTL_TOP     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.arg
 STAMPS = $(BUILD_DIR)/stamps
 LOGS   = $(BUILD_DIR)/logs
 
-FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/layout_image.py
+FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/layout_image.py
 CONSTRAINTS = $(SDC_FILE) $(wildcard constraints/*.sdc)
 
 FLOW_THREADS = $(FLOW_JOBS)

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Wire estimates fitted to the extraction (flow/wire_rc.tcl)
+set ::fitted_rc 1
 read_checkpoint 7_groute
 set ::clock_tree_built 1
 read_constraints

@@ -136,8 +136,10 @@ set mouth_density   20.0
 # Clock tree
 # ------------------------------------------------------------------
 
-set cts_root_buffer   sg13g2_buf_16
-set cts_buffer        sg13g2_buf_8
+set cts_tap_buffer    sg13g2_buf_8
+set cts_root_buffer   sg13g2_buf_8
+set cts_buffer        sg13g2_buf_4
+set cts_sink_buffer   sg13g2_buf_4
 set cts_cluster_size  8
 set cts_buf_distance  300
 set clock_branch_um   400

@@ -107,8 +107,10 @@ set_propagated_clock [all_clocks]
 
 if {$spef_file eq "placement"} {
     source $platform_dir/setRC.tcl
+    source $root/flow/wire_rc.tcl
+    apply_fitted_rc "" $rc_cap_scale($corner)
     estimate_parasitics -placement
-    note "note: placement estimates, no extracted parasitics"
+    note "note: the flow's placement estimates (flow/wire_rc.tcl), no extracted parasitics"
 } else {
     read_spef -corner $corner $spef_file
 }

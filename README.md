@@ -129,6 +129,18 @@ Release 1.1 (commit 5a39145) is the signed-off release. It signs off Rev A
 and Rev B with the targets above met. Release 1.0 (2872303) stays buildable
 from its commit.
 
+Main, after release 1.1, is working towards release 1.2 and is not signed
+off. Its flow changes the clock tree's cells and balance (specification,
+section 4.5) and estimates wires with layer values fitted to the flow's own
+extraction (section 8.5). At the clock-tree stage on release 1.1's
+placement its clock network takes 23.29 mW at the `workload` activity,
+against 39.48 mW for release 1.1's tree on the same estimate, and its
+sinks of `clk` spread 0.240 ns (trial f of `runs/2026-12-27-clock-power.rst`).
+On release 1.1's routed database the fitted estimate reads -1.104 ns of
+setup at slow, where the extraction reads -1.025 ns and the platform's
+values read -0.152 ns (`runs/2026-12-27-estimate-and-extraction.rst`). No
+full pass of main's flow has been judged yet.
+
 What is left open or weak in release 1.1 (figures from the release run of
 5a39145 unless a trial is named):
 
@@ -208,7 +220,7 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the landing checks, run by `.ci/run`: the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make test` | the function checks alone |
 | `make model` | the reference model's self-test, and the cases regenerated and compared with `tests/cases` |
-| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | one stage of the flow, rebuilt when its inputs' content changes; `eco` extracts the routed database and repairs slew, setup and hold on it in up to four passes |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish` | one stage of the flow, rebuilt when its inputs' content changes; `eco` extracts the routed database and repairs slew, setup and hold on it in up to two passes |
 | `make signoff` | Rev A through every stage that changed, Rev B's ECO, the hand-off views, the project's own checks on both revisions and the command's run on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make revb` | Rev B, the ECO of `eco/revb.tcl` on Rev A's final database, into `build/barite_psr_revb` |
 | `make views`, `check-views` | the hand-off views of both revisions into `build/views`, and their check against each final DEF |
@@ -216,6 +228,9 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `scripts/report_clock_costs.tcl` | by hand on a database and its SPEF: what the worst setup paths lose to a capture clock earlier than the launch, and the hold, delay, clock-buffer and clock-gate cells with their areas (usage in its header) |
 | `scripts/def_figures.py FINAL.def` | by hand: the outline, rows, macro columns, pins by edge and port group, and supply straps of a final DEF, as the integration datasheet gives them |
 | `scripts/compare_def.py OLD NEW --macros 'RM_IHPSG13_*'` | by hand: die area, pins, special nets and macro placements of two DEFs, section by section; fails where any differs |
+| `scripts/report_clock_power.tcl`, `scripts/clock_power_table.py` | by hand: the power of each instance at the `workload` activity on a stage's database, and the clock network by class (count, area, power) from it or from the command's power run, with the share of gated registers and their mean enable activity (usage in their headers) |
+| `scripts/compare_parasitics.tcl` | by hand on a routed database: the flow's global-route estimate against its extraction, on the worst setup paths and net by net |
+| `scripts/fit_layer_rc.py`, `scripts/clock_wire_ratio.tcl` | by hand: the per-layer wire values fitted to a routed DEF and its extraction (writes `flow/layer_rc.tcl`), and the clock nets' extracted against estimated wire capacitance |
 | `make check-layout`, `check-scan-shift`, `check-x-reset`, `check-revb` | the project's own checks alone |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the
