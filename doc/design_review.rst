@@ -8,7 +8,10 @@ Barite-PSR design review
 
 The plan of Barite-PSR was reviewed against the requirements before design
 work and again during design, and each fault shown is listed below with its failing
-case, its fix and the run that tests it.
+case, its fix and the run that tests it. The clock tree of release 1.2
+(specification, sections 4.5 and 8.5) was reviewed against the requirements
+and the specification alone, by concrete cases worked through the section,
+before its release run; its findings are C1 to C13.
 
 ===  ================================================  ========  ============================================  ==============================
 ID   Failing case                                      Severity  Fix                                           Test or run
@@ -79,4 +82,61 @@ S4   A histogram frame of more than 65 pixels whose    high      A pixel is neve
      list, waiting for a ``cand_sof`` that could only            pixel counted in ``MISSING_LISTS``.
      come after the next ``hist_sof``. The block
      stopped for good.
+C1   The clone's slew was given for 19 fF, which       low       The figures are given for the largest legal   the command's ``clocks`` check
+     allows only 41 um of wire in a 50 um box. Four              cluster: 0.29 ns, 0.175 ns of slew at slow,   (register clock-pin slew at
+     registers with 50 to 75 um of wire load about               0.110 ns at typical, 27% under 150 ps.        typical)
+     25 fF: 0.175 ns of slew at slow, 0.110 ns at
+     typical.
+C2   The regions' sinks spread 0.33 to 0.43 ns before  medium    The spread is judged on the final database    ``check-clock-tree`` on the
+     the pads, and the estimate's clock offset lies              with the flow's extraction, and the offset    final database of the full
+     on the trunk. If it falls in proportion to trunk            is measured region by region there, on the    pass and of the release run
+     length, the south-east channel (1.8 mm more                 new trunk.
+     trunk than the north band's centre) sheds
+     0.12 ns more of it and the spread reaches
+     0.40 ns.
+C3   The sink-weighted mean of the balance table is    high      The section defines the registers' mean       the command's
+     2.403 ns, not the stated 2.300 ns. Less the                 arrival (each register's midpoint of early    ``clock_arrival_*`` figures of
+     0.152 ns offset it is 2.25 ns on the final                  and late arrival, with the 5% derate, as      the full pass and of the
+     database, 0.18 ns over release 1.1's 2.066 ns,              the port budgets take it) apart from the      release run
+     beyond the 0.15 ns allowed.                                 table's latest arrivals, and the figure is
+                                                                 measured on the final database.
+C4   A gate's enable reaches up to 56 clones (about    medium    The flow's repair after the tree buffers the  the command's ``slack``
+     0.26 pF). Undriven, a small gate gives 1.6 to               enable and test-enable nets to 0.8 ns, as     (clock-gating checks) and
+     3.3 ns of slew, over the data-net limits, and               in release 1.1; the gating checks are         ``slew`` checks
+     the section named no repair. Gating hold at fast            judged at every corner by the command.
+     depends on a fast-corner spread it did not give.
+C5   A macro's ``sg13g2_buf_1`` is 0.10 to 0.14 ns     medium    The section states that the hold repair and   ``reports/8_final.macro_hold.txt``
+     faster than the registers' leaf drivers, and the            the 70 ps at the macro inputs count the       and the command's hold slack
+     5% derate on about 1.6 ns of unshared clock path            constraints' 5% derate.
+     costs 0.16 ns of hold at slow. Repaired without
+     it, a macro input reads -0.13 ns.
+C6   Allowing 5 registers per clone gave more clones   medium    The text gives the bisection as the cause     the trials' logs
+     (1,843) than 4 (1,811), and the power line                  and counts 1,811 clones and 46 gates,         (``runs/2026-12-27-clock-power.rst``)
+     counted 1,857 without saying that it holds the              1,857 cells.
+     46 gates.
+C7   In eight regions the sinks' mean moves 0.07 to    medium    The gap is the root's own delay falling       trial f's log
+     0.08 ns less than the region's root when the                with the chain's sharper slew; the midpoints  (``runs/2026-12-27-clock-power.rst``)
+     chain is added, so the roots' shift and the                 are given as measured after the chains.
+     stated 0.075 ns window disagree.
+C8   The clock offset (0.15 to 0.17 ns) was not        low       The offset is given per clock (0.152 ns       the full pass's final database
+     that of ``pclk`` (0.053 ns), and it was measured            ``clk``, 0.053 ns ``pclk``) and measured
+     on a trunk with a buffer every 600 um.                      again on the new trunk.
+C9   Section 8.5 said both that placement estimates    low       The placement stage keeps the platform's      --
+     take the fitted layer mix and that placement                values; every later stage, its placement
+     keeps the platform's values.                                estimates included, takes the fitted ones.
+C10  The fit was checked against the worst slack       low       The run record names the path (a              ``runs/2026-12-27-estimate-and-extraction.rst``
+     alone, and the -1.025 ns path was not named.                ``bypass_data`` register into
+                                                                 ``high_by_place``) and gives the 186 nets on
+                                                                 the 20 worst paths with both values.
+C11  The target table had no row for the 0.35 ns       low       Each row gives its corner and its judge; the  --
+     ``A_CLK`` slew and mixed corners under a                    ``A_CLK`` row is reported, not judged.
+     slow-corner title.
+C12  Pads were placed "in front of leaf drivers" in    low       One description; the chains' effect is        --
+     one place and "as high in the tree as the slack             given per buffer as measured (0.11 ns).
+     allows" in another, and the chain buffer's
+     0.11 to 0.12 ns is below a first stage's
+     0.16 ns.
+C13  The kit marks ``sg13g2_slgcp_1`` as dont_use,     low       The section states that ``flow/cts.tcl``      the command's ``equiv``,
+     and the section did not say how the clones are              creates the clones itself and that no later   ``structure`` and ``rtl``
+     made or kept.                                               repair touches a clock-network cell.          checks
 ===  ================================================  ========  ============================================  ==============================

@@ -381,8 +381,8 @@ driver below the tree, and every leaf driver is a sink of the same tree.
 The structure is built by ``flow/cts.tcl`` and sized by the figures below.
 Release 1.2 keeps release 1.1's levels and changes their cells and the
 place where the tree is balanced: the regions are brought together at the
-trunk, and pads stand only in front of leaf drivers that a figure shows to
-be early.
+trunk, and pads stand only in front of subtrees that arrive more than
+0.10 ns before the latest sink.
 
 =================  ===========================================================
 Level              Structure
@@ -427,12 +427,23 @@ stand-in flop takes the place of each leaf driver's clock input.
 
 From the clock-tree stage on, the flow estimates wires with layer values
 fitted to its own extraction (``flow/wire_rc.tcl``; section 8.5). On
-release 1.1's databases these estimates put the clock 0.15 to 0.17 ns later
-than the extraction did, all of it on the trunk's long lines
-(``runs/2026-12-27-estimate-and-extraction.rst``): the registers' mean
-arrival at slow read 2.218 ns for ``clk`` and 0.725 ns for ``pclk`` on
-release 1.1's clock-tree database, against 2.066 and 0.672 ns on its final
-database. The stage's latency is read with that offset.
+release 1.1's final database these estimates put the clock pins of ``clk``
+0.14 to 0.18 ns later than the extraction did, all of it on the trunk's
+long lines (``runs/2026-12-27-estimate-and-extraction.rst``). The
+registers' mean arrival at slow read 2.218 ns for ``clk`` and 0.725 ns for
+``pclk`` on release 1.1's clock-tree database with these estimates, against
+2.066 and 0.672 ns on its final database extracted, so the offset is
+0.152 ns for ``clk`` and 0.053 ns for ``pclk``, whose tree has no trunk.
+The stage's latency is read with that offset.
+
+The clones' enable and test-enable nets are data nets. The flow's repair
+after the tree buffers them to its 0.8 ns slew bound, as in release 1.1,
+which had the same clones. The gates' clock-gating checks are judged by the
+sign-off command's slack check at every corner. The hold repair, and the
+70 ps margin at the macro inputs (section 3.2), count the constraints'
+5% derate on the clock paths, so the skew between a macro's
+``sg13g2_buf_1`` and the registers that launch into it is repaired with
+the derate in.
 
 Sizing
 ~~~~~~
@@ -447,14 +458,18 @@ which read release 1.1's clock-tree database at 39.48 mW and its final one
 at 39.61 mW, where the sign-off command read 39.61 mW).
 
 - Gate clones. ``sg13g2_slgcp_1`` is the kit's only gate with a test
-  enable. A register's clock pin is 2.8 fF. With 4 registers within 50 um
-  (about 19 fF with wire) the clone gives 0.256 ns and 0.138 ns of slew at
-  slow, 0.089 ns of slew at typical; with 8 registers (36 fF) it gives
-  0.156 ns at typical, over the 150 ps limit on register clock pins. The
-  50 um span binds before the count: with at most 5 registers the gates got
-  1,843 clones, with at most 4 they got 1,811, so the clusters stay at 4.
-  The clones take 6.2 mW of the clock network's power, 2.7 uW each for
-  their latch, whatever their load.
+  enable. A register's clock pin is 2.8 fF. The largest legal cluster, 4
+  registers within 50 um of half-perimeter (50 to 75 um of wire, about
+  25 fF at slow), gives 0.29 ns of delay and 0.175 ns of slew at slow and
+  0.110 ns of slew at typical; with 8 registers (36 fF) the clone gives
+  0.156 ns of slew at typical, over the 150 ps limit on register clock
+  pins. Allowing 5 registers saves nothing: the bisection then gave 1,843
+  clones against 1,811 with 4, since the 50 um span splits most clusters
+  first. The 45 gates of ``clk``, ``pclk``'s gate and their 1,811 clones
+  (1,857 cells) take 6.2 mW of the clock network's power, 2.7 uW each for
+  their latch, whatever their load. The flow's ``dont_use`` list keeps the
+  resizer from using or resizing this cell; ``flow/cts.tcl`` creates the
+  clones itself, and no later repair touches a clock-network cell.
 - Free leaf buffers. An ``sg13g2_buf_2`` with 8 registers and about 130 um
   of wire (45 fF) gives 0.26 ns at slow, near a clone's delay, and 0.10 ns
   of slew at typical. Within 50 um, release 1.1's 1,145 leaf buffers drove
@@ -471,8 +486,12 @@ at 39.61 mW, where the sign-off command read 39.61 mW).
   1.41 ns (southern channels), against 0.81 to 1.56 ns in release 1.1.
 - Balance at the trunk. Before it, the midpoints of the regions' sinks lay
   between 2.03 ns (north band, centre) and 2.32 ns (south-east channel).
-  Sixteen ``sg13g2_buf_2`` in three rounds, at 0.11 to 0.12 ns each,
-  brought every midpoint to within 0.075 ns of 2.315 ns.
+  Sixteen ``sg13g2_buf_2`` in three rounds brought every midpoint, as
+  measured after the chains, to within 0.075 ns of 2.315 ns. Each buffer
+  moved a midpoint by 0.11 ns on average. A region's root moves later than
+  its sinks (north band, centre: root +0.403 ns, mean sink +0.324 ns),
+  because the chain drives the root with a sharper slew than the trunk's
+  line did, and the root's own delay falls by 0.07 to 0.08 ns.
 - Spread budget. The final database's spread must stay within 0.40 ns.
   Release 1.1's clock-tree database read 0.237 ns on these estimates and its
   final database 0.280 ns extracted. Pads therefore fill in only sinks more
@@ -504,28 +523,40 @@ east channel, middle (E4)    305    1.402  2.307   2.356   1.536  2.423
 east channel, south (E3)     205    1.411  2.312   2.426   1.401  2.302
 ===========================  =====  =====  ======  ======  =====  ======
 
-On these estimates the registers' mean arrival at slow is 2.300 ns for
-``clk`` and 0.813 ns for ``pclk``, which with the offset above puts them
-near 2.15 and 0.76 ns on the final database, within 0.15 ns of release
-1.1's 2.066 and 0.672 ns. The clock network takes 23.29 mW at this stage:
+The registers' mean arrival is the figure that the port budgets take
+(``mean_clock_arrival`` of the sign-off helper): for each register the
+midpoint of its earliest and latest clock arrival, with the 5% derate, and
+the mean of that over the registers. On these estimates it is 2.300 ns
+for ``clk`` and 0.813 ns for ``pclk`` at slow. The table's sink means are
+latest arrivals only, before the pads. With the offset above (0.152 ns for
+``clk`` and 0.053 ns for ``pclk`` on release 1.1's trunk), the final
+database would read about 2.15 and 0.76 ns, within 0.15 ns of release
+1.1's 2.066 and 0.672 ns. The trunk's lines are now 1,000 um long, so the
+offset is measured again on the new trunk's final database (below).
+
+The clock network takes 23.29 mW at this stage:
 11.33 mW in the trunk and region buffers (with the 16 trunk delay buffers),
 6.16 mW in the 1,857 gates and clones, 4.95 mW in the 574 leaf buffers,
 0.82 mW in the 224 pads and 0.04 mW in the 14 macro buffers. Release 1.1's
 clock-tree stage read 39.48 mW on the same estimate.
 
-The flow's own targets for ``clk`` at the slow corner on the final database
-with the flow's extraction are listed below; the project's clock-tree check
-(``scripts/check_clock_tree.tcl``) judges the first two.
+The flow's own targets for the clock tree on the final database with the
+flow's extraction are listed below, each with its corner and the check
+that judges it.
 
-=================================================  ==========
-Item                                               Target
-=================================================  ==========
-spread of the arrival over every register and
-macro clock pin                                    0.40 ns
-mean insertion delay of the registers              2.5 ns
-slew at every clock-tree pin                       0.45 ns
-slew at every register clock pin, typical corner   150 ps
-=================================================  ==========
+==============================================  ======  ======  ============================================
+Item                                            Corner  Target  Judged by
+==============================================  ======  ======  ============================================
+spread of ``clk`` over every register and       slow    0.40    ``scripts/check_clock_tree.tcl``
+macro clock pin (ns)
+mean insertion delay of the registers (ns)      slow    2.5     ``scripts/check_clock_tree.tcl``
+slew at every clock-tree pin (ns)               slow    0.45    ``scripts/check_clock_tree.tcl``
+slew at every macro ``A_CLK`` (ns)              slow    0.35    reported with the sinks' worst slew by
+                                                                ``scripts/check_clock_tree.tcl``, not judged
+slew at every register clock pin (ps)           typ.    150     the sign-off command (``clocks``)
+mean arrival of the registers against release   slow    0.15    the sign-off command's figures
+1.1 (2.066 ns ``clk``, 0.672 ns ``pclk``; ns)
+==============================================  ======  ======  ============================================
 
 5 Scan and clock gating
 =======================
@@ -811,9 +842,10 @@ The platform's values (``setRC.tcl``) put Metal5 at less than half its
 extracted capacitance, and the long broadcast nets run mostly on Metal5.
 ``flow/wire_rc.tcl`` applies the fitted values at each corner, with the
 capacitance scaled by 1.12 at slow and 0.88 at fast as the extraction
-scales its SPEF, and gives placement estimates the values of the layer mix
-of release 1.1's routed nets. Placement keeps the platform's values, so
-that its database stays release 1.1's. On release 1.1's routed database
+scales its SPEF. For the estimates that a stage makes from placement
+alone (``set_wire_rc``), it takes the layer mix of release 1.1's routed
+nets. The placement stage itself keeps the platform's values, so that its
+database stays release 1.1's; every stage after it uses the fitted ones. On release 1.1's routed database
 the worst setup slack at slow read +0.046 ns on the platform's global-route
 estimate (-0.152 ns when the global route ran again in a session of its
 own) and -1.025 ns on the extraction; on the fitted estimate it reads

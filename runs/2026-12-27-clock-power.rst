@@ -2,9 +2,9 @@
 .. 2026-12-27-clock-power.rst  Clock power given back at its cause
 .. ----------------------------------------------------------------
 
-=================================
+===================================
 Clock power given back at its cause
-=================================
+===================================
 
 Release 1.1's clock network took 39.6 mW of the 128.3 mW at the
 ``workload`` activity (sign-off command, typical corner), 10.3 mW more than

@@ -91,15 +91,15 @@ On release 1.1's final database the clock nets' wire capacitance agrees
 registers' clock about 0.16 ns later than the extraction. The difference
 lies on the trunk alone. Arrivals at slow on that database:
 
-=================================  =========  ========  ======
-Pin                                Extracted  Estimate  Diff.
-=================================  =========  ========  ======
-``clkroot/A``                      0.505      0.591     +0.086
-``clkhub_W/A``                     0.879      1.053     +0.175
-``clkhub_E/A``                     0.707      0.848     +0.141
-region roots (11)                  0.99-1.50  1.15-1.65 +0.14 to +0.18
-leaf-driver inputs (12 sampled)    1.77-2.01  1.92-2.16 +0.14 to +0.16
-=================================  =========  ========  ======
+=================================  ============  ============  ==============
+Pin                                Extracted     Estimate      Difference
+=================================  ============  ============  ==============
+``clkroot/A``                      0.505         0.591         +0.086
+``clkhub_W/A``                     0.879         1.053         +0.175
+``clkhub_E/A``                     0.707         0.848         +0.141
+region roots (11)                  0.99 to 1.50  1.15 to 1.65  +0.14 to +0.18
+leaf-driver inputs (12 sampled)    1.77 to 2.01  1.92 to 2.16  +0.14 to +0.16
+=================================  ============  ============  ==============
 
 Each trunk line is several hundred microns of wire behind one buffer; the
 extraction's wire resistance shields part of its capacitance from the
@@ -114,7 +114,7 @@ Checks of the scripts
 =====================
 
 ``scripts/fit_layer_rc.py`` failed as it should when given the DEF in place
-of the SPEF ("no *C_UNIT or *R_UNIT"). ``scripts/compare_parasitics.tcl``
+of the SPEF ("no ``*C_UNIT`` or ``*R_UNIT``"). ``scripts/compare_parasitics.tcl``
 and ``scripts/clock_wire_ratio.tcl`` check their inputs the same way. The
 first run of ``scripts/clock_wire_ratio.tcl`` stopped with STA-2203 (it
 took the tool's clock-net list for timer nets); the figures above are from
