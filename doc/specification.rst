@@ -534,6 +534,19 @@ database would read about 2.15 and 0.76 ns, within 0.15 ns of release
 1.1's 2.066 and 0.672 ns. The trunk's lines are now 1,000 um long, so the
 offset is measured again on the new trunk's final database (below).
 
+The placement estimates put the trunk's lines late by amounts that differ
+from branch to branch, since their coupling does: the lines of the north
+band run through sparse wiring (0.08 to 0.12 fF/um extracted, against
+0.19 to 0.22 fF/um for the lines in the channels). On the routed
+extraction of the first full pass of this flow the regions' mean arrivals
+lay 0.224 ns apart, north band, west earliest, and the sinks of ``clk``
+spread 0.409 ns. The ECO stage therefore balances the regions once more on
+the extraction, before its first pass repairs anything: each region's
+midpoint is read there, and each region below the latest gets
+``sg13g2_buf_2`` in front of its root (and twins), as many as bring its
+midpoint nearest the latest at 0.11 ns a buffer. In the trial of this step
+eight buffers went to seven regions (two to the north band, west).
+
 The clock network takes 23.29 mW at this stage:
 11.33 mW in the trunk and region buffers (with the 16 trunk delay buffers),
 6.16 mW in the 1,857 gates and clones, 4.95 mW in the 574 leaf buffers,

@@ -103,3 +103,86 @@ proc report_clock_groups {{clock clk} {title ""} {out stdout}} {
     }
     if {$missing} { puts $out "no rising arrival at $missing sinks" }
 }
+
+# ------------------------------------------------------------------
+# Regions of the clk tree
+# ------------------------------------------------------------------
+
+# Each region's root is the builder's root buffer, clkbuf_0_clktap_REGION_net,
+# with any twin that the fanout split gave it on the same input net. The
+# trunk's delay chain in front of a region drives all of them.
+proc clock_region_roots {} {
+    set roots [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbuf_0_clktap_(\w+?)_net(_twin\d+)?$} [$inst getName] -> region]} {
+            dict lappend roots $region $inst
+        }
+    }
+    return $roots
+}
+
+# Register and macro clock pins below a clock net
+proc clock_sinks_below {net sink_pins} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[dict exists $sink_pins $iterm]} {
+            lappend found [dict get $sink_pins $iterm]
+            continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[clock_sinks_below [$out getNet] $sink_pins]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_sink_pin_map {} {
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] { dict set pins [sta::sta_to_db_pin $pin] $pin }
+    return $pins
+}
+
+# Earliest and latest rising arrival of clk over the sinks below roots
+proc clock_region_range {roots sink_pins} {
+    set values {}
+    foreach root $roots {
+        foreach pin [clock_sinks_below [[$root findITerm X] getNet] $sink_pins] {
+            set arrival [clock_rise_arrival $pin clk]
+            if {$arrival ne ""} { lappend values $arrival }
+        }
+    }
+    if {![llength $values]} { error "no sinks of clk below [[lindex $roots 0] getName]" }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A chain of count buffers in front of roots, which share one input net
+proc clock_chain_in_front {roots count master prefix} {
+    set block [ord::get_db_block]
+    set net [[[lindex $roots 0] findITerm A] getNet]
+    set box [[lindex $roots 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set names {}
+    for {set i 0} {$i < $count} {incr i} {
+        set index 0
+        while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+        set cell [odb::dbInst_create $block $master ${prefix}_$index]
+        set out [odb::dbNet_create $block ${prefix}_${index}_net]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend names ${prefix}_$index
+        set net $out
+    }
+    foreach root $roots {
+        set iterm [$root findITerm A]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $names
+}

@@ -962,39 +962,18 @@ if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "prepad"} {
 # midpoint nearest the target. The first round takes a buffer's delay as
 # trunk_delay_step; later rounds take the delay that the first round's
 # chains gave per buffer.
-proc region_range {region} {
-    global taps
-    set values {}
-    foreach pin [clock_net_sinks [clock_out_net [dict get $taps $region]]] {
-        set arrival [clock_rise_arrival $pin clk]
-        if {$arrival ne ""} { lappend values $arrival }
-    }
-    if {![llength $values]} { error "region $region: no sinks of clk" }
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-proc clock_chain {inst count master prefix} {
-    global block chain_count
-    set iterm [clock_in_iterm $inst]
-    set net [$iterm getNet]
-    lassign [inst_xy $inst] x y
-    for {set i 0} {$i < $count} {incr i} {
-        set cell [odb::dbInst_create $block $master ${prefix}_$chain_count]
-        set out [odb::dbNet_create $block ${prefix}_${chain_count}_net]
-        $out setSigType CLOCK
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $out
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set net $out
-        incr chain_count
-    }
-    $iterm disconnect
-    $iterm connect $net
-}
-
+# The chains drive each region's root and its twins from the fanout split
+# (clock_region_roots, clock_groups.tcl).
 set trunk_delay_master [$db findMaster $trunk_delay_cell]
-set chain_count 0
+set region_roots [clock_region_roots]
+if {[lsort [dict keys $region_roots]] ne [lsort [dict keys $taps]]} {
+    error "region roots [dict keys $region_roots] do not match the regions [dict keys $taps]"
+}
+set sink_map [clock_sink_pin_map]
+proc region_range {region} {
+    global region_roots sink_map
+    return [clock_region_range [dict get $region_roots $region] $sink_map]
+}
 set step $trunk_delay_step
 set trunk_delays 0
 set target ""
@@ -1011,7 +990,7 @@ for {set round 1} {$round <= $trunk_delay_rounds} {incr round} {
     foreach region [dict keys $taps] {
         set count [expr {int(floor(($target - [dict get $mids $region]) / $step + 0.5))}]
         if {$count <= 0} continue
-        clock_chain [dict get $taps $region] $count $trunk_delay_master clkdly
+        clock_chain_in_front [dict get $region_roots $region] $count $trunk_delay_master clkdly
         dict set added $region $count
         incr trunk_delays $count
     }

@@ -11,6 +11,7 @@
 # still miss.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 # Wire estimates fitted to the extraction (flow/wire_rc.tcl)
 set ::fitted_rc 1
@@ -472,6 +473,53 @@ proc split_nets_out {spef} {
 }
 
 # ------------------------------------------------------------------
+# Balance at the trunk on the extraction
+# ------------------------------------------------------------------
+
+# The clock-tree stage balances the regions on placement estimates, which
+# put the trunk's long lines late by amounts that differ from branch to
+# branch, since their coupling does: on the routed extraction of the first
+# full pass of this flow the regions' mean arrivals lay 0.224 ns apart,
+# where the stage had them within 0.05 ns, and the sinks of clk spread
+# 0.409 ns (runs/2026-12-27-clock-power.rst). Before the first pass repairs
+# anything, each region's midpoint is read on the extraction, and each
+# region below the latest gets trunk delay buffers in front of its root, as
+# many as bring its midpoint nearest the latest. The repairs that follow see
+# the new arrivals.
+set trunk_delay_cell sg13g2_buf_2
+set trunk_delay_step 0.11
+
+proc trunk_rebalance {} {
+    global trunk_delay_cell trunk_delay_step
+    sta::worst_slack_cmd max
+    set roots [clock_region_roots]
+    if {[dict size $roots] != 11} { error "found [dict size $roots] region roots of clk, expected 11" }
+    set sink_map [clock_sink_pin_map]
+    set mids [dict create]
+    dict for {region insts} $roots {
+        lassign [clock_region_range $insts $sink_map] low high
+        dict set mids $region [expr {($low + $high) / 2.0}]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $mids]]
+    set master [[ord::get_db] findMaster $trunk_delay_cell]
+    set added 0
+    dict for {region insts} $roots {
+        set count [expr {int(floor(($target - [dict get $mids $region]) / $trunk_delay_step + 0.5))}]
+        puts [format "eco: clock region %-8s midpoint %.3f ns, %d trunk delay buffers" $region [dict get $mids $region] $count]
+        if {$count <= 0} continue
+        # A pad of the clock-tree stage may stand in front of one root and
+        # not its twin, so each input net gets a chain of its own
+        set groups [dict create]
+        foreach inst $insts { dict lappend groups [[[$inst findITerm A] getNet] getName] $inst }
+        dict for {net group} $groups {
+            clock_chain_in_front $group $count $master clkdly_eco
+            incr added $count
+        }
+    }
+    puts [format "eco: %d trunk delay buffers towards a midpoint of %.3f ns" $added $target]
+}
+
+# ------------------------------------------------------------------
 # One pass: repair, legalisation, routing of the touched nets, antennas
 # ------------------------------------------------------------------
 
@@ -501,6 +549,7 @@ proc eco_pass {pass spef} {
     # global route too slow to finish (runs/2026-12-26-first-full-pass.rst).
     est::set_parasitics_src placement
 
+    if {$pass == 1} { trunk_rebalance }
     clock_pin_slew_repair
     macro_pin_buffers $pass
 

@@ -98,7 +98,7 @@ $(BUILD_DIR)/7_route.spef: $(STAMPS)/extract_route.sha
 	@mkdir -p $(LOGS)
 	EXTRACT_STAGE=7_route $(OPENROAD_RUN) $(FLOW_DIR)/extract.tcl > $(LOGS)/7_route_extract.log 2>&1 || (tail -30 $(LOGS)/7_route_extract.log; exit 1)
 
-$(eval $(call openroad_stage,eco,$(BUILD_DIR)/7_route.spef,eco.tcl,$(BUILD_DIR)/7_route.odb $(FLOW_DIR)/extract.tcl,7_eco.odb))
+$(eval $(call openroad_stage,eco,$(BUILD_DIR)/7_route.spef,eco.tcl,$(BUILD_DIR)/7_route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_groups.tcl,7_eco.odb))
 $(eval $(call openroad_stage,finish,$(BUILD_DIR)/7_eco.odb,finish.tcl,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_groups.tcl,8_final.odb))
 
 $(STAMPS)/gds.sha: $(BUILD_DIR)/8_final.odb FORCE
