@@ -18,7 +18,7 @@
 #   CHECK_ODB=build/barite_psr/7_route.odb CHECK_SPEF=build/barite_psr/7_route.slow.spef \
 #   openroad -exit -no_init -no_splash -threads 4 scripts/compare_parasitics.tcl
 # CHECK_PATHS (20), CHECK_REPORT (a file for the report as well as standard
-# output) and CHECK_ESTIMATE are optional. The constraints are the flow's
+# output), CHECK_ESTIMATE and CHECK_PLATFORM_RC are optional. The constraints are the flow's
 # (read_constraints of flow/common.tcl: scan_en free, the flow's macro
 # margins). It judges nothing; it fails where it cannot read its inputs,
 # finds no path, or cannot time a path again on the estimate.
@@ -61,12 +61,16 @@ proc line {text} {
 read_views
 read_db $odb_file
 set ::clock_tree_built 1
+# The flow's estimate: the fitted layer values of flow/wire_rc.tcl unless
+# CHECK_PLATFORM_RC is 1, which takes the platform's values as release 1.1's
+# stages did
+set ::fitted_rc [expr {[setting CHECK_PLATFORM_RC 0] ? 0 : 1}]
 read_constraints
 set_route_layers
 set_propagated_clock [all_clocks]
 set scene [sta::find_scene slow]
 
-line "estimate against extraction, mode func, corner slow"
+line "estimate against extraction, mode func, corner slow, [expr {$::fitted_rc ? {fitted layer values} : {platform layer values}}]"
 line "database   $odb_file"
 line "extraction $spef_file"
 
