@@ -117,3 +117,59 @@ clock group with a NOR gate added ("clock instance _058068_
 1.1's report ("clock group 23.294 mW against the report's 39.607 mW").
 ``scripts/report_clock_power.tcl`` failed on a database that did not yet
 exist ("cannot read").
+
+Full pass
+=========
+
+The flow of 464cfcc ran every stage with ``make finish`` in a trial build
+(eight threads), from synthesis on. Synthesis, the grid and the placement
+came out byte-identical to release 1.1's, and the clock-tree stage
+identical to trial f. At slow in ``func``:
+
+==================================  =========  ==========  ==========
+Stage                               Setup WNS  Hold (fast) Note
+==================================  =========  ==========  ==========
+clock tree, after repair            -0.122     +0.024      estimate
+global route, before its repair     -1.558     --          estimate
+global route, after its repair      -0.029     --          estimate
+global route, stage's end           -0.050     +0.137      estimate
+route, global-route estimate        -0.053     -0.213      estimate
+route, extraction                   -0.237     -0.177      extracted
+ECO pass 1                          +0.174     +0.023      extracted
+final                               +0.211     +0.045      extracted
+==================================  =========  ==========  ==========
+
+The estimate now foresaw the routed database within 0.184 ns, against
+1.07 ns in release 1.1, and the ECO stage met +0.050 ns in its first pass;
+the second pass ran only because five data pins stayed over the flow's own
+0.8 ns slew bound, and it changed nothing. On the final database
+``check-clock-tree`` passed with a spread of 0.396 ns (1.957 to 2.353 ns)
+and a mean insertion of 2.178 ns; the registers' mean arrival was 2.074 ns
+for ``clk`` and 0.714 ns for ``pclk``, 0.008 and 0.042 ns over release
+1.1's. The clock network took 23.11 mW (``scripts/report_clock_power.tcl``
+on the final database with the flow's nominal SPEF and release 1.1's
+activity). The macro inputs kept 85 ps of hold over sign-off's 40 ps
+(``reports/8_final.macro_hold.txt``). No sign-off run judged this database.
+
+The spread passed by 4 ps. Read region by region on the routed extraction,
+the regions' mean arrivals lay 0.224 ns apart (north band, west 2.015 ns;
+east channel, north 2.239 ns), where the clock-tree stage had them within
+0.05 ns. The placement estimate had put every region's root late, by 0.15
+to 0.38 ns: the trunk's lines in the north band run through sparse wiring
+and were extracted at 0.08 to 0.12 fF/um, those in the channels at 0.19 to
+0.22 fF/um, against 0.22 fF/um estimated at slow. The ECO stage therefore
+now balances the regions once more on the extraction before its first pass
+(commit 4fb941e). Run on the same routed database at six threads, it put
+eight ``sg13g2_buf_2`` in front of seven regions' roots:
+
+::
+
+    eco: clock region north_W  midpoint 2.015 ns, 2 trunk delay buffers
+    eco: clock region E5       midpoint 2.235 ns, 0 trunk delay buffers
+    eco: 8 trunk delay buffers towards a midpoint of 2.235 ns
+
+After its first pass the extraction read +0.072 ns of setup and +0.023 ns
+of hold at fast, and ``check-clock-tree`` a spread of 0.327 ns (2.103 to
+2.430 ns) and a mean insertion of 2.253 ns: the balance cost 0.1 ns of
+latency and 0.10 ns of the first pass's setup slack, and gave 0.08 ns of
+spread.

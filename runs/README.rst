@@ -48,6 +48,12 @@ clone with no stage built before; the ``trial`` rows just ahead of them
 are the command's run on the fourth ECO pass of trial e4 (after a finish
 stage of its own) and Rev B's ECO on that database, run while the release
 run built its early stages.
+The ``trial`` rows of 2026-12-27 and 2026-12-28 after the release 1.1 rows
+are the first full pass of the flow of 464cfcc (clock tree balanced at the
+trunk, wire estimates fitted to the extraction), built from synthesis with
+``make finish`` in a trial build; the route row is on the extraction, and
+the ``ECO, trial`` row is the ECO stage of 4fb941e (balance on the
+extraction) on that pass's routed database, after its first pass.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -132,4 +138,9 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  5a39145   Rev B s-o   +0.179    0.000     +0.027   --        0      2,444,298    2026-12-27-release-1.1.rst
 2026-12-27  5a39145   release     +0.202    0.000     +0.047   --        0      2,444,217    2026-12-27-release-1.1.rst
 2026-12-27  5a39145   Rev B rel   +0.179    0.000     +0.027   --        0      2,444,298    2026-12-27-release-1.1.rst
+2026-12-27  trial     clock tree  -0.122    -0.122    +0.024   --        --     2,394,554    2026-12-27-clock-power.rst
+2026-12-27  trial     global rt   -0.050    -0.094    -0.062   0         --     2,408,264    2026-12-27-clock-power.rst
+2026-12-27  trial     route       -0.237    -0.237    -0.177   0         0      2,410,790    2026-12-27-clock-power.rst
+2026-12-28  trial     final       +0.211    0.000     +0.045   --        --     2,412,363    2026-12-27-clock-power.rst
+2026-12-28  trial     ECO, trial  +0.072    0.000     +0.023   --        --     --           2026-12-27-clock-power.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
