@@ -87,17 +87,17 @@ C1   The clone's slew was given for 19 fF, which       low       The figures are
      registers with 50 to 75 um of wire load about               0.110 ns at typical, 27% under 150 ps.        typical)
      25 fF: 0.175 ns of slew at slow, 0.110 ns at
      typical.
-C2   The regions' sinks spread 0.33 to 0.43 ns before  medium    The spread is judged on the final database    ``check-clock-tree`` on the
-     the pads, and the estimate's clock offset lies              with the flow's extraction, and the offset    final database of the full
-     on the trunk. If it falls in proportion to trunk            is measured region by region there, on the    pass and of the release run
-     length, the south-east channel (1.8 mm more                 new trunk.
-     trunk than the north band's centre) sheds
+C2   The regions' sinks spread 0.33 to 0.43 ns before  medium    The spread is judged on the final database    ``check-clock-tree``: 0.409 ns
+     the pads, and the estimate's clock offset lies              with the flow's extraction. It was 0.409 ns   on the first pass's routed
+     on the trunk. If it falls in proportion to trunk            on the first full pass's routed database,     database, 0.290 ns on release
+     length, the south-east channel (1.8 mm more                 so the ECO stage balances the regions again   1.2's final database
+     trunk than the north band's centre) sheds                   on the extraction.
      0.12 ns more of it and the spread reaches
      0.40 ns.
 C3   The sink-weighted mean of the balance table is    high      The section defines the registers' mean       the command's
-     2.403 ns, not the stated 2.300 ns. Less the                 arrival (each register's midpoint of early    ``clock_arrival_*`` figures of
-     0.152 ns offset it is 2.25 ns on the final                  and late arrival, with the 5% derate, as      the full pass and of the
-     database, 0.18 ns over release 1.1's 2.066 ns,              the port budgets take it) apart from the      release run
+     2.403 ns, not the stated 2.300 ns. Less the                 arrival (each register's midpoint of early    ``clock_arrival_*`` figures:
+     0.152 ns offset it is 2.25 ns on the final                  and late arrival, with the 5% derate, as      2.143 and 0.714 ns in release
+     database, 0.18 ns over release 1.1's 2.066 ns,              the port budgets take it) apart from the      1.2, +0.077 and +0.041 ns
      beyond the 0.15 ns allowed.                                 table's latest arrivals, and the figure is
                                                                  measured on the final database.
 C4   A gate's enable reaches up to 56 clones (about    medium    The flow's repair after the tree buffers the  the command's ``slack``
@@ -118,9 +118,9 @@ C7   In eight regions the sinks' mean moves 0.07 to    medium    The gap is the 
      0.08 ns less than the region's root when the                with the chain's sharper slew; the midpoints  (``runs/2026-12-27-clock-power.rst``)
      chain is added, so the roots' shift and the                 are given as measured after the chains.
      stated 0.075 ns window disagree.
-C8   The clock offset (0.15 to 0.17 ns) was not        low       The offset is given per clock (0.152 ns       the full pass's final database
-     that of ``pclk`` (0.053 ns), and it was measured            ``clk``, 0.053 ns ``pclk``) and measured
-     on a trunk with a buffer every 600 um.                      again on the new trunk.
+C8   The clock offset (0.15 to 0.17 ns) was not        low       The offset is given per clock (0.152 ns       the full pass: 2.300 ns on the
+     that of ``pclk`` (0.053 ns), and it was measured            ``clk``, 0.053 ns ``pclk``) and measured      stage's estimate, 2.054 ns on
+     on a trunk with a buffer every 600 um.                      again on the new trunk.                       its routed extraction
 C9   Section 8.5 said both that placement estimates    low       The placement stage keeps the platform's      --
      take the fitted layer mix and that placement                values; every later stage, its placement
      keeps the platform's values.                                estimates included, takes the fitted ones.

@@ -13,16 +13,16 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-Both revisions are delivered from release 1.1, commit 5a39145. Every figure
+Both revisions are delivered from release 1.2, commit b87123f. Every figure
 below comes from its release run, ``make signoff SIGNOFF_FLAGS=--record``
 in a clone of that commit whose build folder began empty, which built Rev A,
 Rev B, the views and the project's own checks and ran the sign-off command
-on each revision (``runs/2026-12-27-release-1.1.rst``). Figures marked "release 1.1" are
-those of the command's run or of the own checks, and figures marked "DEF,
-release 1.1" were read from the run's final DEF by
-``scripts/def_figures.py``. What changed from release 1.0 is given in
+on each revision (``runs/2026-12-28-release-1.2.rst``). Figures marked
+"release 1.2" are those of the command's run or of the own checks, and
+figures marked "DEF, release 1.2" were read from the run's final DEF by
+``scripts/def_figures.py``. What changed from release 1.1 is given in
 section 9, and the figures of earlier runs are kept in
-``runs/2026-12-27-datasheet-history.rst``.
+``runs/2026-12-27-datasheet-history.rst`` and in release 1.1's record.
 
 1 The block
 ===========
@@ -37,16 +37,16 @@ Its figures are given below.
 ====================  ==============================================  =========================
 Quantity              Value                                           Run
 ====================  ==============================================  =========================
-die                   2,721.60 x 1,701.00 um, 4.629 mm2               DEF, release 1.1
-aspect                1.600:1, long edge north                        DEF, release 1.1
-core                  2,688.96 x 1,678.32 um                          DEF, release 1.1
-margins               16.32 um east and west, 11.34 um north and      DEF, release 1.1
+die                   2,721.60 x 1,701.00 um, 4.629 mm2               DEF, release 1.2
+aspect                1.600:1, long edge north                        DEF, release 1.2
+core                  2,688.96 x 1,678.32 um                          DEF, release 1.2
+margins               16.32 um east and west, 11.34 um north and      DEF, release 1.2
                       south
-rows and sites        444 rows of 3.78 um, sites of 0.48 um           DEF, release 1.1
-macro columns         1,242.68 um high from the core's south edge     DEF, release 1.1
-north band            435.64 um, above the columns                    DEF, release 1.1
-spine                 1,120.00 um between the columns                 DEF, release 1.1
-cells and macros      2,444,217 um2, 54.16% of the core               release 1.1
+rows and sites        444 rows of 3.78 um, sites of 0.48 um           DEF, release 1.2
+macro columns         1,242.68 um high from the core's south edge     DEF, release 1.2
+north band            435.64 um, above the columns                    DEF, release 1.2
+spine                 1,120.00 um between the columns                 DEF, release 1.2
+cells and macros      2,412,089 um2, 53.45% of the core               release 1.2
 ====================  ==============================================  =========================
 
 1.2 Layers
@@ -58,17 +58,17 @@ their whole area. The wire lengths are those of the routed signal nets.
 ===========  ==========================================================  =========================
 Layer        Use in the block                                            Run
 ===========  ==========================================================  =========================
-Metal1       standard-cell rails and cell wiring, no routed signal wire  release 1.1
-Metal2       signals, 1,576,318 um                                       release 1.1
-Metal3       signals, 2,649,726 um, and the west pins                    release 1.1
-Metal4       signals, 459,340 um, the north pins and the macros'         release 1.1
+Metal1       standard-cell rails and cell wiring, no routed signal wire  release 1.2
+Metal2       signals, 1,556,576 um                                       release 1.2
+Metal3       signals, 2,633,206 um, and the west pins                    release 1.2
+Metal4       signals, 458,229 um, the north pins and the macros'         release 1.2
              supply pins
-Metal5       signals, 950,509 um, and east-west supply straps            release 1.1
-TopMetal1    north-south supply straps, which are the supply pins, and   release 1.1
+Metal5       signals, 953,515 um, and east-west supply straps            release 1.2
+TopMetal1    north-south supply straps, which are the supply pins, and   release 1.2
              fill
-TopVia2      nothing                                                     release 1.1
+TopVia2      nothing                                                     release 1.2
                                                                          (``check-gds-layers``)
-TopMetal2    nothing, kept for the chip                                  release 1.1
+TopMetal2    nothing, kept for the chip                                  release 1.2
                                                                          (``check-gds-layers``)
 ===========  ==========================================================  =========================
 
@@ -86,7 +86,7 @@ band, which also holds the histogram ingress, the candidate control, the
 result FIFO and the APB registers. The spine between the columns holds the
 sequencer, support and ranking, the tiles' compares and the root of the
 ``clk`` tree. The netlist has 58,241 logic cells and 7,748 scan flops, and
-86,917 standard cells are placed in all, fill aside (release 1.1).
+84,354 standard cells are placed in all, fill aside (release 1.2).
 
 2 Pins
 ======
@@ -101,8 +101,8 @@ the die's south-west corner.
 =====  ======  ====  ========  ====================================  ===============  ================
 Edge   Layer   Pins  Pitch     Pin centres (um)                      Pin shape        Run
 =====  ======  ====  ========  ====================================  ===============  ================
-north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, release 1.1
-west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, release 1.1
+north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, release 1.2
+west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, release 1.2
 =====  ======  ====  ========  ====================================  ===============  ================
 
 Every pin touches the die edge. The north row is centred on the edge, and
@@ -132,38 +132,38 @@ the one at its west or north end, and bit 0 of a bus is its first pin.
 ===============  ====  =====  =====  ======================  ======================  ================
 Group            Dir   Width  Edge   First pin (x, y)        Last pin (x, y)         Run
 ===============  ====  =====  =====  ======================  ======================  ================
-``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, release 1.1
-``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, release 1.1
-``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, release 1.1
-``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, release 1.1
-``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, release 1.1
-``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, release 1.1
-``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, release 1.1
-``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, release 1.1
-``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, release 1.1
-``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, release 1.1
-``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, release 1.1
-``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, release 1.1
-``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, release 1.1
-``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, release 1.1
-``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, release 1.1
-``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, release 1.1
-``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, release 1.1
-``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, release 1.1
-``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, release 1.1
-``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, release 1.1
-``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, release 1.1
-``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, release 1.1
-``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, release 1.1
-``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, release 1.1
-``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, release 1.1
-``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, release 1.1
-``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, release 1.1
-``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, release 1.1
-``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, release 1.1
-``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, release 1.1
-``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, release 1.1
-``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, release 1.1
+``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, release 1.2
+``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, release 1.2
+``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, release 1.2
+``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, release 1.2
+``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, release 1.2
+``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, release 1.2
+``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, release 1.2
+``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, release 1.2
+``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, release 1.2
+``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, release 1.2
+``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, release 1.2
+``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, release 1.2
+``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, release 1.2
+``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, release 1.2
+``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, release 1.2
+``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, release 1.2
+``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, release 1.2
+``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, release 1.2
+``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, release 1.2
+``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, release 1.2
+``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, release 1.2
+``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, release 1.2
+``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, release 1.2
+``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, release 1.2
+``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, release 1.2
+``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, release 1.2
+``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, release 1.2
+``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, release 1.2
+``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, release 1.2
+``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, release 1.2
+``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, release 1.2
+``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, release 1.2
 ===============  ====  =====  =====  ======================  ======================  ================
 
 3 Supplies
@@ -180,9 +180,9 @@ straps are given below.
 ===  ======  ==================================  ======  =================================  ================
 Net  Straps  Centres x (um)                      Width   Ends y (um)                        Run
 ===  ======  ==================================  ======  =================================  ================
-VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, release 1.1
+VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, release 1.2
              up to 2,638.12
-VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, release 1.1
+VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, release 1.2
              up to 2,675.92                              straps from x = 861.52 to
                                                          1,844.32 starting at 10.71
 ===  ======  ==================================  ======  =================================  ================
@@ -207,20 +207,20 @@ points held at the ideal supply.
 ====  =====  =================  =======================================  =========================
 Rail  Limit  Worst drop         Worst point                              Run
 ====  =====  =================  =======================================  =========================
-VDD   3%     8.26 mV, 0.69%     a clock buffer at (2,682.2, 1,089.1) um  release 1.1
-VSS   3%     7.88 mV, 0.66%     a repair buffer at (2,462.3, 707.2) um   release 1.1
+VDD   3%     7.21 mV, 0.60%     a clock buffer at (342.8, 1,043.6) um    release 1.2
+VSS   3%     6.89 mV, 0.57%     a repair buffer at (1,878.2, 752.0) um   release 1.2
 ====  =====  =================  =======================================  =========================
 
-The drop on VDD is about a quarter of the 32 mV share. The power behind
+The drop on VDD is under a quarter of the 32 mV share. The power behind
 these figures is given below.
 
 =====================  ========  =========================
 Part                   mW        Run
 =====================  ========  =========================
-total                  128.3     release 1.1
-macros                 48.5      release 1.1
-clock network          39.6      release 1.1
-leakage                0.02      release 1.1
+total                  111.8     release 1.2
+macros                 48.5      release 1.2
+clock network          23.1      release 1.2
+leakage                0.02      release 1.2
 =====================  ========  =========================
 
 3.3 TopMetal2
@@ -275,8 +275,8 @@ largest distance of a port register from that mean.
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 Clock      Port registers  Slow      Typical   Fast      Skew, slow  Limit   Run
 =========  ==============  ========  ========  ========  ==========  ======  =========================
-``clk``    439             2.066 ns  1.296 ns  0.860 ns  0.097 ns    0.5 ns  release 1.1
-``pclk``   62              0.672 ns  0.423 ns  0.277 ns  0.090 ns    0.6 ns  release 1.1
+``clk``    439             2.143 ns  1.340 ns  0.877 ns  0.119 ns    0.5 ns  release 1.2
+``pclk``   62              0.714 ns  0.441 ns  0.284 ns  0.087 ns    0.6 ns  release 1.2
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 
 The skew limit is 3% of the period or 500 ps, whichever is larger, because
@@ -347,8 +347,8 @@ The slack left at the ports in the release run is given below, in mode
 ========================  ========  ========  ========  =========================
 Check                     Slow      Typical   Fast      Run
 ========================  ========  ========  ========  =========================
-output setup, worst port  1.012 ns  2.009 ns  2.576 ns  release 1.1
-output hold, worst port   0.420 ns  0.246 ns  0.150 ns  release 1.1
+output setup, worst port  0.916 ns  1.966 ns  2.554 ns  release 1.2
+output hold, worst port   0.415 ns  0.229 ns  0.123 ns  release 1.2
 ========================  ========  ========  ========  =========================
 
 4.4 Drive and load
@@ -369,7 +369,7 @@ on-chip variation                 5% early and late derate on cells and nets
 ================================  ==================================================
 
 Every port that switches has a buffer of its own inside the block
-(release 1.1).
+(release 1.2).
 
 5 Scan chains and test mode
 ===========================
@@ -383,14 +383,14 @@ and shifted in simulation by ``check-scan-shift``.
 =====  ========  ===============  ================  =====  =========================
 Chain  Clock     Input            Output            Flops  Run
 =====  ========  ===============  ================  =====  =========================
-0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  release 1.1
-1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  release 1.1
-2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  release 1.1
-3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  release 1.1
-4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  release 1.1
-5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  release 1.1
-6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  release 1.1
-7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    release 1.1
+0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  release 1.2
+1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  release 1.2
+2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  release 1.2
+3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  release 1.2
+4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  release 1.2
+5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  release 1.2
+6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  release 1.2
+7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    release 1.2
 =====  ========  ===============  ================  =====  =========================
 
 In shift mode the tester drives both clocks at 50 ns (20 MHz), so the longest
@@ -414,8 +414,8 @@ release run is given below.
 ==============  ==========  ==========  ==========  =========================
 Slack           Slow        Typical     Fast        Run
 ==============  ==========  ==========  ==========  =========================
-setup           +33.480 ns  +35.647 ns  +36.841 ns  release 1.1
-hold            +0.188 ns   +0.104 ns   +0.047 ns   release 1.1
+setup           +33.541 ns  +35.680 ns  +36.858 ns  release 1.2
+hold            +0.177 ns   +0.116 ns   +0.059 ns   release 1.2
 ==============  ==========  ==========  ==========  =========================
 
 Only shift is a sign-off mode. The capture cycle between loads (``scan_en``
@@ -456,30 +456,29 @@ are given below.
 ==============================  ===================================  ===================================
 Figure                          Rev A                                Rev B
 ==============================  ===================================  ===================================
-setup slack, ``func``, slow     +0.202 ns                            +0.179 ns
-hold slack, worst corner        +0.047 ns (fast)                     +0.027 ns (fast, 60 ps uncertainty)
-hold margin at macro inputs     95 ps over 40 ps (70 ps planned)     75 ps over 60 ps; none changed
-worst data slew, slow           0.870 ns against 1.2                 0.790 ns against 0.8
+setup slack, ``func``, slow     +0.181 ns                            +0.185 ns
+hold slack, worst corner        +0.059 ns (fast)                     +0.039 ns (fast, 60 ps uncertainty)
+hold margin at macro inputs     95 ps over 40 ps (70 ps planned)     76 ps over 60 ps; none changed
+worst data slew, slow           0.845 ns against 1.2                 0.753 ns against 0.8
 macro pins over a limit         none                                 none
-instances added or resized      not applicable                       5 of 86,931 (0.01%)
-hold-buffer area                not applicable                       0.19% of the standard cells
-static IR drop, VDD             0.69%                                0.69%
-power, ``workload``             128.3 mW                             128.3 mW
+instances added or resized      not applicable                       5 of 84,368 (0.01%)
+hold-buffer area                not applicable                       0.24% of the standard cells
+static IR drop, VDD             0.60%                                0.60%
+power, ``workload``             111.8 mW                             111.8 mW
 verdict                         ``SIGNOFF PASS``                     ``SIGNOFF PASS``
 ==============================  ===================================  ===================================
 
-All figures are from the release run (release 1.1), the hold margin at the
+All figures are from the release run (release 1.2), the hold margin at the
 macro inputs from the finish stage of Rev A and the ECO of Rev B
 (``reports/8_final.macro_hold.txt`` of each), and Rev B's changes from
 ``make check-revb`` against Rev A's final database. Rev B is made by
 ``eco/revb.tcl`` (``make revb``) on Rev A's final database, with
 ``eco/revb.sdc`` read after each mode's constraints, and ends with a setup
-check on its final extraction that fails below +0.050 ns. Its five
-changes are three repeaters (``sg13g2_buf_8``) on long nets, one buffer
-that repairs slew, and one capture flop under a macro output made
-``sg13g2_sdfrbpq_2``. None of the 1,004 macro data and address inputs
-needed a hold change: design review R8's margin in Rev A covered Rev B's
-60 ps.
+check on its final extraction that fails below +0.050 ns (+0.1851 ns in
+the release run). Its five changes are one repeater on a long net
+(``net25664``) and four antenna diodes on the nets that it rerouted. None
+of the 1,004 macro data and address inputs needed a hold change: design
+review R8's margin in Rev A covered Rev B's 60 ps.
 
 7 Views and how to build them
 =============================
@@ -521,44 +520,73 @@ that the Liberty views give.
 ============
 
 Both revisions passed every check of the sign-off command in the release
-run (``runs/2026-12-27-release-1.1.rst``), and ``signoff/pending`` holds no
-row. The design's own targets of release 1.1 are met in the same run. The
-weaknesses below are held by no limit, and they stay open.
+run (``runs/2026-12-28-release-1.2.rst``), and ``signoff/pending`` holds no
+row. Of the design's own targets of release 1.2, one is missed in the same
+run, and it is listed first below with the weaknesses that no limit holds.
 
 ====================  ============================================  ================================  ============
-Weakness              Detail                                        Figure                            Run
+Item                  Detail                                        Figure                            Run
 ====================  ============================================  ================================  ============
-setup by ECO pass     each ECO pass's routing moves setup by tens   +0.204 ns after the fourth pass;  release 1.1
-                      of picoseconds, so a later change to the      three more passes on a trial
-                      ECO stage can land anywhere in that range     gave +0.121 to +0.204 ns
-broadcast             ``bypass_data`` reaches every tile over a     about 5 mm of repair buffers      release 1.1
+estimate against      the flow's global-route estimate of the       -0.053 ns estimated, -0.237 ns    release 1.2
+extraction            routed database against its extraction, at    extracted: 0.184 ns apart
+                      most 0.15 ns apart; the trunk's lines in the  (release 1.1: 1.07 ns)
+                      north band run through sparse wiring and are
+                      estimated late
+clock latency         the ECO's balance on the extraction adds      the registers' mean arrival       release 1.2
+                      delay to early regions                        0.077 ns over release 1.1's
+broadcast             ``bypass_data`` reaches every tile over a     about 5 mm of repair buffers      release 1.2
                       chain of repair buffers through all six
-                      channels
-data slew, Rev A      five pins on three long nets are over the     0.84 to 0.87 ns, under Rev A's    release 1.1
-                      flow's own 0.8 ns; Rev B repeats each net     1.2 ns
-tree-pin slew         a dummy load of the tree is near the flow's   0.425 ns at ``clkload16/A``       release 1.1
-                      own 0.45 ns
-clock power           the gate clones and delay pads                39.6 mW of 128.3 mW (release      release 1.1
-                                                                    1.0: 29.3 of 118.2)
-Rev B's data slew     the worst pin is near Rev B's 0.8 ns          0.790 ns at ``_063214_/A1``       release 1.1
+                      channels, and starts the worst setup path
+data slew, Rev A      one pin is over the flow's own 0.8 ns; Rev B  0.845 ns at ``_058673_/A1``,      release 1.2
+                      repeats its net                               under Rev A's 1.2 ns
+Rev B's data slew     the worst pin against Rev B's 0.8 ns          0.753 ns at ``place25509/A``      release 1.2
 ====================  ============================================  ================================  ============
 
-9 Changes from release 1.0
+9 Changes from release 1.1
 ==========================
 
-Release 1.1 changes only the clock trees and the number of ECO passes, and
-takes the same RTL, netlist, floorplan and placement as release 1.0. The outline, the pins and their order, the macros, the power grid and
-the port budgets are those of release 1.0: ``scripts/compare_def.py`` finds
-the die area, every pin, the special nets and every macro placement of the
-two final DEFs equal. The tree of ``clk`` now puts each clock gate at its
-leaf clusters and balances every register and macro clock pin as a sink of
-one tree (design specification, section 4.5), ``pclk``'s gate is cloned in
-the same way, and Rev A's ECO stage runs four passes in place of three. The chip sees three differences. The mean
-arrival of ``clk`` at the port registers falls from 2.531 to 2.066 ns at
-slow (``pclk`` from 1.116 to 0.672 ns), and the Liberty views carry the new
-latency, so the chip's clock tree must be balanced to them again. The
-power at the ``workload`` activity rises from 118.2 to 128.3 mW, of which
-the clock network takes 39.6 mW against 29.3, because of the gate clones
-and delay pads. Setup slack at slow in ``func`` rises from +0.019 to
-+0.202 ns in Rev A and from +0.006 to +0.179 ns in Rev B.
+Release 1.2 changes the clock trees' cells and balance, the flow's wire
+estimates and the ECO stage, and takes the RTL, netlist, floorplan and
+placement of releases 1.0 and 1.1. The outline, the pins and their order,
+the macros, the power grid and the port budgets are those of release 1.1:
+``scripts/compare_def.py`` finds the die area, every pin, the special nets
+and every macro placement of the two final DEFs equal. The chip sees the
+differences below.
 
+=================================  ==================  ==================
+Figure                             Release 1.1         Release 1.2
+=================================  ==================  ==================
+mean arrival of ``clk``, slow      2.066 ns            2.143 ns
+mean arrival of ``pclk``, slow     0.672 ns            0.714 ns
+power at ``workload``              128.3 mW            111.8 mW
+clock network, same activity       39.6 mW             23.1 mW
+setup slack, Rev A, slow           +0.202 ns           +0.181 ns
+setup slack, Rev B, slow           +0.179 ns           +0.185 ns
+hold slack, Rev A, fast            +0.047 ns           +0.059 ns
+=================================  ==================  ==================
+
+The registers' arrival moves by less than 0.15 ns on each clock, so a chip
+balanced to the Liberty views of 1.1 takes 1.2 without a change to its
+tree. The views' own arcs differ as below (``scripts/compare_liberty.py``
+on the slow views of Rev A; the change is release 1.2's value less release
+1.1's, in ns, over every arc of its kind).
+
+==========  ==========================  ==========  ==========  ===============
+Clock       Arc                         Mean        Largest     At
+==========  ==========================  ==========  ==========  ===============
+``clk``     clock tree path, late       +0.059      +0.116      ``clk``
+``clk``     setup at the inputs         -0.126      -0.396      ``hist_valid``
+``clk``     hold at the inputs          +0.122      +0.296      ``scan_in[3]``
+``clk``     clock to output             +0.097      +0.207      ``cand_ready``
+``pclk``    clock tree path, late       +0.067      +0.087      ``pclk``
+``pclk``    setup at the inputs         -0.145      -0.262      ``apb_pstrb[0]``
+``pclk``    hold at the inputs          +0.163      +0.229      ``apb_paddr[7]``
+``pclk``    clock to output             +0.153      +0.189      ``apb_prdata[4]``
+==========  ==========================  ==========  ==========  ===============
+
+The later clock makes each input's setup requirement smaller and its hold
+requirement larger, and each output later, by about the change in the
+registers' arrival; the chip's timing must use the views of 1.2. The clock
+pins' input capacitance falls from 102.1 to 88.3 fF (``clk``) and from
+90.8 to 56.2 fF (``pclk``), since the first stages of both trees changed.
+At the fast corner the same arcs move by at most 0.165 ns.

@@ -553,6 +553,18 @@ The clock network takes 23.29 mW at this stage:
 0.82 mW in the 224 pads and 0.04 mW in the 14 macro buffers. Release 1.1's
 clock-tree stage read 39.48 mW on the same estimate.
 
+On the final database of the release run of 1.2 (flow's extraction, slow
+corner) the sinks of ``clk`` arrive from 2.105 to 2.394 ns, 0.290 ns
+apart, with a mean of 2.228 ns over the free registers and 2.250 ns over
+all sinks, and no clock-tree pin has more than 0.272 ns of slew
+(``check-clock-tree``). The ECO's balance put eight buffers in front of
+seven regions' roots. The registers' mean arrival at slow, as the sign-off
+command reads it, is 2.143 ns for ``clk`` and 0.714 ns for ``pclk``, 0.077
+and 0.041 ns over release 1.1's; the stage's estimate had read 2.300 and
+0.813 ns, and the ECO's balance added 0.07 ns to ``clk``. The clock
+network takes 23.13 mW of the sign-off command's power at the ``workload``
+activity (``runs/2026-12-28-release-1.2.rst``).
+
 The flow's own targets for the clock tree on the final database with the
 flow's extraction are listed below, each with its corner and the check
 that judges it.
@@ -863,7 +875,12 @@ the worst setup slack at slow read +0.046 ns on the platform's global-route
 estimate (-0.152 ns when the global route ran again in a session of its
 own) and -1.025 ns on the extraction; on the fitted estimate it reads
 -1.104 ns (``scripts/compare_parasitics.tcl``,
-``runs/2026-12-27-estimate-and-extraction.rst``).
+``runs/2026-12-27-estimate-and-extraction.rst``). On release 1.2's own
+routed database the route stage's global-route estimate reads -0.053 ns
+and the extraction -0.237 ns, 0.184 ns apart. The data nets agree there,
+and what is left lies in the clock: the trunk's lines in the north band
+are extracted at less than half the fitted Metal5 capacitance, and no
+single value per layer serves both them and the broadcast nets.
 
 9 Verification
 ==============

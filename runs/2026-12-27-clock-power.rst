@@ -126,18 +126,18 @@ The flow of 464cfcc ran every stage with ``make finish`` in a trial build
 came out byte-identical to release 1.1's, and the clock-tree stage
 identical to trial f. At slow in ``func``:
 
-==================================  =========  ==========  ==========
-Stage                               Setup WNS  Hold (fast) Note
-==================================  =========  ==========  ==========
-clock tree, after repair            -0.122     +0.024      estimate
-global route, before its repair     -1.558     --          estimate
-global route, after its repair      -0.029     --          estimate
-global route, stage's end           -0.050     +0.137      estimate
-route, global-route estimate        -0.053     -0.213      estimate
-route, extraction                   -0.237     -0.177      extracted
-ECO pass 1                          +0.174     +0.023      extracted
-final                               +0.211     +0.045      extracted
-==================================  =========  ==========  ==========
+==================================  =========  ===========  ==========
+Stage                               Setup WNS  Hold (fast)  Note
+==================================  =========  ===========  ==========
+clock tree, after repair            -0.122     +0.024       estimate
+global route, before its repair     -1.558     --           estimate
+global route, after its repair      -0.029     --           estimate
+global route, stage's end           -0.050     -0.062       estimate
+route, global-route estimate        -0.053     -0.213       estimate
+route, extraction                   -0.237     -0.177       extracted
+ECO pass 1                          +0.174     +0.023       extracted
+final                               +0.211     +0.045       extracted
+==================================  =========  ===========  ==========
 
 The estimate now foresaw the routed database within 0.184 ns, against
 1.07 ns in release 1.1, and the ECO stage met +0.050 ns in its first pass;
@@ -172,4 +172,6 @@ After its first pass the extraction read +0.072 ns of setup and +0.023 ns
 of hold at fast, and ``check-clock-tree`` a spread of 0.327 ns (2.103 to
 2.430 ns) and a mean insertion of 2.253 ns: the balance cost 0.1 ns of
 latency and 0.10 ns of the first pass's setup slack, and gave 0.08 ns of
-spread.
+spread. The second pass, run because three data pins stayed over the
+flow's 0.8 ns slew bound, ended at +0.183 ns of setup and +0.036 ns of hold
+at fast, with one pin over that bound.

@@ -126,6 +126,24 @@ Full pass
 =========
 
 The flow with the fitted estimates ran through every stage on release
-1.1's placement in a trial build; its figures are in
-``runs/2026-12-27-clock-power.rst``, with the estimate against the
-extraction on its own routed database.
+1.1's placement in a trial build (``runs/2026-12-27-clock-power.rst``);
+the release run of 1.2 built a byte-identical routed database. There the
+route stage's global-route estimate read -0.053 ns and the extraction
+-0.237 ns: a gap of 0.184 ns, against 1.07 ns in release 1.1, but over the
+0.15 ns aimed at. With the global route run again in a session of its own,
+``scripts/compare_parasitics.tcl`` read -0.026 ns on the estimate (0.211 ns
+of gap). On the 20 worst paths the estimate is 0.007 ns optimistic on
+average, and the 280 nets on them carry 12,397 fF of wire capacitance
+extracted against 12,354 fF estimated. What is left lies in the clock:
+the estimate put the launch clock 0.268 to 0.474 ns late and the capture
+clock 0.320 to 0.452 ns late, by amounts that differ between the branches
+of the trunk. On the worst path (a ``bypass_data`` register into
+``high_by_place[70]`` of ``g_slot[0].g_bank[1]``) the capture branch was
+0.441 ns late and the launch branch 0.268 ns, which with 0.170 ns in its
+wires makes the path's 0.343 ns. The trunk's lines in the north band run
+through sparse wiring and are extracted at 0.08 to 0.12 fF/um (``clk``:
+813 um, 64 fF; ``clktrunk_0_net``: 810 um, 83 fF), where the fitted values
+give every Metal5 wire 0.19 fF/um. The global-route estimate takes layer
+values alone (a clock value of ``set_wire_rc`` changed nothing in it), so
+no per-layer value serves both these lines and the broadcast nets. The
+target stays open at 0.184 ns; one attempt (the fitted values) was made.

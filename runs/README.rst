@@ -54,6 +54,9 @@ trunk, wire estimates fitted to the extraction), built from synthesis with
 ``make finish`` in a trial build; the route row is on the extraction, and
 the ``ECO, trial`` row is the ECO stage of 4fb941e (balance on the
 extraction) on that pass's routed database, after its first pass.
+The rows of b87123f are release 1.2's run, ``make signoff`` in a clean
+clone with no stage built before; its route row is on the extraction, and
+its Rev B ECO row takes hold from the command's run.
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
@@ -143,4 +146,11 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-27  trial     route       -0.237    -0.237    -0.177   0         0      2,410,790    2026-12-27-clock-power.rst
 2026-12-28  trial     final       +0.211    0.000     +0.045   --        --     2,412,363    2026-12-27-clock-power.rst
 2026-12-28  trial     ECO, trial  +0.072    0.000     +0.023   --        --     --           2026-12-27-clock-power.rst
+2026-12-28  b87123f   route       -0.237    -0.237    -0.177   0         0      2,410,790    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   ECO         +0.181    0.000     +0.055   --        0      2,412,089    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   sign-off    +0.181    0.000     +0.059   --        0      2,412,089    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   Rev B ECO   +0.185    0.000     +0.039   --        0      2,412,135    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   Rev B s-o   +0.185    0.000     +0.039   --        0      2,412,135    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   release     +0.181    0.000     +0.059   --        0      2,412,089    2026-12-28-release-1.2.rst
+2026-12-28  b87123f   Rev B rel   +0.185    0.000     +0.039   --        0      2,412,135    2026-12-28-release-1.2.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  ==================================
