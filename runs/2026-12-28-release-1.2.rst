@@ -163,7 +163,8 @@ and ``check-revb``. The target ended::
 special nets and the 14 macros of the final DEF equal to release 1.1's,
 and ``scripts/def_figures.py`` printed the same figures for both.
 ``scripts/compare_liberty.py`` on the slow views of 1.1 and 1.2 is in
-section 9 of ``doc/integration.rst``.
+section 9 of ``doc/integration.rst``; given the block's LEF in place of a
+Liberty view, it failed as it should ("no timing arcs").
 
 6 Release bars
 ==============
