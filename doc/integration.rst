@@ -521,8 +521,10 @@ that the Liberty views give.
 
 Both revisions passed every check of the sign-off command in the release
 run (``runs/2026-12-28-release-1.2.rst``), and ``signoff/pending`` holds no
-row. Of the design's own targets of release 1.2, one is missed in the same
-run, and it is listed first below with the weaknesses that no limit holds.
+sign-off row. Of the design's own targets of release 1.2, one is missed in
+the same run. It stands in ``signoff/pending`` as the project's own row
+``estimate_extraction`` and is listed first below, with the weaknesses that
+no limit holds.
 
 ====================  ============================================  ================================  ============
 Item                  Detail                                        Figure                            Run

@@ -189,6 +189,10 @@ between them changes ``scripts/compare_parasitics.tcl`` only.
 8 Not run or not checked
 ========================
 
+``signoff/pending`` holds no sign-off row. The missed target of the
+flow's own, the estimate against the extraction, stands there as the
+project's own row ``estimate_extraction`` with its figure (0.184 ns).
+
 * The gap between the estimate and the extraction (0.184 ns) was traced
   to the clock trunk's lines and left open; only one remedy, the fitted
   layer values, was tried.

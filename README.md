@@ -45,7 +45,9 @@ SIGNOFF PASS barite_psr: 30 passed; not applicable: frozen, rebuilt, levels, fau
 SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-`signoff/pending` holds no row. The hand-off views of both revisions pass
+`signoff/pending` holds no sign-off row. Its one row, `estimate_extraction`,
+is the project's own open target below (0.184 ns against 0.15 ns). The
+hand-off views of both revisions pass
 `check-views` (`doc/integration.rst`, section 7).
 
 | Target | Specification | Rev A | Rev B | State |
@@ -166,7 +168,8 @@ unless a trial is named):
   fitted layer values, was made (`runs/2026-12-27-estimate-and-extraction.rst`).
 - **The ECO's region balance costs latency and setup.** It put eight
   buffers in front of seven regions' roots, which took the spread from
-  0.396 ns (first full pass without it) to 0.290 ns, the registers' mean
+  0.396 ns (the first full pass without it, a trial build of 464cfcc's flow,
+  `runs/2026-12-27-clock-power.rst`) to 0.290 ns, the registers' mean
   arrival from 2.074 to 2.143 ns, and the first pass's setup from +0.174 to
   +0.072 ns; the second pass ended at +0.181 ns. The 100 worst setup paths
   lose 0.268 ns on average to an earlier capture clock (release 1.1:
