@@ -19,8 +19,10 @@ include scripts/layout_checks.mk
 include flow/views.mk
 include formal/formal.mk
 include eco/revb.mk
+include eco/metal_eco.mk
+include eco/trial/trial.mk
 
-.PHONY: help test ci ci-flow ci-early signoff check-power-sources
+.PHONY: help test ci ci-flow ci-early signoff check-power-sources check-spares check-spares-damage
 
 help:
 	@echo "make test       function checks of the sign-off command (lock, design, bench, coverage, mutants)"
@@ -59,7 +61,7 @@ ci-early: place
 # between their stamp recipes. A failing check stops nothing; the target
 # fails at the end if any failed. SIGNOFF_FLAGS=--record renews the rows of
 # both revisions in runs/signoff.csv.
-PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout formal
+PROJECT_CHECKS = check-power-sources check-scan-shift check-x-reset check-layout check-spares formal
 REVB_LAYOUT    = ODB=$(REVB_DIR)/8_final.odb SPEF=$(REVB_DIR)/8_final.CORNER.spef GDS=$(REVB_DIR)/8_final.gds \
                  CHECK_DIR=$(REVB_DIR)/checks NETLIST=$(REVB_DIR)/8_final.v CHAIN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt
 SIGNOFF_LOGS   = build/signoff
@@ -74,7 +76,7 @@ signoff: $(BUILD_DIR)/8_final.gds
 	for check in $(PROJECT_CHECKS) views check-views check-revb; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for check in check-scan-shift check-layout; do \
+	for check in check-scan-shift check-layout check-spares; do \
 	    $(MAKE) --no-print-directory $$check $(REVB_LAYOUT) || failed="$$failed $$check(revb)"; \
 	done; \
 	wait $$revb || failed="$$failed signoff(barite_psr_revb)"; \
@@ -84,6 +86,27 @@ signoff: $(BUILD_DIR)/8_final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# Spare islands of the final layout against the plan that placement wrote.
+# SPARE_USED names the spares that a metal ECO connected.
+SPARE_PLAN ?= $(BUILD_DIR)/reports/spares.tsv
+SPARE_USED ?=
+
+check-spares: $(BUILD_DIR)/8_final.odb
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_spares.py --plan $(SPARE_PLAN) --def $(ODB:.odb=.def) --netlist $(NETLIST) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(CHECK_DIR)/spares.rpt
+
+# The check must fail on a copy of the final DEF with one spare moved by a site
+check-spares-damage: $(BUILD_DIR)/8_final.odb
+	@mkdir -p $(CHECK_DIR)
+	@awk '$$1 == "-" && $$2 == "spare_00_nand2_0" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } { print }' \
+	    $(ODB:.odb=.def) > $(CHECK_DIR)/spares_damaged.def
+	@if $(PYTHON_EXE) scripts/check_spares.py --plan $(SPARE_PLAN) --def $(CHECK_DIR)/spares_damaged.def \
+	    --netlist $(NETLIST) --report $(CHECK_DIR)/spares_damaged.rpt > /dev/null; then \
+	    echo "FAIL check-spares passed a DEF with a moved spare"; exit 1; fi; \
+	grep "^FAIL spare_00_nand2_0" $(CHECK_DIR)/spares_damaged.rpt || { echo "FAIL check-spares missed the moved spare"; exit 1; }; \
+	rm -f $(CHECK_DIR)/spares_damaged.def; echo "PASS check-spares-damage: the moved spare failed the check"
 
 # The feed points in the configuration come from the final grid
 check-power-sources: $(BUILD_DIR)/8_final.odb

@@ -9,6 +9,7 @@
     "rtl/psr_support.sv",
     "rtl/psr_rank.sv",
     "rtl/psr_result_out.sv",
+    "rtl/psr_const_bit.sv",
     "rtl/psr_apb_regs.sv",
     "rtl/psr_hist_ingress.sv",
     "rtl/psr_lb_tile.sv",

@@ -13,7 +13,10 @@ case, its fix and the run that tests it. The clock tree of release 1.2
 and the specification alone, by concrete cases worked through the section,
 before its release run; its findings are C1 to C13. The head buffers of
 the clock trunk, added after release 1.2's first run, were reviewed the
-same way against the changed section; its findings are C14 to C21.
+same way against the changed section; its findings are C14 to C21. The
+spare cells of release 1.3 (specification, section 7.6) were reviewed the
+same way before they were built; E1 is the finding that started them and E2
+to E20 are the review's.
 
 ===  ================================================  ========  ============================================  ==============================
 ID   Failing case                                      Severity  Fix                                           Test or run
@@ -172,4 +175,62 @@ C21  Small figures disagreed: 0.714 less 0.672 is      low       The arrival dif
      the registers' mean.                                        arrival of the free registers and the
                                                                  arrival the derated midpoint over every
                                                                  register.
+E1   A fix found after the base layers are frozen      high      Spare islands in the base layers and a        scripts/check_spares.py, the
+     needed a new placement, a new clock tree and                metal-only ECO stage (eco/metal_eco.tcl);     trial ECO (eco/metal_eco.mk)
+     both sign-offs: the block had no spare cells,               the revision field comes from kept ties.
+     and the revision field was a constant folded
+     into the read multiplexer, so it could not be
+     changed by metal.
+E2   Two diodes on the first tie-low net gave it 10    high      The diodes hang on the tie-high net, which    scripts/check_spares.py (tie
+     loads against the kit's fanout limit of 8, in               then has 7 loads.                             fanout)
+     every island.
+E3   Spare gates have constant outputs and spare       high      The command's structure check is run on the   the command's structure
+     flops hold a constant 0 in functional mode, and             placed spares before the full build, and any
+     the plan listed none of them for the structure              entry it needs is listed with its reason.
+     check.
+E4   A spare flop used for a gated register bit runs   high      Rule added: the bit is an enable register on  the trial ECO's equiv and rtl
+     on the free clock behind a MUX2, which a                    the free clock, which the equivalence checks
+     register-by-register match may read as a                    prove against a gated RTL register.
+     different clock.
+E5   The 176 spare flops have no counterpart in the    medium    The command's equiv and rtl checks are run    the command's equiv and rtl
+     synthesised netlist or the RTL.                             on the placed spares before the full build.
+E6   The tapped driver also carries the new wire,      medium    Rule added: the ECO stage times every mode    eco/metal_eco_timing.tcl
+     about 43 fF, which metal alone cannot resize                and corner, and a fix taps after a buffer or
+     for; an X1 driver at 87 fF would reach 0.82 ns.             through a spare buffer where a limit breaks.
+E7   A fix to a broadcast signal needs about 550 fF,   medium    Rule added: an X1 spare drives one load, and  --
+     against the X1 gate's 127 fF.                               the buf_8 reaches 0.8 ns at about 1.0 pF.
+E8   The reach named no cell, edge or input slew, and  medium    The reach is given for the X1 gates at the    eco/metal_eco_timing.tcl
+     chains across two islands were argued by slew               slow corner, and a fix's setup is judged by
+     alone.                                                      the stage's timing of every mode and corner.
+E9   Two flops but one MUX2 per island: a two-bit fix  medium    Two MUX2 gates per island.                    --
+     behind an enable used every NAND2 of the island
+     for the second hold path.
+E10  The enable and port paths of a new result bit     medium    The stage times the changed nets' paths at    the trial ECO's timing reports
+     had no budget.                                              slow and fast in both modes, and the trial
+                                                                 records them.
+E11  A bit that resets to 1 cannot use the scan flop,  low       Rule added: such a bit is stored inverted     --
+     which resets only to 0.                                     with the island's inverters.
+E12  Island diodes sit beside the spares, far from a   medium    Rule added: island diodes serve gates in the  the trial ECO's antenna report
+     logic gate at risk, and two diodes are few for a            island first, and other wires are repaired
+     patch with many gate inputs.                                by routing.
+E13  With no new diode, only a jumper is left, and     medium    The stage reroutes and checks antennas after  the trial ECO's antenna report
+     the router's own repair would insert base-layer             routing, and inserts no cell.
+     diodes.
+E14  All spare flops were on clk, so an APB register   medium    The 8 flops of the four islands nearest the   scripts/check_spares.py (clock
+     fix had no spare flop.                                      pclk pin are on pclk.                         of each flop)
+E15  The clock cost of the spares was not estimated.   low       The release run gives the spread, mean        the release run's power and
+                                                                 arrival, leaf count and clock power with the  check-clock-tree
+                                                                 spares.
+E16  The revision ties were unnamed, not dont_touch    medium    They are held dont_touch by name, placed      scripts/check_spares.py
+     and unchecked, and the unused one could land                side by side, and checked by                  (section 5)
+     anywhere.                                                   scripts/check_spares.py.
+E17  No revision code was given for Rev A and Rev B.   low       Both read revision 1.                         the bench's ID read
+E18  The area share had no stated basis.               medium    1.5% to 3% of the final standard-cell area;   scripts/check_spares.py (area)
+                                                                 the islands take 2.6% of release 1.2's.
+E19  AOI/OAI and XOR2 gates were thin against the      low       Two A21OI and two XOR2 gates per island.      --
+     netlist's mix, and a two-bit compare spanned two
+     islands.
+E20  Small figures: Metal5's 0.218 fF/um gives 560 um  low       Corrected in section 7.6.                     --
+     of reach, the grid is a pitch of at most 220 um,
+     and the north band's parts are 358 um tall.
 ===  ================================================  ========  ============================================  ==============================

@@ -829,6 +829,137 @@ TopMetal2   nothing, because it belongs to the chip
 The static IR drop is held to 3% of the supply on each rail, 32 mV at
 1.08 V. The block is one level, so it takes the whole limit.
 
+7.6 Spare cells
+---------------
+
+Spare cells stand in the base layers so that a functional fix found after
+the base layers are frozen can be made in metal alone. They are grouped in
+islands, each with its own ties, placed FIXED before global placement so that
+the logic is placed around them. Every spare instance is named
+``spare_<island>_<kind>_<n>``.
+
+The island's mix follows the functions that the logic uses most. In the final
+netlist of release 1.2, inverters, NAND2 and NOR2 gates make up 29.6% of the
+84,522 standard cells, O21AI and A21OI gates 15.3%, XOR2 and XNOR2 gates
+3.2% and MUX2 gates 0.4%. A typical fix to this RTL changes a compare or a
+count (XOR2 gates and a few NAND2, NOR2 and AOI/OAI gates), qualifies an
+enable (a NAND2 and an inverter) or adds a register bit, which takes a scan
+flop and, behind an enable, a MUX2 that holds its value. Each island holds
+the cells below, 346.6 um2 in two rows of 44.2 and 47.5 um.
+
+==================  =====  =========  =======================================
+Cell                Count  Area um2   Use
+==================  =====  =========  =======================================
+sg13g2_inv_1        2      10.9       inversion, AND and OR from NAND and NOR
+sg13g2_nand2_1      3      21.8       logic
+sg13g2_nor2_1       2      14.5       logic
+sg13g2_a21oi_1      2      18.1       AND-OR
+sg13g2_o21ai_1      1      9.1        OR-AND
+sg13g2_mux2_1       2      36.3       select, or hold path of a spare flop
+sg13g2_xor2_1       2      29.0       compare, count, parity
+sg13g2_buf_2        1      9.1        local buffer
+sg13g2_buf_8        1      23.6       long ECO net or port
+sg13g2_sdfrbpq_1    2      127.0      register bit
+sg13g2_tielo        4      29.0       ties
+sg13g2_tiehi        1      7.3        ties, inactive reset
+sg13g2_antennanp    2      10.9       diodes for later ECO nets
+==================  =====  =========  =======================================
+
+The grid is set by the wire that an ECO net can drive. At the slow corner a
+spare X1 gate reaches 0.8 ns of slew, the flow's bound on data nets and Rev
+B's limit, at 127 fF. That is about 560 um of wire at 0.218 fF/um, the
+largest of the flow's layer values at the slow corner (Metal5). A fix runs
+from the logic to the island and back, so twice the island distance must stay
+well inside that. The islands stand on a grid whose pitch is at most 220 um
+in the spine and the north band and 250 um along the middle of each channel,
+where the channel's 170 um height puts no cell more than 85 um from the
+middle. On the logic cells of release 1.2's final placement this gives a
+largest straight-line distance of 140 um and a largest Manhattan distance of
+198 um to the nearest island centre. That worst cell's round trip of 396 um
+(about 91 fF with the pins) gives an X1 gate 0.58 ns of slew at the slow
+corner. The regions and their islands are given below.
+
+=========================================  =============  ==============  =======
+Region                                     Size (um)      Grid            Islands
+=========================================  =============  ==============  =======
+spine between the columns, full height     1,120 x 1,678  6 x 8 (187 x    48
+                                                          210 um)
+six channels                               784 x 170      4 x 1 each      24
+north band over each column, above the     784 x 358      4 x 2 each      16
+candidate macro
+total                                                                     88
+=========================================  =============  ==============  =======
+
+The 88 islands hold 2,200 cells and 30,496 um2. That is 2.6% of release
+1.2's 1,195,056 um2 of standard cells, inside the 1.5% to 3% of the final
+standard-cell area that the spares are sized to, and it lifts the
+utilisation of the core from 53.5% to 54.2%. The outline does not change,
+because it is set from the synthesised area (section 7.1).
+
+Every input of a spare gate is tied. A tie cell drives at most eight inputs,
+the kit's fanout limit, so each island has four tie-low cells and one
+tie-high. The 35 tied inputs fill the tie-low cells in turn and the last
+three go to the tie-high, whose value does not matter to an unused gate. The
+diodes also hang on the tie-high net, which then has seven loads, because the
+flow's timer counts a diode as a load. Outputs of spare gates are left open.
+
+The spare flops are clock-tree sinks from the first tree build. Their clock
+pin is on the clock port's net before the tree is built, so the tree builder
+puts them on a leaf buffer of free registers and never behind a clock gate.
+The APB block lies in the western part of the north band beside the
+``pclk`` pin, so the 8 flops of the four islands there nearest the pin are on
+``pclk`` and the other 168 on ``clk``. With all eight islands of that part on
+``pclk``, the mean wire to its sinks grew from 518 to 613 um and its mean
+arrival by 0.044 ns on the clock-tree stage's estimates. Their
+D is tied low, their reset is held inactive by the tie-high and their scan
+enable is ``scan_en``. The islands exist before the chains are stitched, so
+the stitching takes them like any other scan flop, their Q feeds only the
+chain and they are tested by scan. A metal ECO then changes no clock net and
+no chain.
+
+A fix that uses the spares follows the rules below.
+
+* A register bit behind an enable takes a spare MUX2 as its hold path (D =
+  enable ? new value : Q), and its reset pin moves to the reset net of the
+  register that it joins. The equivalence checks prove clock gates as
+  enables, so this matches an RTL register written beside gated ones.
+* A bit that resets to 1 is stored inverted, with an inverter before the MUX2
+  and one after Q, because the scan flop resets only to 0.
+* A spare X1 gate drives one load at island distance. The island's buf_8
+  reaches 0.8 ns of slew at about 1.0 pF, so it drives a port or a net of
+  several loads.
+* The logic that a fix taps also drives the new wire to the island, up to
+  about 200 um or 45 fF, which a gate cannot be resized to carry. The metal
+  ECO stage times every mode and corner on its extraction, and a fix that
+  breaks a slew, load or setup limit taps the net after an existing buffer or
+  through a spare buffer instead.
+* Antennas on the new wires are repaired by routing, or by joining a free
+  island diode to the net. An island diode protects a gate only where the
+  wire that it joins reaches the gate below the layer that breaks the rule,
+  so it serves gates within the island first.
+
+Spare gates, ties and diodes are marked dont_touch with their tie nets as
+they are created, and again by name (``spare_*``) each time a stage reads its
+database, so the repair, resizing and hold steps of Rev A and Rev B's ECO
+leave them alone. The spare flops are not marked, because the tree builder
+rewires their clock pins and the hold repair may buffer their scan input.
+No setup path runs through them, since their D is tied and their Q reaches
+only scan inputs. In shift mode each has two hold paths without logic, from
+the chain flop before it and into the one after it, which the hold repair
+covers like any other. ``scripts/check_spares.py`` reads each final DEF and
+netlist and fails on a spare that is missing, moved, resized or connected
+other than as above, unless the metal ECO's list of spares used names it.
+
+The revision field of the ID register (bits 31:24) comes from the wrapper
+``psr_const_bit``, one tie-high and one tie-low cell for each bit, of which
+the read multiplexer uses one. Both are kept through synthesis. Placement
+puts the unused tie beside the used one, and the ties are held dont_touch
+like the spares. A metal change moves a bit by moving the multiplexer's input
+from one tie to the other, so any value of the field can be reached in metal.
+Rev A and Rev B both read revision 1, since Rev B makes no functional change.
+``scripts/check_spares.py`` fails where a bit lacks either tie, where both or
+neither are read, or where the two stand more than 20 um apart.
+
 8 Sign-off
 ==========
 

@@ -32,6 +32,37 @@ proc read_checkpoint {name} {
     global build_dir
     read_views
     read_db $build_dir/$name.odb
+    hold_spares
+}
+
+# Spare gates, ties and diodes and the revision field's ties stay out of
+# repair, resizing and the hold fixes, with their tie nets. Spare flops stay free, because the tree builder rewires
+# their clock pins and the hold repair may buffer their scan input.
+# global_connect passes over dont_touch cells, so their supply pins are
+# joined here once the supply nets exist.
+proc hold_spares {} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] && ![string match *g_revision* $name]} continue
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set supply [[$iterm getMTerm] getName]
+            if {$supply ni {VDD VSS} || [$iterm getNet] ne "NULL"} continue
+            set net [$block findNet $supply]
+            if {$net ne "NULL"} {
+                $inst setDoNotTouch 0
+                $iterm connect $net
+            }
+        }
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
+        incr held
+    }
+    return $held
 }
 
 # The flow leaves scan_en free, so shift paths are timed at the core period and

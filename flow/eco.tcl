@@ -76,6 +76,7 @@ proc diodes_out {} {
     set diodes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $antenna_cell} continue
+        if {[string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -84,7 +84,7 @@ endef
 $(eval $(call openroad_stage,floorplan,$(BUILD_DIR)/1_synth.v,floorplan.tcl,,2_floorplan.odb))
 $(eval $(call openroad_stage,scan,$(BUILD_DIR)/2_floorplan.odb,scan.tcl,,3_scan.odb))
 $(eval $(call openroad_stage,pdn,$(BUILD_DIR)/3_scan.odb,pdn.tcl,,4_pdn.odb))
-$(eval $(call openroad_stage,place,$(BUILD_DIR)/4_pdn.odb,place.tcl,$(FLOW_DIR)/scan.tcl,5_place.odb))
+$(eval $(call openroad_stage,place,$(BUILD_DIR)/4_pdn.odb,place.tcl,$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl,5_place.odb))
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/5_place.odb,cts.tcl,$(FLOW_DIR)/clock_groups.tcl,6_cts.odb))
 $(eval $(call openroad_stage,groute,$(BUILD_DIR)/6_cts.odb,groute.tcl,,7_groute.odb))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/7_groute.odb,route.tcl,,7_route.odb))

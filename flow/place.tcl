@@ -12,11 +12,48 @@ set_route_layers
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+global_connect
+puts "spares: [hold_spares] cells held dont_touch"
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
+
+# ------------------------------------------------------------------
+# Revision ties
+# ------------------------------------------------------------------
+
+# The placer leaves the unused tie of each revision bit wherever a cell with
+# no net lands. It is put beside the used one, so that a metal change to the
+# bit stays a short wire.
+set revision_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {g_revision\\?\[(\d+)\\?\]\.u_bit\.u_(high|low)$} [$inst getName] -> bit value]} {
+        dict set revision_ties $bit $value $inst
+    }
+}
+if {[dict size $revision_ties] != 8} { error "found [dict size $revision_ties] revision bits, expected 8" }
+dict for {bit pair} $revision_ties {
+    set used   [dict get $pair high]
+    set unused [dict get $pair low]
+    set net "NULL"
+    foreach iterm [$used getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        set used   [dict get $pair low]
+        set unused [dict get $pair high]
+    }
+    lassign [$used getLocation] x y
+    $unused setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+}
 
 # ------------------------------------------------------------------
 # Scan chains

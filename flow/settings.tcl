@@ -132,6 +132,29 @@ set place_density   0.60
 set channel_mouth_um 60.0
 set mouth_density   20.0
 
+# Spare islands (specification, section 7.6). The grid pitch keeps every logic
+# cell within about 150 um of an island.
+set spare_pitch_um         220.0
+set spare_channel_pitch_um 250.0
+set spare_channel_min_um   100.0
+set spare_tie_fanout       8
+set spare_island_rows {
+    {flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+     nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 inv sg13g2_inv_1
+     a21oi sg13g2_a21oi_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+     tielo sg13g2_tielo tielo sg13g2_tielo tielo sg13g2_tielo tielo sg13g2_tielo}
+    {flop sg13g2_sdfrbpq_1 mux2 sg13g2_mux2_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1
+     xor2 sg13g2_xor2_1 buf2 sg13g2_buf_2 buf8 sg13g2_buf_8 tiehi sg13g2_tiehi
+     diode sg13g2_antennanp diode sg13g2_antennanp}
+}
+# The APB block lies in the north band's western part, beside the pclk pin.
+# The flops of the islands in the two columns nearest the pin are pclk's
+# spares: with all eight islands of the part on pclk, its sinks' mean wire
+# grew from 518 to 613 um and its mean arrival by 0.044 ns on the clock tree
+# stage's estimates.
+set spare_pclk_region  north_west
+set spare_pclk_columns 2
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

@@ -32,7 +32,8 @@ module psr_apb_regs (
   input  logic        cand_error_inc
 );
 
-  localparam logic [31:0] ID_VALUE         = 32'h0150_5352;
+  localparam logic [7:0]  REVISION         = 8'h01;
+  localparam logic [23:0] ID_CODE          = 24'h50_5352;
   localparam logic [10:0] ADJ_RESET        = 11'h020;
   localparam logic [10:0] DIAG_RESET       = 11'h030;
   localparam logic [3:0]  MIN_RESET        = 4'd2;
@@ -366,11 +367,21 @@ module psr_apb_regs (
 
   logic [31:0] read_value;
   logic        read_load;
+  logic [7:0]  revision;
+
+  // The revision comes from tie cells, so that a metal change can move it
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    psr_const_bit #(
+      .VALUE (REVISION[index])
+    ) u_bit (
+      .value (revision[index])
+    );
+  end
 
   always_comb begin
     read_value = '0;
     if (hit_id) begin
-      read_value = ID_VALUE;
+      read_value = {revision, ID_CODE};
     end
     if (hit_adj) begin
       read_value[10:0] = reg_adj;
