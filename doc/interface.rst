@@ -336,7 +336,7 @@ cycle, with no wait state, whatever the state of the core or its clock.
 ========  ========================  ======  ============  ===========================================
 Offset    Name                      Access  Reset         Description
 ========  ========================  ======  ============  ===========================================
-0x000     ``ID``                    RO      0x0150_5352   block identification, revision 1
+0x000     ``ID``                    RO      0x0150_5352   bits 31:24 revision 1, bits 23:0 0x50_5352
 0x004     ``THRESH_ADJ``            RW      0x0000_0020   bits 10:0, threshold for neighbours in the
                                                           same line or column
 0x008     ``THRESH_DIAG``           RW      0x0000_0030   bits 10:0, threshold for diagonal neighbours

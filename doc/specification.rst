@@ -1018,6 +1018,11 @@ none to the RTL, and coverage was 98.8% of lines and branches. From here on
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit message.
 
+Release 1.3 changes the RTL once, for design review finding E1: the ID
+register's revision field comes from the tie cells of ``psr_const_bit``
+(section 7.6) instead of a constant that synthesis folded into the read
+multiplexer. The value read is the same, 0x0150_5352.
+
 8.5 Wire estimates
 ------------------
 
@@ -1093,6 +1098,46 @@ release 1.2, run of 403b1c1    -0.072      -0.036         -0.076       0.036
 The table gives the worst setup slack at slow in ns; release 1.1's row is
 its database estimated with the fitted values, which it was not built
 with.
+
+8.6 Metal-only changes
+----------------------
+
+A functional fix after the base layers are frozen is written as a short
+gate-level patch in terms of spare kinds and existing nets, and
+``eco/metal_eco.tcl`` makes it on a copy of the final database. Each line of
+the patch is one of the changes below.
+
+=======================================  ==============================================
+Line                                     Change
+=======================================  ==============================================
+``move NET NET``                         every load of the first net moves to the second
+``undrive NET``                          the net's driver lets go of it and stays placed
+``gate NAME KIND PIN=NET ...``           the nearest free spare of the kind makes the
+                                         connections
+=======================================  ==============================================
+
+A net is named by a pin (``pin:INSTANCE/PIN``), a port (``port:NAME``), its
+own name, or a new name. The stage takes for each gate the free spare of its
+kind nearest the pins already on the nets that it joins, in the order of the
+patch, disconnects its ties and makes the connections. A spare flop keeps its
+clock, scan enable and chain, so its Q net keeps its name and gains the new
+loads. The wires of every changed net are destroyed, and the incremental
+global route and the detailed router route them again on Metal1 to Metal5.
+Where an antenna rule breaks, the nearest free island diode joins the net
+and it is routed again, up to three rounds. The stage adds, removes, resizes
+and moves no cell, fill included. It writes its database, the spares used
+with their distance from their nets, and each changed net's routed length.
+The database is then extracted in a session of its own, and
+``eco/metal_eco_timing.tcl`` times each mode in a session of its own at
+both corners, with the worst path through each changed net.
+
+A trial change that is not released (``eco/trial``) exercises the stage:
+the revision field from 1 to 2, and result bit 54 set when
+the beat's ambient field is 255, registered with the beat. The trial has its
+own RTL, model, cases and bench and its own configuration
+(``signoff/barite_psr_trial.toml``), whose ``[frozen]`` table holds the base
+layers, the clock tree, the pins, their order and the outline of Rev B's
+final database.
 
 9 Verification
 ==============
