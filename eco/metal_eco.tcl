@@ -9,7 +9,8 @@
 #   gate   NAME KIND PIN=NET ...  a free spare of KIND makes the connections
 #
 # NET is pin:INSTANCE/PIN (the net on that pin), port:NAME (the port's net),
-# an existing net's name, or a new net's name, which is created as eco_NAME.
+# an existing net's name, or a new net's name, which is created as eco_NAME;
+# tie:low and tie:high name a tie net of the chosen spare's own island.
 # KIND is the middle part of a spare's name (nand2, flop, buf8 and so on).
 # Pins that a gate line leaves out keep their ties, so a spare flop keeps its
 # clock, scan enable and chain. No cell is added, removed, resized or moved.
@@ -22,6 +23,8 @@ set antenna_rounds 3
 
 read_views
 read_db $start_odb
+set ::fitted_rc 1
+set ::clock_tree_built 1
 read_constraints
 set_route_layers
 set block [ord::get_db_block]
@@ -140,6 +143,8 @@ global_route -start_incremental
 
 set touched [dict create]
 set used {}
+set used_islands {}
+set island_bonus_um 250.0
 foreach item $lines {
     set number [lindex $item 0]
     set verb   [lindex $item 1]
@@ -184,6 +189,10 @@ foreach item $lines {
             set anchor_nets {}
             foreach pair [lrange $args 2 end] {
                 if {![regexp {^([A-Z_0-9]+)=(.+)$} $pair -> pin text]} { error "metal_eco: line $number: bad connection $pair" }
+                if {$text in {tie:low tie:high}} {
+                    lappend connections $pin $text
+                    continue
+                }
                 set net [patch_net $text 1]
                 lappend connections $pin $net
                 if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { lappend anchor_nets $net }
@@ -191,20 +200,50 @@ foreach item $lines {
             set anchor [net_anchor $anchor_nets]
             if {![llength $anchor]} { error "metal_eco: line $number: gate $name joins no placed net" }
             lassign $anchor ax ay
+
+            # An island that the patch already uses wins over one up to
+            # island_bonus_um nearer, which keeps the patch's own nets short
             set best ""
+            set best_score 0
             set best_distance 0
             foreach inst $free {
                 if {[lindex [split [$inst getName] _] 2] ne $kind} continue
                 lassign [inst_centre $inst] x y
                 set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-                if {$best eq "" || $distance < $best_distance} {
+                set score $distance
+                if {[lindex [split [$inst getName] _] 1] in $used_islands} {
+                    set score [expr {$distance - [ord::microns_to_dbu $island_bonus_um]}]
+                }
+                if {$best eq "" || $score < $best_score} {
                     set best $inst
+                    set best_score $score
                     set best_distance $distance
                 }
             }
             if {$best eq ""} { error "metal_eco: line $number: no free spare of kind $kind" }
             set free [lsearch -all -inline -not -exact $free $best]
+            lappend used_islands [lindex [split [$best getName] _] 1]
             $best setDoNotTouch 0
+
+            # tie:low and tie:high name a tie of the spare's own island
+            set island [lindex [split [$best getName] _] 1]
+            set resolved {}
+            foreach {pin net} $connections {
+                if {$net in {tie:low tie:high}} {
+                    set kind [expr {$net eq "tie:low" ? "tielo" : "tiehi"}]
+                    set net "NULL"
+                    foreach candidate [$block getNets] {
+                        if {[string match "spare_${island}_${kind}_*_net" [$candidate getName]] &&
+                            [llength [$candidate getITerms]] <= $spare_tie_fanout} {
+                            set net $candidate
+                            break
+                        }
+                    }
+                    if {$net eq "NULL"} { error "metal_eco: line $number: island $island has no $kind net with room" }
+                }
+                lappend resolved $pin $net
+            }
+            set connections $resolved
             foreach {pin net} $connections {
                 set iterm [$best findITerm $pin]
                 if {$iterm eq "NULL"} { error "metal_eco: line $number: [$best getName] has no pin $pin" }
@@ -286,8 +325,19 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     file delete $report
     set count [check_antennas -report_file $report]
     if {!$count} break
-    set names [antenna_nets $report]
-    if {![llength $names]} { error "metal_eco: $count antenna violations, but none read from $report" }
+    set found [antenna_nets $report]
+    if {![llength $found]} { error "metal_eco: $count antenna violations, but none read from $report" }
+
+    # Only the nets that the patch changed are the stage's to repair
+    set names {}
+    foreach name $found {
+        if {[dict exists $touched $name]} {
+            lappend names $name
+        } else {
+            puts "metal_eco: antenna round $round: $name was not changed by the patch and is left as found"
+        }
+    }
+    if {![llength $names]} break
     global_route -congestion_iterations 50 -allow_congestion
     global_route -start_incremental
     set nets {}
@@ -344,15 +394,13 @@ set handle [open $report_dir/metal_eco.used.txt w]
 foreach item $used { puts $handle [lindex $item 1] }
 close $handle
 
-set handle [open $report_dir/metal_eco.nets.txt w]
-puts $handle "# changed net, routed length (um), pins"
-dict for {name net} $touched {
-    set length 0.0
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { set length [ord::dbu_to_microns [$wire getLength]] }
-    puts $handle [format "%-48s %10.1f %4d" $name $length [llength [$net getITerms]]]
-}
+set handle [open $report_dir/metal_eco.nets_changed.txt w]
+dict for {name net} $touched { puts $handle $name }
 close $handle
 
 write_checkpoint 8_final
 write_verilog $build_dir/8_final.v
+
+# Routed lengths, read through the Python binding
+exec openroad -python -exit [file join [file dirname [info script]] metal_eco_nets.py] \
+    $build_dir/8_final.odb $report_dir/metal_eco.nets_changed.txt $report_dir/metal_eco.nets.txt 2>@1

@@ -9,6 +9,7 @@ set sdcs $::env(METAL_ECO_SDC)
 
 read_views
 read_db $build_dir/8_final.odb
+set ::clock_tree_built 1
 foreach sdc $sdcs { read_sdc $sdc }
 foreach corner $corners {
     read_spef -corner $corner $build_dir/8_final.$corner.spef
