@@ -69,6 +69,15 @@ pair that failed on a full disk (section 6 of its record).
 ``signoff.csv`` holds the figures of the last whole
 sign-off run, written by ``signoff run --record`` (``make signoff
 SIGNOFF_FLAGS=--record``).
+The ``trial`` rows of 2026-12-28 before f1aa6b4 are the early build with the
+spare islands (``build/dev13``), from placement to the route stage, whose
+groute and route rows are on global-route estimates. The rows of f1aa6b4 are
+release 1.3's first run, ``make signoff`` in a clean clone, which stopped in
+its global-route stage (GRT-0232); its groute row is the first global route,
+before the stop. The ``trial`` groute row after it is a build with the
+channel islands held back from the mouths, which stopped the same way, and
+the ``metal ECO`` row is ``eco/metal_eco.tcl`` with the trial patch on the
+early build's routed database, timed on its extraction.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -172,4 +181,13 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-28  403b1c1   Rev B s-o   +0.210    0.000     +0.036   --        0      2,414,257    2026-12-28-release-1.2-second-run.rst
 2026-12-28  cd5cab5   release     +0.212    0.000     +0.056   --        0      2,414,201    2026-12-28-release-1.2-second-run.rst
 2026-12-28  cd5cab5   Rev B rel   +0.210    0.000     +0.036   --        0      2,414,257    2026-12-28-release-1.2-second-run.rst
+2026-12-28  trial     place       +0.209    0.000     --       --        --     2,328,712    2026-12-28-spares-early.rst
+2026-12-28  trial     CTS         -0.014    -0.014    +0.030   --        --     2,425,721    2026-12-28-spares-early.rst
+2026-12-28  trial     groute      -0.047    -0.083    -0.031   0         --     2,439,815    2026-12-28-spares-early.rst
+2026-12-28  trial     route       -0.134    -0.554    -0.347   --        --     2,442,025    2026-12-28-spares-early.rst
+2026-12-28  f1aa6b4   place       +0.009    0.000     --       --        --     2,327,544    2026-12-28-release-1.3-first-run.rst
+2026-12-28  f1aa6b4   CTS         -0.051    -0.051    +0.030   --        --     2,428,103    2026-12-28-release-1.3-first-run.rst
+2026-12-28  f1aa6b4   groute      -2.195    -199.680  --       22        --     2,434,274    2026-12-28-release-1.3-first-run.rst
+2026-12-28  trial     groute      -1.931    -145.276  --       29        --     2,430,852    2026-12-28-release-1.3-first-run.rst
+2026-12-28  trial     metal ECO   -0.342    -0.396    -0.043   --        --     2,442,025    2026-12-28-release-1.3-first-run.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -32,8 +32,16 @@ flow. Releases 1.1 (5a39145) and 1.0 (2872303) stay buildable from their
 commits; release 1.1's table is kept in its run record
 (`runs/2026-12-27-release-1.1.rst`, section 9).
 
-Both revisions are **signed off** by the release run, and every own check
-in it passed:
+Main holds the work towards release 1.3, which is **not signed off**: spare
+cells in the base layers, the ID register's revision field from kept tie
+cells, and a metal-only ECO stage with a trial change that is not released
+(specification, sections 7.6 and 8.6). Its first release run, of commit
+f1aa6b4, stopped in global routing on congestion at a channel mouth
+(`runs/2026-12-28-release-1.3-first-run.rst`), so the table below is
+release 1.2's, and 1.2 is the release to use.
+
+Both revisions of release 1.2 are **signed off** by its release run, and
+every own check in it passed:
 
 ```
 SIGNOFF PASS barite_psr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -155,6 +163,30 @@ Release 1.2 (commit 403b1c1) is the signed-off release. It signs off Rev A
 and Rev B with every target above met. Releases 1.1 (5a39145) and 1.0
 (2872303) stay buildable from their commits.
 
+Main's own state, towards release 1.3 (figures from the runs named):
+
+- **Spare islands** are in the flow: 88 islands of 25 cells (2,200 cells,
+  30,496 um2, 2.5% of the standard cells) placed before global placement,
+  and the revision field from a tie-high and a tie-low for each bit
+  (`flow/spares.tcl`, `rtl/psr_const_bit.sv`). On an early build's
+  clock-tree database the command's `structure`, `equiv` and `rtl` checks
+  passed with them, the scan shift passed all 7,924 flops, and
+  `scripts/check_spares.py` passed with a largest distance from a logic
+  cell to an island of 197 um Manhattan and 140 um straight
+  (`runs/2026-12-28-spares-early.rst`). `lvs` has not run with the spares.
+- **The first release run of 1.3 stopped in global routing** (GRT-0232):
+  22 overflows at the mouth of slot 0's western channel, where release 1.2
+  had none. The early build routed; a build with the channel islands held
+  back from the mouths did not. The cause is not settled.
+- **`clk`'s mean arrival** on that run's clock-tree estimates is 0.060 ns
+  below release 1.2's, which would miss the 0.05 ns allowed if the final
+  offset repeats release 1.2's. No control of it is in the flow yet.
+- **The metal-only ECO stage** (`eco/metal_eco.tcl`) made the trial patch
+  on the early build's routed database: 11 spares, 19 nets, clean routing.
+  It has not run on a release database, and the trial's configuration
+  (`signoff/barite_psr_trial.toml`) has not been run. The trial is not a
+  release.
+
 What is left open or weak in release 1.2 (figures from its release run
 unless a trial is named):
 
@@ -205,8 +237,9 @@ insertion delay (`scripts/check_clock_tree.tcl`), utilisation
 (`scripts/check_utilisation.tcl`), the absence of TopMetal2 in the GDS
 (`scripts/check_gds_layers.py`), the feed points of the configuration
 (`scripts/power_sources.py`), the SBY proofs (`make formal`), the hand-off
-views (`scripts/check_views.py`) and Rev B's change budget, moved cells,
-macros and supply shapes (`scripts/check_revb.py`). `make check-sim-mutants`
+views (`scripts/check_views.py`), the spare islands against their plan
+(`scripts/check_spares.py`, from commit f1aa6b4) and Rev B's change budget,
+moved cells, macros and supply shapes (`scripts/check_revb.py`). `make check-sim-mutants`
 and `make check-revb-damage` show those checks failing on broken inputs. CI
 runs the function checks of `signoff`, the flow through placement,
 `signoff run --early` and the floorplan check
@@ -252,7 +285,9 @@ them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `scripts/compare_parasitics.tcl` | by hand on a routed database: the flow's global-route estimate against its extraction, on the worst setup paths and net by net |
 | `scripts/fit_layer_rc.py`, `scripts/clock_wire_ratio.tcl` | by hand: the per-layer wire values fitted to a routed DEF and its extraction (writes `flow/layer_rc.tcl`), and the clock nets' extracted against estimated wire capacitance |
 | `scripts/compare_liberty.py OLD.lib NEW.lib` | by hand: the arcs of two Liberty views of the block, by kind and clock, with the largest change and its pin |
-| `make check-layout`, `check-scan-shift`, `check-x-reset`, `check-revb` | the project's own checks alone |
+| `make check-layout`, `check-scan-shift`, `check-x-reset`, `check-revb`, `check-spares` | the project's own checks alone; `check-spares-damage` shows the spare check failing on a DEF with one spare moved |
+| `make trial-eco`, `trial-signoff`, `trial-check` | the metal-only ECO of `eco/trial/patch.txt` on a copy of Rev B's final database, the command's run on it, and the trial's own bench and model checks (not a release, outside `make signoff`) |
+| `scripts/buffer_chains.py FINAL.v FINAL.def PATTERN...` | by hand: the repair-buffer tree behind named registers (buffers, depth, loads, longest path) |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the
 committed files.
@@ -268,7 +303,7 @@ committed files.
 | `formal/` | SBY proofs of the ranking order, of the register crossings and that the four surviving mutants change no output |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk` and the views (`views.mk`) |
-| `eco/` | Rev B: the ECO script, its constraints and `revb.mk` |
+| `eco/` | Rev B: the ECO script, its constraints and `revb.mk`; the metal-only ECO stage (`metal_eco.tcl`, `metal_eco.mk`) and its trial change (`trial/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations and locked limits, `pending` |
 | `doc/` | specification, interface specification, design review, integration datasheet |
