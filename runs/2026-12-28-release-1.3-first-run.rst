@@ -63,10 +63,25 @@ um back from the mouths overflowed by 29 at the same mouth and stopped the
 same way, so the islands' distance from the mouth is not the cause, and that
 change was not kept. The slot-0 mouths carry the most traffic into the
 spine, and the spares' 0.7 points of utilisation leave them less margin
-than release 1.2 had. Two global-route experiments from this commit were
-started to separate the causes: without the channel islands, and with the
-mouth blockages 90 um wide at 10% density instead of 60 um at 20%
-(section 5).
+than release 1.2 had. Two experiments from this commit, each in a worktree
+of its own with eight threads, ran to the first global route:
+
+==============================================  ========  ===============
+Experiment (change to f1aa6b4's settings)       Overflow  Setup WNS, ns
+==============================================  ========  ===============
+no channel islands (64 islands, 1,600 cells)    0         -1.850
+mouth blockages 90 um at 10%, not 60 um at 20%  --        --
+==============================================  ========  ===============
+
+Without the channel islands, global routing left no overflow, with Metal3
+at 45.6% against 47.5% in the release run and 45.9% in release 1.2. So the
+24 channel islands, which take room from the read-side logic of the
+channels, are the likely cause, though the early build routed with them.
+The wider mouth blockage stopped placement (DPL-0033, 45 spare cells not
+placed in rows), because it then covered part of the innermost channel
+islands; it was not judged. The next attempt keeps the channels' islands
+small or off the channels' middle rows, with the reach that this leaves
+given.
 
 3 Clock arrival
 ===============
@@ -134,5 +149,5 @@ Rev B database of release 1.3 has not been run.
   the spares yet.
 * The trial's own configuration (``signoff/barite_psr_trial.toml``) has not
   been run.
-* The global-route experiments of section 2 were started from f1aa6b4 in
-  worktrees of their own; their results go into the run table.
+* The experiment without channel islands was stopped after its first
+  global route, so its repair and routing were not run.

@@ -176,8 +176,9 @@ Main's own state, towards release 1.3 (figures from the runs named):
   (`runs/2026-12-28-spares-early.rst`). `lvs` has not run with the spares.
 - **The first release run of 1.3 stopped in global routing** (GRT-0232):
   22 overflows at the mouth of slot 0's western channel, where release 1.2
-  had none. The early build routed; a build with the channel islands held
-  back from the mouths did not. The cause is not settled.
+  had none. The same placement flow without the 24 channel islands routed
+  globally with no overflow, so they are the likely cause, though the early
+  build routed with them. The next attempt changes the channel islands.
 - **`clk`'s mean arrival** on that run's clock-tree estimates is 0.060 ns
   below release 1.2's, which would miss the 0.05 ns allowed if the final
   offset repeats release 1.2's. No control of it is in the flow yet.
