@@ -844,8 +844,13 @@ netlist of release 1.2, inverters, NAND2 and NOR2 gates make up 29.6% of the
 3.2% and MUX2 gates 0.4%. A typical fix to this RTL changes a compare or a
 count (XOR2 gates and a few NAND2, NOR2 and AOI/OAI gates), qualifies an
 enable (a NAND2 and an inverter) or adds a register bit, which takes a scan
-flop and, behind an enable, a MUX2 that holds its value. Each island holds
-the cells below, 346.6 um2 in two rows of 44.2 and 47.5 um.
+flop and, behind an enable, a MUX2 that holds its value. Each island of the
+spine and the north band holds the cells below, 346.6 um2 in two rows of
+44.2 and 47.5 um. The islands in the channels are one row of 15 gates
+(three NAND2, two NOR2, two inverters, one each of A21OI, O21AI, MUX2 and
+XOR2, two tie-low cells, a tie-high and a diode), because full islands there
+left the channel mouths of slot 0 congested
+(``runs/2026-12-28-release-1.3-first-run.rst``, section 2).
 
 ==================  =====  =========  =======================================
 Cell                Count  Area um2   Use
@@ -890,16 +895,18 @@ candidate macro
 total                                                                     88
 =========================================  =============  ==============  =======
 
-The 88 islands hold 2,200 cells and 30,496 um2. That is 2.6% of release
-1.2's 1,195,056 um2 of standard cells, inside the 1.5% to 3% of the final
-standard-cell area that the spares are sized to, and it lifts the
-utilisation of the core from 53.5% to 54.2%. The outline does not change,
+The 88 islands hold 1,960 cells and 25,184 um2 (64 full islands and 24
+channel islands). That is 2.1% of release 1.2's 1,195,056 um2 of standard
+cells, inside the 1.5% to 3% of the final standard-cell area that the spares
+are sized to, and it lifts the utilisation of the core by about 0.6 points. The outline does not change,
 because it is set from the synthesised area (section 7.1).
 
 Every input of a spare gate is tied. A tie cell drives at most eight inputs,
-the kit's fanout limit, so each island has four tie-low cells and one
+the kit's fanout limit, so each full island has four tie-low cells and one
 tie-high. The 35 tied inputs fill the tie-low cells in turn and the last
-three go to the tie-high, whose value does not matter to an unused gate. The
+three go to the tie-high, whose value does not matter to an unused gate. A
+channel island's 23 inputs fill its two tie-low cells and then its
+tie-high. The
 diodes also hang on the tie-high net, which then has seven loads, because the
 flow's timer counts a diode as a load. Outputs of spare gates are left open.
 
@@ -908,7 +915,7 @@ pin is on the clock port's net before the tree is built, so the tree builder
 puts them on a leaf buffer of free registers and never behind a clock gate.
 The APB block lies in the western part of the north band beside the
 ``pclk`` pin, so the 8 flops of the four islands there nearest the pin are on
-``pclk`` and the other 168 on ``clk``. With all eight islands of that part on
+``pclk`` and the other 120 on ``clk``. With all eight islands of that part on
 ``pclk``, the mean wire to its sinks grew from 518 to 613 um and its mean
 arrival by 0.044 ns on the clock-tree stage's estimates. Their
 D is tied low, their reset is held inactive by the tie-high and their scan

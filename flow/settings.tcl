@@ -154,6 +154,15 @@ set spare_island_rows {
 # stage's estimates.
 set spare_pclk_region  north_west
 set spare_pclk_columns 2
+# The channels' islands are one row of gates without flops or buffers. With
+# full islands there, the first release run of 1.3 overflowed by 22 at slot
+# 0's western channel mouth; with these, a trial of the same flow's first
+# global route had none.
+set spare_channel_rows {
+    {nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+     inv sg13g2_inv_1 inv sg13g2_inv_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1
+     xor2 sg13g2_xor2_1 tielo sg13g2_tielo tielo sg13g2_tielo tiehi sg13g2_tiehi diode sg13g2_antennanp}
+}
 
 # ------------------------------------------------------------------
 # Clock tree

@@ -119,22 +119,23 @@ foreach centre $centres {
     if {$region eq $spare_pclk_region && $column < $spare_pclk_columns} { set clock pclk }
 
     # Island rows, centred on the grid point and snapped to rows and sites
+    set island_rows [expr {[string match channel_* $region] ? $spare_channel_rows : $spare_island_rows}]
     set widest 0
-    foreach row_cells $spare_island_rows {
+    foreach row_cells $island_rows {
         set width 0
         foreach {kind master} $row_cells {
             set width [expr {$width + [[$db findMaster $master] getWidth]}]
         }
         set widest [expr {max($widest, $width)}]
     }
-    set origin_y [expr {[$core yMin] + $row_dbu * round(($cy * $dbu - [$core yMin]) / $row_dbu - [llength $spare_island_rows] / 2.0)}]
+    set origin_y [expr {[$core yMin] + $row_dbu * round(($cy * $dbu - [$core yMin]) / $row_dbu - [llength $island_rows] / 2.0)}]
     set origin_x [expr {$site_dbu * round(($cx * $dbu - $widest / 2.0) / $site_dbu)}]
 
     # Cells
     set count [dict create]
     set cells {}
     set row_index 0
-    foreach row_cells $spare_island_rows {
+    foreach row_cells $island_rows {
         set y [expr {$origin_y + $row_index * $row_dbu}]
         set x $origin_x
         foreach {kind master_name} $row_cells {
@@ -202,7 +203,9 @@ foreach centre $centres {
     # whose value does not matter to an unused gate.
     set loads [dict create]
     foreach net $tie_nets { dict set loads [$net getName] 0 }
-    dict set loads [$high_net getName] 2
+    set flops 0
+    foreach item $cells { if {[lindex $item 0] eq "flop"} { incr flops } }
+    dict set loads [$high_net getName] $flops
     set tie_order [concat $low_nets [list $high_net]]
     # The timer counts a diode as a load, so the diodes take the last free places
     foreach iterm [concat $low_pins $diode_pins] {

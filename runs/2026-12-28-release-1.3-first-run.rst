@@ -71,6 +71,7 @@ Experiment (change to f1aa6b4's settings)       Overflow  Setup WNS, ns
 ==============================================  ========  ===============
 no channel islands (64 islands, 1,600 cells)    0         -1.850
 mouth blockages 90 um at 10%, not 60 um at 20%  --        --
+channel islands of one row of 15 gates          0         -2.077
 ==============================================  ========  ===============
 
 Without the channel islands, global routing left no overflow, with Metal3
@@ -79,9 +80,16 @@ at 45.6% against 47.5% in the release run and 45.9% in release 1.2. So the
 channels, are the likely cause, though the early build routed with them.
 The wider mouth blockage stopped placement (DPL-0033, 45 spare cells not
 placed in rows), because it then covered part of the innermost channel
-islands; it was not judged. The next attempt keeps the channels' islands
-small or off the channels' middle rows, with the reach that this leaves
-given.
+islands; it was not judged. With the channel islands cut to one row of 15 gates
+(no flops or buffers: three NAND2, two NOR2, two inverters, one each of
+A21OI, O21AI, MUX2 and XOR2, and their ties and a diode), the first global
+route had no overflow either, Metal3 at 45.6%. That build's clock-tree
+database passed ``scripts/check_spares.py`` (1,960 spares, 25,184 um2,
+2.09% of the standard-cell area, reach 197.3 um Manhattan and 139.7 um
+straight, as before since the islands stand where they did) and
+``scripts/check_floorplan.tcl``. Its clock-tree estimates gave ``clk``
+2.253 ns and ``pclk`` 0.855 ns. This is now the flow's mix, for the next
+release run; no build has gone past the first global route with it.
 
 3 Clock arrival
 ===============
@@ -149,5 +157,5 @@ Rev B database of release 1.3 has not been run.
   the spares yet.
 * The trial's own configuration (``signoff/barite_psr_trial.toml``) has not
   been run.
-* The experiment without channel islands was stopped after its first
-  global route, so its repair and routing were not run.
+* The experiments were stopped after their first global route, so their
+  repair and routing were not run.

@@ -165,8 +165,10 @@ and Rev B with every target above met. Releases 1.1 (5a39145) and 1.0
 
 Main's own state, towards release 1.3 (figures from the runs named):
 
-- **Spare islands** are in the flow: 88 islands of 25 cells (2,200 cells,
-  30,496 um2, 2.5% of the standard cells) placed before global placement,
+- **Spare islands** are in the flow: 88 islands placed before global
+  placement, 64 of 25 cells and, since the run below, 24 one-row islands of
+  15 gates in the channels (1,960 cells, 25,184 um2, 2.1% of the standard
+  cells; f1aa6b4 had 2,200 cells),
   and the revision field from a tie-high and a tie-low for each bit
   (`flow/spares.tcl`, `rtl/psr_const_bit.sv`). On an early build's
   clock-tree database the command's `structure`, `equiv` and `rtl` checks
@@ -178,7 +180,9 @@ Main's own state, towards release 1.3 (figures from the runs named):
   22 overflows at the mouth of slot 0's western channel, where release 1.2
   had none. The same placement flow without the 24 channel islands routed
   globally with no overflow, so they are the likely cause, though the early
-  build routed with them. The next attempt changes the channel islands.
+  build routed with them. With one-row gate islands in the channels (now
+  in the flow), a trial's first global route had no overflow either; no
+  run has gone past that point with them.
 - **`clk`'s mean arrival** on that run's clock-tree estimates is 0.060 ns
   below release 1.2's, which would miss the 0.05 ns allowed if the final
   offset repeats release 1.2's. No control of it is in the flow yet.
