@@ -89,7 +89,10 @@ database passed ``scripts/check_spares.py`` (1,960 spares, 25,184 um2,
 straight, as before since the islands stand where they did) and
 ``scripts/check_floorplan.tcl``. Its clock-tree estimates gave ``clk``
 2.253 ns and ``pclk`` 0.855 ns. This is now the flow's mix, for the next
-release run; no build has gone past the first global route with it.
+release run. ``make signoff`` in a clean clone of 8d2959c, started at 19:51,
+gave the same figures to its first global route (no overflow, -2.077 ns,
+``clk`` 2.253 ns and ``pclk`` 0.855 ns on the clock-tree estimates); it could
+not finish before the session's end, so it is a trial, not a release run.
 
 3 Clock arrival
 ===============
