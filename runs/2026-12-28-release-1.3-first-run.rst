@@ -93,6 +93,12 @@ release run. ``make signoff`` in a clean clone of 8d2959c, started at 19:51,
 gave the same figures to its first global route (no overflow, -2.077 ns,
 ``clk`` 2.253 ns and ``pclk`` 0.855 ns on the clock-tree estimates); it could
 not finish before the session's end, so it is a trial, not a release run.
+Its global-route stage then finished with no overflow and -0.026 ns of setup
+at slow on global-route estimates (release 1.2's stage: -0.033 ns), and its
+route stage was running when this record was written. The lines are in
+``2026-12-28-release-1.3-first-run.excerpts.txt``. The islands of that
+run's clock-tree database are marked in ``doc/images/barite_psr_spares.png``
+(``scripts/spare_picture.py``).
 
 3 Clock arrival
 ===============

@@ -79,7 +79,9 @@ channel islands held back from the mouths, which stopped the same way, and
 the ``metal ECO`` row is ``eco/metal_eco.tcl`` with the trial patch on the
 early build's routed database, timed on its extraction. The last ``trial``
 groute rows are the first global route of f1aa6b4 without the channel
-islands, and with channel islands of one row of gates.
+islands, and with channel islands of one row of gates. The row of 8d2959c is
+the global-route stage of an unfinished ``make signoff`` of that commit, on
+global-route estimates.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -194,4 +196,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-28  trial     metal ECO   -0.342    -0.396    -0.043   --        --     2,442,025    2026-12-28-release-1.3-first-run.rst
 2026-12-28  trial     groute      -1.850    -111.431  --       0         --     --           2026-12-28-release-1.3-first-run.rst
 2026-12-28  trial     groute      -2.077    -157.096  --       0         --     --           2026-12-28-release-1.3-first-run.rst
+2026-12-28  8d2959c   groute      -0.026    -0.061    -0.008   0         --     2,434,918    2026-12-28-release-1.3-first-run.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

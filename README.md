@@ -166,9 +166,10 @@ and Rev B with every target above met. Releases 1.1 (5a39145) and 1.0
 Main's own state, towards release 1.3 (figures from the runs named):
 
 - **Spare islands** are in the flow: 88 islands placed before global
-  placement, 64 of 25 cells and, since the run below, 24 one-row islands of
-  15 gates in the channels (1,960 cells, 25,184 um2, 2.1% of the standard
-  cells; f1aa6b4 had 2,200 cells),
+  placement, 64 of 25 cells and, since commit 8d2959c, 24 one-row islands
+  of 15 gates in the channels (1,960 cells, 25,184 um2, 2.1% of the
+  standard cells, by `scripts/check_spares.py` on a trial build of
+  8d2959c's scripts; f1aa6b4 had 2,200 cells),
   and the revision field from a tie-high and a tie-low for each bit
   (`flow/spares.tcl`, `rtl/psr_const_bit.sv`). On an early build's
   clock-tree database the command's `structure`, `equiv` and `rtl` checks
@@ -181,16 +182,29 @@ Main's own state, towards release 1.3 (figures from the runs named):
   had none. The same placement flow without the 24 channel islands routed
   globally with no overflow, so they are the likely cause, though the early
   build routed with them. With one-row gate islands in the channels (now
-  in the flow), a trial's first global route had no overflow either; no
-  run has gone past that point with them.
-- **`clk`'s mean arrival** on that run's clock-tree estimates is 0.060 ns
-  below release 1.2's, which would miss the 0.05 ns allowed if the final
-  offset repeats release 1.2's. No control of it is in the flow yet.
+  in the flow), an unfinished `make signoff` of 8d2959c passed its
+  global-route stage with no overflow and -0.026 ns of setup on estimates
+  (release 1.2's stage: -0.033 ns); its routing and sign-off have not run.
+  Open.
+- **No item of release 1.3 is signed off**: `lvs`, `power`, the clock
+  figures on the extraction and every other check of the command still
+  have to run with the spares, so `signoff/pending` has no row for them.
+- **`clk`'s mean arrival** on the clock-tree estimates is 2.246 ns
+  (f1aa6b4) and 2.253 ns (8d2959c), 0.053 to 0.060 ns below release 1.2's
+  2.306 ns, which would miss the 0.05 ns allowed if the final offset
+  repeats release 1.2's. No control of it is in the flow yet. Open.
 - **The metal-only ECO stage** (`eco/metal_eco.tcl`) made the trial patch
   on the early build's routed database: 11 spares, 19 nets, clean routing.
   It has not run on a release database, and the trial's configuration
   (`signoff/barite_psr_trial.toml`) has not been run. The trial is not a
-  release.
+  release. Open.
+
+![Spare islands of 8d2959c's clock-tree database](doc/images/barite_psr_spares.png)
+
+The picture marks the 88 islands in red on the clock-tree database of the
+unfinished `make signoff` of 8d2959c (`scripts/spare_picture.py`): six
+columns of full islands in the spine, two rows over each macro column in
+the north band, and four one-row islands along each channel.
 
 What is left open or weak in release 1.2 (figures from its release run
 unless a trial is named):
