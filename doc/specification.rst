@@ -592,6 +592,33 @@ pin that two lines share, so hold between registers on different lines
 pays the 5% derate on the delay of both lines' head buffers (about
 13 ps); the repair counts it.
 
+From release 1.3 the same step also holds the registers' mean arrival of
+``clk``, since a chip balanced to release 1.2's Liberty views takes a
+later release unchanged only while it stays within 0.05 ns of 1.2's
+2.207 ns. The trunk's balance alone follows the latest region's midpoint,
+and that moved: on the clock-tree estimates of release 1.2 and of a build
+with the spares (section 7.6) the latest midpoint (``E3``) read 2.316 and
+2.271 ns, and the registers' mean 2.306 and 2.253 ns. After the balance,
+if the mean on the pass's parasitics lies more than 0.015 ns below
+2.185 ns, the clock root (``clkroot``, ``sg13g2_buf_16``, which drives the
+five head buffers over about 30 um) is tried as ``sg13g2_buf_8``, ``_4``
+and ``_2``, and the master whose mean lies nearest 2.185 ns without
+passing 2.200 ns is kept. This moves every sink alike, so the spread and
+the skew between registers stay; on release 1.2's routed database the
+three masters added 0.036, 0.150 and 0.257 ns. While the mean still lies
+more than 0.015 ns low, one more ``sg13g2_buf_2`` goes in front of the
+region with the earliest midpoint whose share of the sinks keeps the mean
+under 2.200 ns and whose latest sink, one buffer later, keeps the spread
+of all sinks within 0.32 ns (the 0.40 ns limit less 0.08 ns for the
+repairs and the second pass). Such a buffer moved the mean by 0.0014 to
+0.0057 ns on 1.2's database. The target is the centre of what both limits leave (2.157 to
+2.216 ns: 0.05 ns around 2.207, and 0.15 ns over release 1.1's 2.066),
+less the 0.006 ns by which this reading fell short of the extraction on
+release 1.2's database: there it read 2.1387 ns before the balance,
+2.2005 ns after it, 2.2067 ns on the first pass's extraction and
+2.2069 ns on the final database. ``pclk``'s tree has no step in the ECO;
+its mean was 0.725 ns on both the routed and the final extraction of 1.2.
+
 On the final database of that run (flow's extraction, slow corner) the
 sinks of ``clk`` arrive from 2.179 to 2.452 ns, 0.273 ns apart, with a
 mean insertion of 2.300 ns over the free registers and 2.317 ns over all

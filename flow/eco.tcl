@@ -518,6 +518,144 @@ proc trunk_rebalance {} {
         }
     }
     puts [format "eco: %d trunk delay buffers towards a midpoint of %.3f ns" $added $target]
+    clock_mean_hold
+}
+
+# ------------------------------------------------------------------
+# The mean arrival of clk, held to release 1.2's
+# ------------------------------------------------------------------
+
+# The mean arrival of clk's registers at slow (the signoff command's
+# mean_clock_arrival, which the port budgets count from) sets the clock arcs
+# of the Liberty views, so a chip balanced to release 1.2's views takes a
+# later release unchanged only if it stays within 0.05 ns of 1.2's 2.207 ns.
+# The trunk's balance alone follows the latest region's midpoint, which moved
+# by 0.045 ns between 1.2 and a build with the spares (E3 on the clock-tree
+# estimates: 2.316 and 2.271 ns), and left that build's mean 0.053 ns early.
+# So after the balance, while the mean on this pass's parasitics lies more
+# than clk_mean_window below clk_mean_target, one more trunk delay buffer
+# goes in front of the region with the earliest midpoint whose share of the
+# sinks keeps the mean under clk_mean_target + clk_mean_window and whose
+# latest sink, one buffer later, keeps the spread of all sinks within
+# clk_mean_spread_max. A buffer moves the mean by its delay times the
+# region's share, 0.003 to 0.032 ns here. The spread allowed is the 0.40 ns
+# limit less 0.08 ns for what the repairs and the second pass add (release
+# 1.2's final spread was 0.273 ns).
+#
+# The window that both limits leave is 2.157 to 2.216 ns: 0.05 ns around
+# 2.207, and the specification's 2.066 ns with its 0.15 ns allowance. Its
+# centre is 2.187 ns. On release 1.2's routed database this measure read
+# 2.1387 ns before the balance, 2.2005 ns after it on this pass's parasitics
+# (new nets estimated), 2.2067 ns on the pass's extraction and 2.2069 ns on
+# the final database (runs/2026-12-28-clk-mean-hold.rst): the estimate reads
+# 0.006 ns low. The target, 2.185 +/- 0.015 ns here, therefore ends near
+# 2.176 to 2.206 ns extracted.
+set clk_mean_target 2.185
+set clk_mean_window 0.015
+set clk_mean_spread_max 0.32
+set clk_mean_buffers_max 12
+
+# A weaker clock root moves every sink of clk by the same amount, so the
+# spread stays and the paths between registers keep their skew; the ports'
+# budgets count from the mean and move with it. The root (sg13g2_buf_16 from
+# the clock-tree stage) drives the five head buffers over about 30 um. The
+# step first tries each master below and keeps the one whose mean lies
+# nearest clk_mean_target without passing clk_mean_target +
+# clk_mean_window; the trunk delay buffers above then take what is left.
+set clk_mean_root_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+proc clock_root_resize {} {
+    global clk_mean_target clk_mean_window clk_mean_root_cells
+    set root [[ord::get_db_block] findInst clkroot]
+    if {$root eq "NULL"} { error "no clock root buffer clkroot" }
+    set first [[$root getMaster] getName]
+    set best ""
+    foreach cell $clk_mean_root_cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL" || ![$root swapMaster $master]} { error "clkroot cannot take $cell" }
+        sta::worst_slack_cmd max
+        set mean [mean_clock_arrival clk slow]
+        puts [format "eco: clk mean: clock root as %s, mean arrival %.4f ns" $cell $mean]
+        if {$mean > $clk_mean_target + $clk_mean_window} continue
+        set error [expr {abs($mean - $clk_mean_target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $cell] }
+    }
+    set cell [expr {$best eq "" ? $first : [lindex $best 1]}]
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    sta::worst_slack_cmd max
+    puts "eco: clk mean: clock root kept as $cell (was $first)"
+}
+
+proc clock_region_sinks {insts sink_map} {
+    set values {}
+    foreach inst $insts {
+        foreach pin [clock_sinks_below [[$inst findITerm X] getNet] $sink_map] {
+            set arrival [clock_rise_arrival $pin clk]
+            if {$arrival ne ""} { lappend values $arrival }
+        }
+    }
+    return $values
+}
+
+proc clock_mean_hold {} {
+    global trunk_delay_cell trunk_delay_step clk_mean_target clk_mean_window clk_mean_buffers_max \
+        clk_mean_spread_max
+    set master [[ord::get_db] findMaster $trunk_delay_cell]
+    sta::worst_slack_cmd max
+    if {[mean_clock_arrival clk slow] < $clk_mean_target - $clk_mean_window} { clock_root_resize }
+    set added 0
+    while 1 {
+        sta::worst_slack_cmd max
+        set mean [mean_clock_arrival clk slow]
+        puts [format "eco: clk mean arrival %.4f ns at slow, target %.3f +/- %.3f ns" $mean $clk_mean_target $clk_mean_window]
+        if {$mean >= $clk_mean_target - $clk_mean_window} break
+        if {$added >= $clk_mean_buffers_max} {
+            puts "eco: clk mean arrival still early after $added buffers"
+            break
+        }
+        set roots [clock_region_roots]
+        set sink_map [clock_sink_pin_map]
+        set regions {}
+        set all 0
+        set latest ""
+        set earliest ""
+        dict for {region insts} $roots {
+            set values [clock_region_sinks $insts $sink_map]
+            if {![llength $values]} { error "region $region: no sinks of clk" }
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            lappend regions [list $region [expr {($low + $high) / 2.0}] $high [llength $values] $insts]
+            incr all [llength $values]
+            if {$latest eq "" || $high > $latest} { set latest $high }
+            if {$earliest eq "" || $low < $earliest} { set earliest $low }
+        }
+        puts [format "eco: clk mean: regions' sinks from %.3f to %.3f ns" $earliest $latest]
+        set chosen ""
+        foreach item [lsort -real -index 1 $regions] {
+            lassign $item region mid high count insts
+            set top [expr {max($latest, $high + $trunk_delay_step)}]
+            if {$top - $earliest > $clk_mean_spread_max} continue
+            set shift [expr {$trunk_delay_step * $count / double($all)}]
+            if {$mean + $shift > $clk_mean_target + $clk_mean_window} continue
+            set chosen $item
+            break
+        }
+        if {$chosen eq ""} {
+            puts "eco: no region takes another trunk delay buffer within the window"
+            break
+        }
+        lassign $chosen region mid high count insts
+        set groups [dict create]
+        foreach inst $insts { dict lappend groups [[[$inst findITerm A] getNet] getName] $inst }
+        dict for {net group} $groups {
+            clock_chain_in_front $group 1 $master clkdly_mean
+        }
+        incr added
+        puts [format "eco: clk mean: a trunk delay buffer in front of %s (midpoint %.3f ns, latest %.3f ns, %d sinks)" \
+            $region $mid $high $count]
+    }
+    puts "eco: clk mean: $added trunk delay buffers"
+    puts [format "eco: pclk mean arrival %.4f ns at slow" [mean_clock_arrival pclk slow]]
 }
 
 # ------------------------------------------------------------------
@@ -551,6 +689,11 @@ proc eco_pass {pass spef} {
     est::set_parasitics_src placement
 
     if {$pass == 1} { trunk_rebalance }
+    if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "rebalance"} {
+        puts [format "eco: stopped after the trunk's balance, clk %.4f ns, pclk %.4f ns" \
+            [mean_clock_arrival clk slow] [mean_clock_arrival pclk slow]]
+        exit
+    }
     clock_pin_slew_repair
     macro_pin_buffers $pass
 
@@ -669,6 +812,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     }
     set spef $build_dir/$stage.spef
     report_stage ${stage}_extracted
+    puts [format "eco: pass %d extracted: clk mean arrival %.4f ns, pclk %.4f ns at slow" \
+        $pass [mean_clock_arrival clk slow] [mean_clock_arrival pclk slow]]
     set misses [pass_misses $spef]
     if {![llength $misses]} {
         puts "eco: pass $pass ends clean on its extraction"

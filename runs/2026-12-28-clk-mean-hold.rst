@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------
+.. 2026-12-28-clk-mean-hold.rst  Holding clk's mean arrival in the ECO
+.. ----------------------------------------------------------------
+
+========================================
+The mean arrival of clk, held by the ECO
+========================================
+
+Release 1.3 must keep the registers' mean arrival of ``clk`` at slow within
+0.05 ns of release 1.2's 2.207 ns, and the specification keeps it within
+0.15 ns of release 1.1's 2.066 ns (section 4.5). Both together leave 2.157
+to 2.216 ns. The figure is the sign-off helper's ``mean_clock_arrival``
+(the derated midpoint of each register's earliest and latest arrival,
+averaged over the registers), which the port budgets of the SDC take.
+
+1 Why the ECO needs a step for it
+=================================
+
+The clock-tree stage of the release run of 8d2959c (``rel16``, stopped in
+its route stage when the session ended; section 4 of
+``2026-12-28-release-1.3-first-run.rst``) read 2.253 ns on placement
+estimates, where release 1.2's read 2.306 ns. The trunk's balance targets
+the latest region's midpoint, and that region (``E3``) read 2.271 ns
+against 2.316 ns: it holds 182 sinks, where 1.2's held 205. Release 1.2's
+offset from this estimate to the final extraction was -0.099 ns, which
+would put 1.3 near 2.154 ns, below the window.
+
+2 Calibration on release 1.2's databases
+========================================
+
+The helper's measure was read on the databases of release 1.2's run
+(403b1c1, ``make signoff`` in a clean clone) with the flow's extraction
+loaded for both corners (``read_spef -corner``), by a script of four lines
+outside the repository (``read_checkpoint``, ``read_constraints``, the
+SPEF files, ``mean_clock_arrival clk slow``):
+
+=====================================================  ==========  ==========
+Database of release 1.2, flow's extraction             ``clk`` ns  ``pclk`` ns
+=====================================================  ==========  ==========
+``7_route`` (before the ECO)                           2.1387      0.7250
+``7_eco_pass1`` (after the first pass)                 2.2067      0.7251
+``8_final``                                            2.2069      0.7251
+sign-off command, ``port_arrival`` figure of 1.2        2.207       0.725
+=====================================================  ==========  ==========
+
+The ECO stage of ``flow/eco.tcl`` was then run on a copy of 1.2's routed
+database and extraction with ``ECO_STOP=rebalance``, which ends the stage
+after the trunk's balance and the new step, before any repair. It put the
+same eight trunk delay buffers in front of seven regions as the release run
+did, towards the same midpoint of 2.319 ns, and then read 2.2005 ns on its
+own parasitics (the extraction, with placement estimates on the new
+buffers' nets). That is 0.006 ns below the first pass's extraction, and
+pass 2 added 0.0002 ns. ``pclk`` is unchanged by the ECO.
+
+So the step aims at 2.185 ns on its own reading, with 0.015 ns either side,
+which should end near 2.176 to 2.206 ns extracted.
+
+3 Test of the step's search
+===========================
+
+With the target raised to 2.25 ns in a copy of the script (outside the
+repository), on the same copy of 1.2's routed database, the step had to add
+buffers. The first version chose only regions whose latest sink stayed under
+the latest of all, and found none after the balance, so it was changed to
+keep the spread of all sinks within 0.32 ns instead.
+
+In the second version, raised to 2.25 ns the same way, the
+step took three buffers, in front of ``E3``, ``E4`` and ``north_E``
+(0.0014, 0.0036 and 0.0057 ns each), and then stopped, since a fourth
+would have spread the sinks (then 2.171 to 2.467 ns) beyond 0.32 ns. The
+trunk's regions are near the latest after the balance, so this lever is
+fine but short. A third lever was therefore put first: the clock root's
+master. On the same database the mean read:
+
+========================  ==========
+``clkroot`` master        ``clk`` ns
+========================  ==========
+``sg13g2_buf_16``         2.2005
+``sg13g2_buf_8``          2.2366
+``sg13g2_buf_4``          2.3508
+``sg13g2_buf_2``          2.4573
+========================  ==========
+
+With the raised target this third version, the committed one, kept
+``sg13g2_buf_8`` (2.2366 ns) and then added no buffer, since the mean lay
+within 0.015 ns of the target. With the
+committed target (2.185 ns) and 1.2's database the step changes nothing:
+the mean after the balance, 2.2005 ns, already lies within the window.
