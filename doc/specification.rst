@@ -616,8 +616,14 @@ repairs and the second pass). Such a buffer moved the mean by 0.0014 to
 less the 0.006 ns by which this reading fell short of the extraction on
 release 1.2's database: there it read 2.1387 ns before the balance,
 2.2005 ns after it, 2.2067 ns on the first pass's extraction and
-2.2069 ns on the final database. ``pclk``'s tree has no step in the ECO;
-its mean was 0.725 ns on both the routed and the final extraction of 1.2.
+2.2069 ns on the final database. ``pclk``'s mean was 0.725 ns on both the
+routed and the final extraction of 1.2, and the spare flops of the western
+north band add ten sinks to its tree (0.855 ns on the clock-tree estimates
+of a build with them, against 1.2's 0.813 ns). Where it reads more than
+0.02 ns over 0.725 ns, the same step tries the tree's 16 leaf buffers, its
+two roots, and both, one drive up, and keeps the choice nearest 0.725 ns.
+On 1.2's routed database the three choices moved the mean by -0.045,
+-0.017 and -0.077 ns.
 
 On the final database of that run (flow's extraction, slow corner) the
 sinks of ``clk`` arrive from 2.179 to 2.452 ns, 0.273 ns apart, with a

@@ -655,7 +655,64 @@ proc clock_mean_hold {} {
             $region $mid $high $count]
     }
     puts "eco: clk mean: $added trunk delay buffers"
-    puts [format "eco: pclk mean arrival %.4f ns at slow" [mean_clock_arrival pclk slow]]
+    pclk_mean_hold
+}
+
+# pclk's tree is the builder's: the port drives two sg13g2_buf_8 roots
+# (clkbuf_0_pclk and its twin) and they drive 16 sg13g2_buf_4 leaf buffers.
+# Release 1.2's mean was 0.725 ns on its routed and its final extraction
+# alike. The spare flops of the western north band added ten sinks to the
+# tree, and a build with them read 0.855 ns on the clock-tree estimates
+# against 1.2's 0.813 ns. Where the mean on the pass's parasitics lies more
+# than pclk_mean_window above pclk_mean_target, the leaf buffers, the roots,
+# and both are tried one drive up, and the choice whose mean lies nearest
+# the target is kept.
+set pclk_mean_target 0.725
+set pclk_mean_window 0.02
+set pclk_upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+proc pclk_tree_buffers {level} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {$level eq "root" && [regexp {^clkbuf_0_pclk(_twin\d+)?$} $name]} { lappend found $inst }
+        if {$level eq "leaf" && [regexp {^clkbuf_[1-9]\d*_\d+_\d+_pclk(_twin\d+)?$} $name]} { lappend found $inst }
+    }
+    if {![llength $found]} { error "no $level buffers of pclk's tree" }
+    return $found
+}
+
+proc pclk_mean_hold {} {
+    global pclk_mean_target pclk_mean_window pclk_upsize
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival pclk slow]
+    puts [format "eco: pclk mean arrival %.4f ns at slow, target %.3f +/- %.3f ns" $mean $pclk_mean_target $pclk_mean_window]
+    if {$mean <= $pclk_mean_target + $pclk_mean_window} return
+    set sets [dict create leaf [pclk_tree_buffers leaf] root [pclk_tree_buffers root]]
+    dict set sets both [concat [dict get $sets leaf] [dict get $sets root]]
+    set best [list [expr {abs($mean - $pclk_mean_target)}] none]
+    dict for {choice insts} $sets {
+        set before {}
+        foreach inst $insts {
+            set cell [[$inst getMaster] getName]
+            lappend before $cell
+            if {![dict exists $pclk_upsize $cell]} { error "pclk tree buffer [$inst getName] is $cell, with no larger drive listed" }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $pclk_upsize $cell]]
+        }
+        sta::worst_slack_cmd max
+        set trial [mean_clock_arrival pclk slow]
+        puts [format "eco: pclk mean: %s buffers one drive up, mean arrival %.4f ns" $choice $trial]
+        if {abs($trial - $pclk_mean_target) < [lindex $best 0]} { set best [list [expr {abs($trial - $pclk_mean_target)}] $choice] }
+        foreach inst $insts cell $before { $inst swapMaster [[ord::get_db] findMaster $cell] }
+    }
+    set choice [lindex $best 1]
+    if {$choice ne "none"} {
+        foreach inst [dict get $sets $choice] {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $pclk_upsize [[$inst getMaster] getName]]]
+        }
+    }
+    sta::worst_slack_cmd max
+    puts [format "eco: pclk mean: kept %s, mean arrival %.4f ns" $choice [mean_clock_arrival pclk slow]]
 }
 
 # ------------------------------------------------------------------

@@ -86,3 +86,18 @@ With the raised target this third version, the committed one, kept
 within 0.015 ns of the target. With the
 committed target (2.185 ns) and 1.2's database the step changes nothing:
 the mean after the balance, 2.2005 ns, already lies within the window.
+
+4 pclk
+======
+
+``pclk``'s mean read 0.725 ns on release 1.2's routed and final extraction
+alike, so the ECO does not move it by itself. The spare flops of the
+western north band add ten sinks to its tree, and the clock-tree stage of
+``rel16`` read 0.855 ns against 1.2's 0.813 ns. The ECO's step therefore
+also tries ``pclk``'s 16 leaf buffers (``sg13g2_buf_4``), its two roots
+(``sg13g2_buf_8``), and both, one drive up, where the mean reads more than
+0.02 ns over 0.725 ns, and keeps the choice nearest 0.725 ns. With the
+target lowered to 0.69 ns in a copy of the script, on the copy of 1.2's
+routed database, the choices read 0.6800, 0.7080 and 0.6485 ns (from
+0.7250 ns), and the step kept the leaf buffers one drive up. With the
+committed target the step changes nothing on 1.2's database.
