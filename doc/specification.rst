@@ -592,6 +592,19 @@ pin that two lines share, so hold between registers on different lines
 pays the 5% derate on the delay of both lines' head buffers (about
 13 ps); the repair counts it.
 
+From release 1.3 the step first takes trunk delay buffers out where one
+region reads later than all others by more than half a buffer: while the
+latest region's midpoint lies more than 0.055 ns over the next one's and a
+trunk delay buffer drives only that region's roots, the buffer is taken
+out, its output net removed, and the roots joined to its input net, whose
+wires are removed so that the ECO routes it again. In a build with the
+spares the western channel ``W1``, which the clock-tree stage had read
+early and given two trunk delay buffers, read 2.370 ns on the routed
+extraction against 2.270 ns for the next region; balanced to it, ten
+regions would have taken a buffer each and the mean would have read
+2.224 ns before any repair. With one of its buffers out, the balance
+targets 2.270 ns and puts three buffers in front of three regions.
+
 From release 1.3 the same step also holds the registers' mean arrival of
 ``clk``, since a chip balanced to release 1.2's Liberty views takes a
 later release unchanged only while it stays within 0.05 ns of 1.2's

@@ -490,17 +490,68 @@ proc split_nets_out {spef} {
 set trunk_delay_cell sg13g2_buf_2
 set trunk_delay_step 0.11
 
-proc trunk_rebalance {} {
-    global trunk_delay_cell trunk_delay_step
-    sta::worst_slack_cmd max
-    set roots [clock_region_roots]
-    if {[dict size $roots] != 11} { error "found [dict size $roots] region roots of clk, expected 11" }
+# A region can also read later on the extraction than all others by more
+# than a buffer: in the build of 8d2959c (rel16) the western channel W1,
+# which the clock-tree stage had read early on its estimates and given two
+# trunk delay buffers, read 2.370 ns against 2.270 ns for the next region,
+# and balancing the others to it put a buffer in front of ten regions and
+# the registers' mean 0.04 ns over its window. So before the balance, while
+# the latest region's midpoint lies more than half a buffer over the next
+# one's and a trunk delay buffer drives only that region's roots, the buffer
+# is taken out and the roots are joined to its input net.
+proc trunk_delay_remove {insts} {
+    set net [[[lindex $insts 0] findITerm A] getNet]
+    foreach inst $insts {
+        if {[[$inst findITerm A] getNet] ne $net} { return "" }
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || ![regexp {^clkdly_(eco_|mean_)?\d+$} [$driver getName]]} { return "" }
+    if {$loads != [llength $insts]} { return "" }
+    set name [$driver getName]
+    set input [[$driver findITerm A] getNet]
+    foreach inst $insts {
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $input
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set wire [$input getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    return $name
+}
+
+proc region_midpoints {roots} {
     set sink_map [clock_sink_pin_map]
     set mids [dict create]
     dict for {region insts} $roots {
         lassign [clock_region_range $insts $sink_map] low high
         dict set mids $region [expr {($low + $high) / 2.0}]
     }
+    return $mids
+}
+
+proc trunk_rebalance {} {
+    global trunk_delay_cell trunk_delay_step
+    sta::worst_slack_cmd max
+    set roots [clock_region_roots]
+    if {[dict size $roots] != 11} { error "found [dict size $roots] region roots of clk, expected 11" }
+    for {set removed 0} {$removed < 3} {incr removed} {
+        set mids [region_midpoints $roots]
+        set order [lsort -real -decreasing -stride 2 -index 1 $mids]
+        lassign $order top top_mid next next_mid
+        if {$top_mid - $next_mid <= $trunk_delay_step / 2.0} break
+        set name [trunk_delay_remove [dict get $roots $top]]
+        if {$name eq ""} break
+        puts [format "eco: clock region %-8s midpoint %.3f ns, %.3f ns over %s: trunk delay buffer %s taken out" \
+            $top $top_mid [expr {$top_mid - $next_mid}] $next $name]
+        sta::worst_slack_cmd max
+    }
+    set mids [region_midpoints $roots]
     set target [tcl::mathfunc::max {*}[dict values $mids]]
     set master [[ord::get_db] findMaster $trunk_delay_cell]
     set added 0

@@ -101,3 +101,40 @@ target lowered to 0.69 ns in a copy of the script, on the copy of 1.2's
 routed database, the choices read 0.6800, 0.7080 and 0.6485 ns (from
 0.7250 ns), and the step kept the leaf buffers one drive up. With the
 committed target the step changes nothing on 1.2's database.
+
+5 The step on a build with the spares
+=====================================
+
+The build of 8d2959c (``rel16``) was taken on through its route stage
+(``make route`` in its clone; the stages before were those of the stopped
+release run) and then through Rev A's ECO at fc7584b (``make revb`` in the
+same clone). On its routed extraction the ECO read the regions' midpoints
+from 2.145 ns (``spine_S``) to 2.270 ns (``E5``), and 2.370 ns for the
+western channel ``W1``, which the clock-tree stage had read early (mean
+2.106 ns on its estimates) and given two trunk delay buffers. Balanced to
+``W1``, the other ten regions took a buffer each and the mean read
+2.2236 ns, over the window's 2.216 ns, with no way down. ``pclk`` read
+0.8057 ns, and with the tree's leaf buffers and roots one drive up
+0.7132 ns (leaf buffers alone 0.7517 ns, roots alone 0.7806 ns).
+
+The step was therefore given its first part (``trunk_delay_remove``): a
+region whose midpoint lies more than half a buffer over the next one's
+loses the trunk delay buffer that drives its roots. On a copy of
+``rel16``'s routed database and extraction with ``ECO_STOP=rebalance``:
+
+=============================================  ===================
+Step                                           ``clk`` mean (ns)
+=============================================  ===================
+``W1``'s ``clkdly_3`` out (0.100 ns over E5)   --
+balance to 2.270 ns: one buffer each in front  2.1335
+of ``W1``, ``north_E`` and ``spine_S``
+clock root as ``sg13g2_buf_8``                 2.1707
+=============================================  ===================
+
+``W1``'s midpoint read 2.120 ns once its buffer was out, 0.25 ns lower,
+where a buffer takes about 0.11 ns. Its input net then has no wires and no
+extracted parasitics, so this figure is not an extraction's; the balance
+gave ``W1`` a new buffer, and the first pass's extraction shows where it
+ends. The mean, 2.1707 ns, lies within 0.015 ns of 2.185 ns, so the step
+added no region buffer. With the estimate's offset on 1.2 (+0.006 ns) the
+mean would end near 2.177 ns. ``pclk`` ended as above, at 0.7132 ns.
