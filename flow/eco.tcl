@@ -500,6 +500,7 @@ set trunk_delay_step 0.11
 # one's and a trunk delay buffer drives only that region's roots, the buffer
 # is taken out and the roots are joined to its input net.
 proc trunk_delay_remove {insts} {
+    global master_before
     set net [[[lindex $insts 0] findITerm A] getNet]
     foreach inst $insts {
         if {[[$inst findITerm A] getNet] ne $net} { return "" }
@@ -520,6 +521,9 @@ proc trunk_delay_remove {insts} {
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    # The pass's count of removed cells (changed_cells) stops on any cell
+    # that left without its nets being traced; this one's nets are known
+    unset -nocomplain master_before($name)
     set wire [$input getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     return $name
