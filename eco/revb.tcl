@@ -647,6 +647,7 @@ json.dump(rules, open(sys.argv[2], "w"), indent=4)
 } $platform_dir/fill.json $fill_rules TopMetal2 {*}$kept_fill_layers
 density_fill -rules $fill_rules
 
+spares_fixed
 write_verilog $build_dir/8_final.v
 write_db  $build_dir/8_final.odb
 write_def $build_dir/8_final.def

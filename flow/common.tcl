@@ -42,6 +42,7 @@ proc read_checkpoint {name} {
 # joined here once the supply nets exist.
 proc hold_spares {} {
     set block [ord::get_db_block]
+    spares_fixed
     set held 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -111,8 +112,27 @@ proc set_route_layers {} {
 }
 
 # The DEF feeds the stage's picture
+# Antenna repair in the route stage of the release run of 641780a left one
+# spare flop (spare_05_flop_0) PLACED where it had been FIRM, at the same
+# place. A spare keeps its fixed status at every stage: any spare found
+# PLACED is set FIRM again where it stands, and check_spares, which compares
+# every spare's place with the plan, still fails a spare that moved.
+proc spares_fixed {} {
+    set restored {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend restored [$inst getName]
+        }
+    }
+    if {[llength $restored]} { puts "spares: fixed status set again on [llength $restored]: $restored" }
+    return [llength $restored]
+}
+
 proc write_checkpoint {name} {
     global build_dir
+    spares_fixed
     write_db  $build_dir/$name.odb
     write_def $build_dir/$name.def
 }
