@@ -62,7 +62,9 @@ The three ``trial`` route rows after them are the estimate attempts of
 spacing rule on the clock tree (route stage of b87123f's global route), the
 head buffers on the trunk (clock tree to route on b87123f's placement, 6
 threads) and both; setup only, from ``scripts/compare_parasitics.tcl``.
-The rows of 403b1c1 are release 1.2's second run, ``make signoff`` in a
+The rows of 641780a are release 1.3's second run, ``make signoff`` in a clean
+clone; the command passed both revisions, and two own checks failed, so it
+is not a release. The rows of 403b1c1 are release 1.2's second run, ``make signoff`` in a
 clean clone with no stage built before, and its ``release`` rows are the
 ``--release`` runs in that clone at cd5cab5 (the same flow), after a first
 pair that failed on a full disk (section 6 of its record).
@@ -197,4 +199,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-28  trial     groute      -1.850    -111.431  --       0         --     --           2026-12-28-release-1.3-first-run.rst
 2026-12-28  trial     groute      -2.077    -157.096  --       0         --     --           2026-12-28-release-1.3-first-run.rst
 2026-12-28  8d2959c   groute      -0.026    -0.061    -0.008   0         --     2,434,918    2026-12-28-release-1.3-first-run.rst
+2026-12-28  641780a   ECO         +0.214    0.000     +0.055   --        0      2,437,861    2026-12-28-release-1.3-second-run.rst
+2026-12-28  641780a   sign-off    +0.214    0.000     +0.069   --        0      2,437,861    2026-12-28-release-1.3-second-run.rst
+2026-12-28  641780a   Rev B s-o   +0.209    0.000     +0.051   --        0      2,437,926    2026-12-28-release-1.3-second-run.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -34,11 +34,14 @@ commits; release 1.1's table is kept in its run record
 
 Main holds the work towards release 1.3, which is **not signed off**: spare
 cells in the base layers, the ID register's revision field from kept tie
-cells, and a metal-only ECO stage with a trial change that is not released
-(specification, sections 7.6 and 8.6). Its first release run, of commit
-f1aa6b4, stopped in global routing on congestion at a channel mouth
-(`runs/2026-12-28-release-1.3-first-run.rst`), so the table below is
-release 1.2's, and 1.2 is the release to use.
+cells, a hold on the clocks' mean arrival in the ECO, and a metal-only ECO
+stage with a trial change that is not released (specification, sections
+4.5, 7.6 and 8.6). Its second release run, of commit 641780a, gave SIGNOFF
+PASS on both revisions, but two own checks of the same run failed
+(`formal` and `check-spares`), so it is not a release
+(`runs/2026-12-28-release-1.3-second-run.rst`). Their fixes (4973559) have
+not run in a full build. The table below is release 1.2's, and 1.2 is the
+release to use.
 
 Both revisions of release 1.2 are **signed off** by its release run, and
 every own check in it passed:
@@ -165,39 +168,38 @@ and Rev B with every target above met. Releases 1.1 (5a39145) and 1.0
 
 Main's own state, towards release 1.3 (figures from the runs named):
 
-- **Spare islands** are in the flow: 88 islands placed before global
-  placement, 64 of 25 cells and, since commit 8d2959c, 24 one-row islands
-  of 15 gates in the channels (1,960 cells, 25,184 um2, 2.1% of the
-  standard cells, by `scripts/check_spares.py` on a trial build of
-  8d2959c's scripts; f1aa6b4 had 2,200 cells),
-  and the revision field from a tie-high and a tie-low for each bit
-  (`flow/spares.tcl`, `rtl/psr_const_bit.sv`). On an early build's
-  clock-tree database the command's `structure`, `equiv` and `rtl` checks
-  passed with them, the scan shift passed all 7,924 flops, and
-  `scripts/check_spares.py` passed with a largest distance from a logic
-  cell to an island of 197 um Manhattan and 140 um straight
-  (`runs/2026-12-28-spares-early.rst`). `lvs` has not run with the spares.
-- **The first release run of 1.3 stopped in global routing** (GRT-0232):
-  22 overflows at the mouth of slot 0's western channel, where release 1.2
-  had none. The same placement flow without the 24 channel islands routed
-  globally with no overflow, so they are the likely cause, though the early
-  build routed with them. With one-row gate islands in the channels (now
-  in the flow), an unfinished `make signoff` of 8d2959c passed its
-  global-route stage with no overflow and -0.026 ns of setup on estimates
-  (release 1.2's stage: -0.033 ns); its routing and sign-off have not run.
-  Open.
-- **No item of release 1.3 is signed off**: `lvs`, `power`, the clock
-  figures on the extraction and every other check of the command still
-  have to run with the spares, so `signoff/pending` has no row for them.
-- **`clk`'s mean arrival** on the clock-tree estimates is 2.246 ns
-  (f1aa6b4) and 2.253 ns (8d2959c), 0.053 to 0.060 ns below release 1.2's
-  2.306 ns, which would miss the 0.05 ns allowed if the final offset
-  repeats release 1.2's. No control of it is in the flow yet. Open.
+- **Release run of 641780a** (`make signoff SIGNOFF_FLAGS=--record` in a
+  clean clone, default threads, 22:19 to 00:53): the command passed both
+  revisions (`SIGNOFF PASS barite_psr: 29 passed`, `SIGNOFF PASS
+  barite_psr_revb: 30 passed`). Rev A: setup +0.214 ns at slow in `func`,
+  hold +0.240 / +0.138 / +0.069 ns, 114.74 mW, 25.43 mW in the clock
+  network, IR drop 0.62%, `clk` 2.1846 ns and `pclk` 0.7453 ns mean arrival
+  (release 1.2: 2.207 and 0.725), `clk` spread 0.372 ns (limit 0.40; 1.2:
+  0.273), ECO closed in two passes. Rev B: +0.209 ns, hold at fast
+  +0.051 ns, 6 cells added (`check-revb`). The final DEF's outline, pins,
+  grid and macros equal 1.2's (`scripts/compare_def.py`). Spares: 1,960
+  cells, 2.07% of the standard-cell area, largest distance 197.3 um
+  Manhattan and 139.7 um straight-line, utilisation 54.02% with and 53.46%
+  without them. Neither `capture_select[12]`'s nor `bypass_data`'s
+  repair-buffer tree is longer than in 1.2. **Failed own checks:** `formal`
+  (two proofs lacked `psr_const_bit.sv` since f1aa6b4) and `check-spares`
+  on both revisions (`spare_05_flop_0` PLACED at its planned place after the
+  route stage's antenna repair). Fixed in 4973559; not yet run in a full
+  build. Open.
+- **`clk`'s and `pclk`'s mean arrival** are held by Rev A's ECO since
+  7a6bd9c to 7c6fcce: a trunk delay buffer out of a region far later than
+  the rest, the clock root's master, trunk delay buffers, and `pclk`'s tree
+  buffers one drive up (`runs/2026-12-28-clk-mean-hold.rst`). In the run
+  above they ended 0.022 ns below and 0.020 ns over release 1.2's.
 - **The metal-only ECO stage** (`eco/metal_eco.tcl`) made the trial patch
-  on the early build's routed database: 11 spares, 19 nets, clean routing.
-  It has not run on a release database, and the trial's configuration
-  (`signoff/barite_psr_trial.toml`) has not been run. The trial is not a
+  on the early build's routed database (11 spares, 19 nets, clean routing).
+  `make trial-signoff` was started on the Rev B database of 641780a's run
+  after it ended; its result is not recorded yet. The trial is not a
   release. Open.
+- **Not run on 1.3:** `signoff run --release`, the estimate against the
+  extraction (`scripts/compare_parasitics.tcl`), and the trial's own
+  configuration. `signoff/pending` has no row: no check of the command has
+  failed with the spares.
 
 ![Spare islands of 8d2959c's clock-tree database](doc/images/barite_psr_spares.png)
 
