@@ -996,6 +996,12 @@ they are created, and again by name (``spare_*``) each time a stage reads its
 database, so the repair, resizing and hold steps of Rev A and Rev B's ECO
 leave them alone. The spare flops are not marked, because the tree builder
 rewires their clock pins and the hold repair may buffer their scan input.
+Every spare keeps a fixed placement status: in the release run of 641780a
+the route stage's antenna repair left one spare flop PLACED at its planned
+place, so each checkpoint read and written, and Rev B's final database,
+set any spare found PLACED back to FIRM where it stands
+(``spares_fixed``); ``scripts/check_spares.py`` still fails a spare that
+moved.
 No setup path runs through them, since their D is tied and their Q reaches
 only scan inputs. In shift mode each has two hold paths without logic, from
 the chain flop before it and into the one after it, which the hold repair
