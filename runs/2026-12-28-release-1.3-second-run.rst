@@ -214,7 +214,7 @@ repaired anew; the largest input capacitance change is +58.3 fF.
 * ``signoff run --release`` on either revision.
 * The estimate against the extraction (``scripts/compare_parasitics.tcl``)
   on this run's routed database.
-* The trial ECO on this run's Rev B: ``make trial-signoff`` was started in
-  the same clone after the run; its result is not in this record.
+* The trial ECO on this run's Rev B failed the command
+  (``runs/2026-12-29-metal-eco-trial.rst``).
 * The spread's growth to 0.372 ns and the antenna step that demoted
   ``spare_05_flop_0`` were not traced.

@@ -202,4 +202,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-28  641780a   ECO         +0.214    0.000     +0.055   --        0      2,437,861    2026-12-28-release-1.3-second-run.rst
 2026-12-28  641780a   sign-off    +0.214    0.000     +0.069   --        0      2,437,861    2026-12-28-release-1.3-second-run.rst
 2026-12-28  641780a   Rev B s-o   +0.209    0.000     +0.051   --        0      2,437,926    2026-12-28-release-1.3-second-run.rst
+2026-12-29  641780a   trial s-o   -0.033    -0.033    +0.051   --        --     --           2026-12-29-metal-eco-trial.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

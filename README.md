@@ -193,12 +193,17 @@ Main's own state, towards release 1.3 (figures from the runs named):
   above they ended 0.022 ns below and 0.020 ns over release 1.2's.
 - **The metal-only ECO stage** (`eco/metal_eco.tcl`) made the trial patch
   on the early build's routed database (11 spares, 19 nets, clean routing).
-  `make trial-signoff` was started on the Rev B database of 641780a's run
-  after it ended; its result is not recorded yet. The trial is not a
-  release. Open.
-- **Not run on 1.3:** `signoff run --release`, the estimate against the
-  extraction (`scripts/compare_parasitics.tcl`), and the trial's own
-  configuration. `signoff/pending` has no row: no check of the command has
+  On the Rev B database of 641780a's run, `make trial-signoff` took 11
+  spares of island 85 and rerouted 19 nets; `frozen` passed, but the
+  command failed the trial (`SIGNOFF FAIL barite_psr_trial: 25 passed;
+  failed: routing, drc, lvs, slack, electrical, record`): shorts and
+  spacing to metal fill that the stage did not remove, an LVS short with a
+  tie net's old wire, setup -0.033 ns into the spare flop, fanout 9 on two
+  tapped drivers and 1.034 ns of slew on a 168 um tap
+  (`runs/2026-12-29-metal-eco-trial.rst`). The trial is not a release.
+  Open.
+- **Not run on 1.3:** `signoff run --release` and the estimate against
+  the extraction (`scripts/compare_parasitics.tcl`). `signoff/pending` has no row: no check of the command has
   failed with the spares.
 
 ![Spare islands of 8d2959c's clock-tree database](doc/images/barite_psr_spares.png)
