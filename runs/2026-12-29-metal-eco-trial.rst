@@ -84,6 +84,7 @@ found no violation. Its own timing on its extraction
   the patch does not.
 * The spare flop's D path from ``res_ready`` misses setup by 0.033 ns.
 
-The trial's bench was not run against the ECO netlist by this run's
-command (``gatesim`` is among the 25 passed checks, run on the trial's
-design description). None of these findings has been fixed.
+The command's ``gatesim`` passed (24 of 24 items), run with the trial's
+design description and its bench on the ECO's netlist as the command reads
+it; the shorts above are in the layout, not in that netlist. None of these
+findings has been fixed.
