@@ -18,6 +18,9 @@ checks, and ran the command on both revisions. It ended:
     SIGNOFF PASS barite_psr_revb: 30 passed; not applicable: rebuilt, levels, faults, record
     make signoff: failed: check-spares formal check-spares(revb)
 
+Excerpts of its logs are in ``2026-12-28-release-1.3-second-run.excerpts.txt``,
+and Rev A's final layout is ``doc/images/barite_psr_1.3_641780a_final.png``.
+
 So this run is **not a release**: the issue asks that every own check of
 the one run passes. Release 1.2 stays the signed-off release.
 ``signoff run --release`` was not run on it, and ``runs/signoff.csv`` in

@@ -203,8 +203,18 @@ Main's own state, towards release 1.3 (figures from the runs named):
   (`runs/2026-12-29-metal-eco-trial.rst`). The trial is not a release.
   Open.
 - **Not run on 1.3:** `signoff run --release` and the estimate against
-  the extraction (`scripts/compare_parasitics.tcl`). `signoff/pending` has no row: no check of the command has
-  failed with the spares.
+  the extraction (`scripts/compare_parasitics.tcl`).
+- **`signoff/pending`** holds the trial's six failed checks
+  (`barite_psr_trial:routing`, `drc`, `lvs`, `slack`, `electrical`,
+  `record`) with their figures. No check of the released configurations
+  has failed with the spares, so they have no row.
+
+![Rev A's final database in the run of 641780a](doc/images/barite_psr_1.3_641780a_final.png)
+
+The picture above is Rev A's final database in the second release run of
+1.3 (641780a; `flow/layout_image.py`, as `build/barite_psr/reports/8_final.png`
+of that run). That run is not a release. Short excerpts of its logs and of
+the trial are in `runs/2026-12-28-release-1.3-second-run.excerpts.txt`.
 
 ![Spare islands of 8d2959c's clock-tree database](doc/images/barite_psr_spares.png)
 
