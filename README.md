@@ -62,7 +62,7 @@ SIGNOFF PASS barite_psr: 30 passed; not applicable: frozen, rebuilt, levels, fau
 SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-`signoff/pending` holds no row. The hand-off views of both revisions pass
+At release 1.2, `signoff/pending` held no row. The hand-off views of both revisions pass
 `check-views` (`doc/integration.rst`, section 7).
 
 | Target | Specification | Rev A | Rev B | State |
