@@ -86,7 +86,9 @@ module barite_psr #(
   logic        take_sof;
   logic        take_complete;
   logic        frame_open;
+  logic        boundary_now;
   logic        boundary_next;
+  logic        take_any;
   logic        word_valid;
   logic [3:0]  word_index;
   logic        word_complete;
@@ -112,7 +114,9 @@ module barite_psr #(
     .take_sof      (take_sof),
     .take_complete (take_complete),
     .frame_open    (frame_open),
+    .boundary_now  (boundary_now),
     .boundary_next (boundary_next),
+    .take_any      (take_any),
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_complete (word_complete),
@@ -180,7 +184,9 @@ module barite_psr #(
     .take_sof        (take_sof),
     .take_complete   (take_complete),
     .frame_open      (frame_open),
+    .boundary_now    (boundary_now),
     .boundary_next   (boundary_next),
+    .take_any        (take_any),
     .hist_ready      (hist_ready),
     .take_ready      (take_ready),
     .word_valid      (word_valid),
@@ -288,6 +294,7 @@ module barite_psr #(
     .frame_empty   (frame_empty),
     .frame_cut     (frame_cut),
     .frame_done    (word_valid & word_complete & (word_eof | word_break)),
+    .pixel_done    (word_valid & word_complete),
     .slot_count    (slot_count),
     .slot_advance  (slot_advance),
     .list_data     (list_data),

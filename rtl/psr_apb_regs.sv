@@ -176,7 +176,10 @@ module psr_apb_regs (
   // never during presetn, so the send registers cannot change while the
   // core may be capturing them
   assign set_load = set_pending & ~set_request & ~set_ack_seen & access_ready;
-  assign set_busy = set_pending | set_request | set_ack_seen;
+
+  // The set is sent again after a core reset, but set_pending rises only
+  // once the synchronised view has risen, so busy covers the reset itself
+  assign set_busy = set_pending | set_request | set_ack_seen | ~core_active_before;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin

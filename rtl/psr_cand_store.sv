@@ -16,6 +16,7 @@ module psr_cand_store (
   input  logic        frame_empty,
   input  logic        frame_cut,
   input  logic        frame_done,
+  input  logic        pixel_done,
   input  logic [11:0] slot_count,
 
   // Judgement
@@ -26,12 +27,12 @@ module psr_cand_store (
   output logic        cand_error_inc
 );
 
-  // Lists are kept by slot number, entry slot mod 128, and a slot holds a
-  // list when it lies in one of the recorded ranges of written lists.
-  localparam int unsigned QUEUE = 3;
+  // Lists are kept by slot number, entry slot mod 128. A slot holds a list
+  // when it lies in the range of the open run or its entry is flagged for a
+  // closed run.
 
-  // Slot a comes before slot b, both within half the counter range. Only
-  // the sign of the distance is read.
+  // Slot a comes before slot b, both within a store length of the judged
+  // slot. Only the sign of the distance is read.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic earlier_than(input logic [11:0] a, input logic [11:0] b);
     logic [11:0] distance;
@@ -84,24 +85,75 @@ module psr_cand_store (
   assign list_word  = port_data;
 
   // ----------------------------------------------------------------
+  // Distances from the judged slot
+  // ----------------------------------------------------------------
+
+  // Slot numbers wrap, so they are compared directly only where both lie
+  // within a store length of the judged slot. Places that can fall any
+  // distance behind it keep a saturating distance instead, and limits keep
+  // a flag once the judgement has passed them.
+  localparam int unsigned DISTANCE_BITS = 20;
+
+  logic [11:0] judge;
+
+  typedef logic signed [DISTANCE_BITS-1:0] distance_t;
+
+  localparam distance_t DISTANCE_MIN = {1'b1, {(DISTANCE_BITS-1){1'b0}}};
+  localparam distance_t DISTANCE_MAX = {1'b0, {(DISTANCE_BITS-1){1'b1}}};
+
+  // A distance that reached the lower end stays there, so a list source
+  // that far behind is taken as late up to its next cand_sof
+  function automatic distance_t distance_step(input distance_t value, input logic up,
+                                              input logic down);
+    distance_t result;
+    result = value;
+    if (value != DISTANCE_MIN) begin
+      if (up & ~down & (value != DISTANCE_MAX)) begin
+        result = value + distance_t'(1);
+      end else if (down & ~up) begin
+        result = value - distance_t'(1);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic distance_t near_distance(input logic [11:0] slot);
+    logic signed [11:0] difference;
+    difference = $signed(slot - judge);
+    return distance_t'(difference);
+  endfunction
+
+  // Judged slot reaches a limit in this cycle
+  function automatic logic limit_reached(input logic [11:0] limit_slot);
+    return slot_advance & (judge + 12'd1 == limit_slot);
+  endfunction
+
+  // ----------------------------------------------------------------
   // Histogram frame of the open candidate frame
   // ----------------------------------------------------------------
 
   logic        any_frame;
   logic [11:0] frame_first;
+  distance_t   first_distance;
   logic        frame_paired;
+  logic        frame_pixels;
   logic        frame_ended;
   logic [11:0] frame_limit;
+  logic        frame_passed;
   logic        end_now;
   logic [11:0] limit_now;
   logic        ended_seen;
   logic [11:0] limit_seen;
+  logic        passed_seen;
+  logic        pixels_seen;
 
   // A frame ends after its last complete pixel
-  assign end_now    = frame_cut | frame_done;
-  assign limit_now  = frame_done ? slot_count + 12'd1 : slot_count;
-  assign ended_seen = frame_ended | end_now;
-  assign limit_seen = end_now ? limit_now : frame_limit;
+  assign end_now     = frame_cut | frame_done;
+  assign limit_now   = frame_done ? slot_count + 12'd1 : slot_count;
+  assign ended_seen  = frame_ended | end_now;
+  assign limit_seen  = end_now ? limit_now : frame_limit;
+  assign passed_seen = ~end_now & frame_passed;
+  assign pixels_seen = frame_pixels | pixel_done;
 
   // ----------------------------------------------------------------
   // Open run of lists
@@ -110,19 +162,23 @@ module psr_cand_store (
   logic        run_open;
   logic        run_current;
   logic [11:0] run_next;
+  distance_t   run_distance;
+  logic        run_extra;
   logic        run_limited;
   logic [11:0] run_limit;
+  logic        run_passed;
   logic [11:0] run_low;
   logic [11:0] run_high;
-  logic [11:0] judge;
 
   logic        open_new;
   logic        close_run;
   logic        second_sof;
   logic        in_run;
   logic [11:0] list_slot;
+  distance_t   list_distance;
   logic        limited;
   logic [11:0] limit;
+  logic        limit_passed;
   logic        extra;
   logic        late;
   logic        store;
@@ -132,51 +188,47 @@ module psr_cand_store (
   assign close_run  = list_valid & list_sof;
   assign in_run     = open_new | (list_valid & ~list_sof & run_open);
 
-  assign list_slot  = open_new ? frame_first : run_next;
-  assign limited    = open_new ? ended_seen : (run_limited | (run_current & end_now));
-  assign limit      = open_new ? limit_seen : ((run_current & end_now) ? limit_now : run_limit);
+  assign list_slot     = open_new ? frame_first : run_next;
+  assign list_distance = open_new ? first_distance : run_distance;
+  assign limited       = open_new ? ended_seen : (run_limited | (run_current & end_now));
+  assign limit         = open_new ? limit_seen : ((run_current & end_now) ? limit_now : run_limit);
+  assign limit_passed  = open_new ? passed_seen : (~(run_current & end_now) & run_passed);
 
-  // Past the end of its frame, or its gather has started. Both candidate
-  // slots are compared in parallel to keep the write path short.
-  logic first_late;
-  logic next_late;
+  // Late when the gather of its place has started. Past the end of its
+  // frame once the limit is passed, or by a near compare while the list
+  // lies within a store length of the judged slot. A run that has gone past
+  // its limit stays there.
   logic first_extra;
   logic next_extra;
-  logic run_passed;
-  logic run_empty;
+  logic beyond_limit;
 
-  assign first_late  = earlier_than(frame_first, judge);
-  assign next_late   = earlier_than(run_next, judge);
-  assign first_extra = frame_ended ? ~earlier_than(frame_first, frame_limit)
-                     : end_now & (frame_done ? earlier_than(slot_count, frame_first)
-                                             : ~earlier_than(frame_first, slot_count));
-  assign next_extra  = run_limited ? ~earlier_than(run_next, run_limit)
-                     : run_current & end_now & (frame_done ? earlier_than(slot_count, run_next)
-                                                           : ~earlier_than(run_next, slot_count));
+  assign late         = list_distance[DISTANCE_BITS-1];
+  assign beyond_limit = ~late & (list_distance >= near_distance(limit));
+  assign first_extra  = ended_seen & ~pixels_seen;
+  assign next_extra   = run_extra | (limited & (limit_passed | beyond_limit));
 
-  assign late  = open_new ? first_late : next_late;
   assign extra = open_new ? first_extra : next_extra;
   assign store = in_run & ~extra & ~late;
 
-  // Slots the judgement has passed are cut from the range, so it stays
-  // short and never comes back round when the slot count wraps
-  assign run_passed = ~earlier_than(judge, run_high);
-  assign run_empty  = run_passed | (run_low == run_high) | open_new;
+  // The range of stored lists is cut to the judged slot as the judgement
+  // passes it, so it always lies within a store length of the judged slot
+  logic range_passed;
+  logic run_empty;
+
+  assign range_passed = ~earlier_than(judge, run_high);
+  assign run_empty    = range_passed | (run_low == run_high) | open_new;
 
   logic [11:0] range_low;
   logic [11:0] range_high;
 
   always_comb begin
     range_low  = earlier_than(run_low, judge) ? judge : run_low;
-    range_high = run_passed ? judge : run_high;
-    if (open_new) begin
-      range_low  = frame_first;
-      range_high = frame_first;
+    range_high = range_passed ? judge : run_high;
+    if (open_new | (in_run & late)) begin
+      range_low  = judge;
+      range_high = judge;
     end
-    if (in_run & late) begin
-      range_low  = list_slot + 12'd1;
-      range_high = list_slot + 12'd1;
-    end else if (store) begin
+    if (store) begin
       range_low  = run_empty ? list_slot : range_low;
       range_high = list_slot + 12'd1;
     end
@@ -186,14 +238,20 @@ module psr_cand_store (
     if (!rst_n) begin
       any_frame      <= 1'b0;
       frame_first    <= '0;
+      first_distance <= '0;
       frame_paired   <= 1'b0;
+      frame_pixels   <= 1'b0;
       frame_ended    <= 1'b0;
       frame_limit    <= '0;
+      frame_passed   <= 1'b0;
       run_open       <= 1'b0;
       run_current    <= 1'b0;
       run_next       <= '0;
+      run_distance   <= '0;
+      run_extra      <= 1'b0;
       run_limited    <= 1'b0;
       run_limit      <= '0;
+      run_passed     <= 1'b0;
       run_low        <= '0;
       run_high       <= '0;
       cand_error_inc <= 1'b0;
@@ -208,86 +266,87 @@ module psr_cand_store (
       if (open_new) begin
         frame_paired <= 1'b1;
         run_current  <= 1'b1;
+        run_extra    <= first_extra;
+      end else if (in_run & extra) begin
+        run_extra <= 1'b1;
       end
       if (in_run) begin
-        run_next    <= list_slot + 12'd1;
-        run_limited <= limited;
-        run_limit   <= limit;
-      end else if (run_current & end_now) begin
-        run_limited <= 1'b1;
-        run_limit   <= limit_now;
+        run_next     <= list_slot + 12'd1;
+        run_distance <= distance_step(list_distance, 1'b1, slot_advance);
+        run_limited  <= limited;
+        run_limit    <= limit;
+        run_passed   <= limited & (limit_passed | limit_reached(limit));
+      end else begin
+        run_distance <= distance_step(run_distance, 1'b0, slot_advance);
+        if (run_current & end_now) begin
+          run_limited <= 1'b1;
+          run_limit   <= limit_now;
+          run_passed  <= limit_reached(limit_now);
+        end else begin
+          run_passed <= run_passed | (run_limited & limit_reached(run_limit));
+        end
       end
       run_low  <= range_low;
       run_high <= range_high;
 
       // Histogram side, after the list of this cycle has been paired
+      first_distance <= distance_step(first_distance, 1'b0, slot_advance);
+      if (pixel_done) begin
+        frame_pixels <= 1'b1;
+      end
       if (end_now) begin
-        frame_ended <= 1'b1;
-        frame_limit <= limit_now;
+        frame_ended  <= 1'b1;
+        frame_limit  <= limit_now;
+        frame_passed <= limit_reached(limit_now);
+      end else begin
+        frame_passed <= frame_passed | (frame_ended & limit_reached(frame_limit));
       end
       if (frame_start) begin
-        any_frame    <= 1'b1;
-        frame_first  <= slot_count;
-        frame_paired <= 1'b0;
-        frame_ended  <= frame_empty;
-        frame_limit  <= slot_count;
-        run_current  <= 1'b0;
+        any_frame      <= 1'b1;
+        frame_first    <= slot_count;
+        first_distance <= distance_step(distance_t'({1'b0, slot_count - judge}), 1'b0, slot_advance);
+        frame_paired   <= 1'b0;
+        frame_pixels   <= 1'b0;
+        frame_ended    <= frame_empty;
+        frame_limit    <= slot_count;
+        frame_passed   <= limit_reached(slot_count);
+        run_current    <= 1'b0;
       end
     end
   end
 
   // ----------------------------------------------------------------
-  // Ranges of closed runs
+  // Lists of closed runs
   // ----------------------------------------------------------------
 
-  logic [QUEUE-1:0]       queue_valid;
-  logic [QUEUE-1:0][11:0] queue_low;
-  logic [QUEUE-1:0][11:0] queue_high;
-  logic                   push;
-  logic                   pop;
-  logic                   run_filled;
+  // A run that still holds lists for pending gathers hands them to one flag
+  // per store entry when the next run opens. Its frame has ended by then,
+  // so its limit is known. The flag of the judged entry clears as the
+  // judgement moves on.
+  logic [127:0] closed_valid;
+  logic         push;
+  logic         run_filled;
+  logic [11:0]  run_end;
+  logic [7:0]   run_size;
 
-  // A run that still holds lists for pending gathers is queued when the
-  // next one opens. Its frame has ended by then, so its limit is known.
-  logic [11:0] run_end;
-
-  assign run_end         = (run_limited && earlier_than(run_limit, run_high)) ? run_limit : run_high;
-  assign run_filled      = (run_high != run_low) & earlier_than(judge, run_high);
-  assign push            = open_new & run_filled;
-  assign pop             = queue_valid[0] & ~earlier_than(judge, queue_high[0]);
+  assign run_end    = (run_limited && earlier_than(run_limit, run_high)) ? run_limit : run_high;
+  assign run_filled = (run_high != run_low) & earlier_than(judge, run_high) & ~(run_limited & run_passed);
+  assign push       = open_new & run_filled;
+  assign run_size   = 8'(run_end - run_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue_low   <= '0;
-      queue_high  <= '0;
+      closed_valid <= '0;
     end else begin
-      logic [QUEUE-1:0]       valid_next;
-      logic [QUEUE-1:0][11:0] low_next;
-      logic [QUEUE-1:0][11:0] high_next;
-      valid_next = queue_valid;
-      low_next   = queue_low;
-      high_next  = queue_high;
-      if (pop) begin
-        for (int q = 0; q < QUEUE - 1; q++) begin
-          valid_next[q] = queue_valid[q+1];
-          low_next[q]   = queue_low[q+1];
-          high_next[q]  = queue_high[q+1];
-        end
-        valid_next[QUEUE-1] = 1'b0;
-      end
-      if (push) begin
-        for (int q = QUEUE - 1; q >= 0; q--) begin
-          if (!valid_next[q] && (q == 0 || valid_next[q-1])) begin
-            valid_next[q] = 1'b1;
-            low_next[q]   = run_low;
-            high_next[q]  = run_end;
-          end
+      for (int e = 0; e < 128; e++) begin
+        logic [6:0] offset;
+        offset = 7'(e) - run_low[6:0];
+        if (slot_advance & (judge[6:0] == 7'(e))) begin
+          closed_valid[e] <= 1'b0;
+        end else if (push & ({1'b0, offset} < run_size)) begin
+          closed_valid[e] <= 1'b1;
         end
       end
-      queue_valid <= valid_next;
-      queue_low   <= low_next;
-      queue_high  <= high_next;
     end
   end
 
@@ -392,42 +451,36 @@ module psr_cand_store (
     return offset < size;
   endfunction
 
-  // Only the queue head and the run can hold the judged slot, because
-  // passed ranges leave the queue long before the next gather starts. Lists
-  // stored ahead of a frame that then ended early are masked by its limit.
-  assign list_present = (within_range(judge, run_low, run_high)
-                         & ~(run_limited & ~earlier_than(judge, run_limit)))
-                      | (queue_valid[0] & within_range(judge, queue_low[0], queue_high[0]));
+  // Lists stored ahead of a frame that then ended early are masked by its
+  // limit
+  assign list_present = (within_range(judge, run_low, run_high) & ~(run_limited & run_passed))
+                      | closed_valid[judge[6:0]];
 
   // ----------------------------------------------------------------
   // Ready
   // ----------------------------------------------------------------
 
-  logic [11:0] queued_slot;
-  logic        full_held;
-  logic        queue_full;
-  logic        port_beyond;
+  logic       full_held;
+  logic       port_beyond;
 
   // The store is full when the next list would reach 128 slots past the
   // judged one. Ready is set from the registers alone, so a list taken in
   // the cycle the store fills lies beyond it and is held in the port
   // register until the judgement frees its entry. That list is never a
   // cand_sof list.
-  function automatic logic beyond_store(input logic [11:0] slot);
-    logic [11:0] ahead;
-    ahead = slot - judge;
-    return run_open & ~(run_limited & ~earlier_than(slot, run_limit))
-         & ~earlier_than(slot, judge) & (ahead >= 12'd128);
+  function automatic logic beyond_store(input distance_t distance);
+    logic past_limit;
+    past_limit = run_extra
+               | (run_limited & (run_passed | (distance >= near_distance(run_limit))));
+    return run_open & ~past_limit & (distance >= distance_t'(128));
   endfunction
 
-  assign queued_slot = run_next + {11'd0, port_valid};
-  assign full_held   = beyond_store(queued_slot);
-  assign queue_full  = queue_valid[QUEUE-1] & (run_high != run_low);
+  assign full_held = beyond_store(run_distance + distance_t'(port_valid));
 
   // Whether the list in the port register lies beyond the store is found a
-  // cycle ahead, which keeps the slot compares out of the write path. The
-  // judgement only moves on meanwhile, so a list is at worst held one cycle
-  // longer than needed.
+  // cycle ahead, which keeps the distance compares out of the write path.
+  // The judgement only moves on meanwhile, so a list is at worst held one
+  // cycle longer than needed.
   assign hold = port_valid & ~port_sof & (port_beyond | read_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,8 +488,8 @@ module psr_cand_store (
       ready_q     <= 1'b1;
       port_beyond <= 1'b0;
     end else begin
-      ready_q     <= ~slot_advance & ~full_held & ~queue_full & ~hold;
-      port_beyond <= hold ? beyond_store(run_next) : full_held;
+      ready_q     <= ~slot_advance & ~full_held & ~hold;
+      port_beyond <= hold ? beyond_store(run_distance) : full_held;
     end
   end
 

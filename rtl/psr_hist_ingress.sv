@@ -16,7 +16,9 @@ module psr_hist_ingress (
   output logic        take_sof,
   output logic        take_complete,
   output logic        frame_open,
+  output logic        boundary_now,
   output logic        boundary_next,
+  output logic        take_any,
 
   // Classified beat, one cycle after it is taken
   output logic        word_valid,
@@ -128,7 +130,9 @@ module psr_hist_ingress (
   end
 
   assign take_sof      = take & hist_sof;
+  assign take_any      = take;
   assign take_complete = complete_next;
+  assign boundary_now  = ~frame_open | (beat == 4'd0);
   assign boundary_next = ~open_next | (beat_next == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin

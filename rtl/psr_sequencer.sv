@@ -12,7 +12,9 @@ module psr_sequencer #(
   input  logic                 take_sof,
   input  logic                 take_complete,
   input  logic                 frame_open,
+  input  logic                 boundary_now,
   input  logic                 boundary_next,
+  input  logic                 take_any,
   output logic                 hist_ready,
   output logic                 take_ready,
 
@@ -88,12 +90,16 @@ module psr_sequencer #(
   // Slot position
   // ----------------------------------------------------------------
 
-  // Every slot, a complete pixel or a timer slot, takes one line-buffer
-  // place, so a pixel and the one 65 slots later are always 65 places
-  // apart and the gather never reads the macro being written.
+  // Every complete pixel and every timer slot with no frame open takes one
+  // line-buffer place, so a pixel is written 65 places after the one judged
+  // in its slot and the gather never reads the macro being written. A timer
+  // slot while a frame is open takes no place. It judges a pixel of an ended
+  // frame ahead of its place, and the pixel slots that follow judge nothing
+  // until the written place is 65 ahead of the judged one again.
   logic [11:0] slot_now;
   logic [1:0]  block_now;
   logic        slot_step;
+  logic [6:0]  ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,12 +176,14 @@ module psr_sequencer #(
   end
 
   // Place of the judged pixel in its frame
+  logic judge_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       judge_x          <= '0;
       judge_first_line <= 1'b1;
-    end else if (slot_step) begin
-      if (code[LAG] == CODE_CONT) begin
+    end else if (judge_step) begin
+      if (code_judged == CODE_CONT) begin
         judge_x          <= judge_x + 6'd1;
         judge_first_line <= judge_first_line & (judge_x != 6'd63);
       end else begin
@@ -197,10 +205,39 @@ module psr_sequencer #(
     assign is_cont[i]  = (code[i] == CODE_CONT);
   end
 
-  assign run_to_3 = &is_cont[LAG:3];
-  assign run_to_2 = run_to_3 & is_cont[2];
-  assign run_to_1 = run_to_2 & is_cont[1];
   assign pending  = |is_pixel;
+
+  // Record of the next pixel to judge, ahead places after the usual one
+  logic [1:0]   code_judged;
+  logic [LAG:1] is_end;
+
+  always_comb begin
+    code_judged = CODE_EMPTY;
+    for (int i = 1; i <= LAG; i++) begin
+      if (ahead == 7'(LAG - i)) begin
+        code_judged = code[i];
+      end
+    end
+  end
+
+  for (genvar i = 1; i <= LAG; i++) begin : g_end
+    assign is_end[i] = code[i][1];
+  end
+
+  // Below a pixel judged ahead, only the left neighbour one place ahead
+  // can already be written
+  always_comb begin
+    run_to_3 = 1'b0;
+    run_to_2 = 1'b0;
+    run_to_1 = 1'b0;
+    if (ahead == 7'd0) begin
+      run_to_3 = &is_cont[LAG:3];
+      run_to_2 = run_to_3 & is_cont[2];
+      run_to_1 = run_to_2 & is_cont[1];
+    end else if (ahead == 7'd1) begin
+      run_to_3 = &is_cont[LAG-1:2];
+    end
+  end
 
   // ----------------------------------------------------------------
   // Slot control
@@ -216,6 +253,8 @@ module psr_sequencer #(
   logic [3:0] timer_left;
   logic       ready_q;
   logic       context_last;
+  logic       timer_open;
+  logic       slot_moved;
 
   logic       start_pixel;
   logic       slot_start;
@@ -232,8 +271,10 @@ module psr_sequencer #(
   assign start_pixel   = word_valid & (word_index == 4'd0);
   assign slot_start    = start_pixel | timer_go;
   assign aborted_judge = slot_abort & pixel_slot & slot_judge;
-  assign redo          = slot_start & (restart | slot_abort);
-  assign judge_now     = redo ? (held | aborted_judge) : is_pixel[LAG];
+  assign redo          = slot_start & (restart | (slot_abort & slot_moved));
+  assign judge_now     = redo     ? (held | aborted_judge)
+                       : timer_go ? (code_judged != CODE_EMPTY)
+                       : (ahead == 7'd0) & is_pixel[LAG];
   assign judge_sof     = judge_now & (judge_x == 6'd0) & judge_first_line;
   assign context_now   = (slot_start & judge_now & ~redo) ? ~context_last : context_last;
 
@@ -243,16 +284,28 @@ module psr_sequencer #(
   assign issue_last  = issue & (issue_word == 4'd15) & (slot_start ? judge_now : slot_judge);
 
   assign record_pixel = word_valid & word_complete;
-  assign record_timer = timer_go;
+  assign record_timer = timer_go & ~timer_open;
+  assign judge_step   = (record_pixel & slot_moved) | timer_go;
 
   assign reserve      = slot_start & judge_now & ~redo;
-  assign slot_advance = slot_start & ~redo;
+  assign slot_advance = slot_start & ~redo & (timer_go | (ahead == 7'd0));
   assign missing_inc  = reserve & ~list_present;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else if (timer_go & timer_open & ~redo) begin
+      ahead <= ahead + 7'd1;
+    end else if (record_pixel & ~slot_moved) begin
+      ahead <= ahead - 7'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_slot   <= 1'b0;
       slot_judge   <= 1'b0;
+      slot_moved   <= 1'b0;
       restart      <= 1'b0;
       held         <= 1'b0;
       timer_slot   <= 1'b0;
@@ -262,12 +315,13 @@ module psr_sequencer #(
       if (slot_start) begin
         pixel_slot   <= start_pixel;
         slot_judge   <= judge_now;
+        slot_moved   <= slot_advance | redo;
         restart      <= 1'b0;
         held         <= 1'b0;
         context_last <= context_now;
       end else if (slot_abort) begin
         pixel_slot <= 1'b0;
-        restart    <= 1'b1;
+        restart    <= slot_moved;
         held       <= aborted_judge;
       end else if (record_pixel) begin
         pixel_slot <= 1'b0;
@@ -293,17 +347,42 @@ module psr_sequencer #(
   logic       held_next;
   logic       ready_next;
 
-  // A slot boundary with no frame open and no hist_sof taken starts a
-  // timer slot while a judgement is pending
-  assign timer_start     = (timer_left == 4'd0) & ~frame_open & take_ready & ~take_sof
-                         & (pending | record_pixel);
+  // Judged place of a slot that starts in the next cycle, counted back from
+  // the newest record before this cycle's shift
+  logic [6:0] timer_place;
+  logic       timer_judged;
+  logic       ended_pending;
+
+  assign timer_place = (record_pixel & slot_moved) ? 7'(LAG - 1) : 7'(LAG) - ahead;
+
+  always_comb begin
+    timer_judged  = 1'b0;
+    ended_pending = 1'b0;
+    for (int i = 1; i <= LAG; i++) begin
+      if (timer_place == 7'(i)) begin
+        timer_judged = is_pixel[i];
+      end
+      if (7'(i) <= timer_place) begin
+        ended_pending = ended_pending | is_end[i];
+      end
+    end
+  end
+
+  // A slot boundary with no pixel begun starts a timer slot. With no frame
+  // open it runs while a judgement is pending. With a frame open it runs
+  // only for pixels of an ended frame, and a beat taken in that cycle
+  // starts a pixel slot instead.
+  assign timer_start     = (timer_left == 4'd0) & take_ready & (~timer_judged | can_reserve)
+                         & (frame_open ? boundary_now & ~take_any & ended_pending
+                                       : ~take_sof & (pending | record_pixel));
   assign timer_left_next = timer_start ? 4'd15
                          : (timer_left != 4'd0) ? timer_left - 4'd1
                          : 4'd0;
 
   // Record that moves into the judged place before the next slot can start
   assign shift_ahead = record_pixel | take_complete;
-  assign next_judged = shift_ahead ? is_pixel[LAG-1] : is_pixel[LAG];
+  assign next_judged = (ahead == {6'd0, shift_ahead & ~slot_moved})
+                     & (shift_ahead ? is_pixel[LAG-1] : is_pixel[LAG]);
   assign held_next   = (held & ~slot_start) | (aborted_judge & ~slot_start);
 
   // The reservation count only falls until this block reserves again, so
@@ -315,11 +394,15 @@ module psr_sequencer #(
     if (!rst_n) begin
       ready_q    <= 1'b1;
       timer_go   <= 1'b0;
+      timer_open <= 1'b0;
       timer_left <= '0;
     end else begin
       ready_q    <= ready_next;
       timer_go   <= timer_start;
       timer_left <= timer_left_next;
+      if (timer_start) begin
+        timer_open <= frame_open;
+      end
     end
   end
 
@@ -346,7 +429,7 @@ module psr_sequencer #(
     neighbour[2][3] = ~judge_first_line;
     neighbour[2][0] = ~judge_first_line & (judge_x != 6'd63);
     neighbour[1][2] = (judge_x != 6'd0);
-    neighbour[1][0] = (judge_x != 6'd63) & is_cont[LAG];
+    neighbour[1][0] = (judge_x != 6'd63) & (code_judged == CODE_CONT);
     neighbour[0][2] = (judge_x != 6'd0) & run_to_3;
     neighbour[0][3] = run_to_2;
     neighbour[0][0] = bypass_present;
@@ -368,8 +451,16 @@ module psr_sequencer #(
     return 4'(earlier >> 2);
   endfunction
 
-  assign column_left = group_back(slot_now[5:0], 6'd2);
-  assign column_same = group_back(slot_now[5:0], 6'd1);
+  // Place 65 after the judged one, written by a pixel slot
+  logic [6:0] place_written;
+  logic [1:0] block_written;
+
+  assign place_written = {1'b0, slot_now[5:0]} + (timer_go ? ahead : 7'd0);
+  assign block_written = ~place_written[6] ? block_now
+                       : (block_now == 2'd2) ? 2'd0 : block_now + 2'd1;
+
+  assign column_left = group_back(place_written[5:0], 6'd2);
+  assign column_same = group_back(place_written[5:0], 6'd1);
 
   always_comb begin
     decode_centre = '0;
@@ -380,15 +471,15 @@ module psr_sequencer #(
         logic [1:0] row;
         logic       own;
         logic       seen;
-        offset = 2'(b) - slot_now[1:0];
+        offset = 2'(b) - place_written[1:0];
         wrap   = 2'd0;
         if (offset == 2'd2) begin
-          wrap = {1'b0, (slot_now[5:1] == 5'd0)};
+          wrap = {1'b0, (place_written[5:1] == 5'd0)};
         end
         if (offset == 2'd3) begin
-          wrap = {1'b0, (slot_now[5:0] == 6'd0)};
+          wrap = {1'b0, (place_written[5:0] == 6'd0)};
         end
-        row = 2'((6 + int'(block_now) - s - int'(wrap)) % 3);
+        row = 2'((6 + int'(block_written) - s - int'(wrap)) % 3);
         own  = (row == 2'd1) & (offset == 2'd3);
         seen = (offset != 2'd1) & ~own & neighbour[row][offset];
         decode_write[4*s+b]    = (row == 2'd0) & (offset == 2'd0);
@@ -400,7 +491,7 @@ module psr_sequencer #(
         end else if (offset == 2'd3) begin
           decode_index[4*s+b] = column_same;
         end else begin
-          decode_index[4*s+b] = slot_now[5:2];
+          decode_index[4*s+b] = place_written[5:2];
         end
         if (own) begin
           decode_centre = 4'(4*s+b);
@@ -504,7 +595,7 @@ module psr_sequencer #(
       context_missing[context_now] <= ~list_present;
       context_column[context_now]  <= judge_x;
       context_sof[context_now]     <= judge_sof;
-      context_eof[context_now]     <= (code[LAG] == CODE_EOF);
+      context_eof[context_now]     <= (code_judged == CODE_EOF);
       context_adj[context_now]     <= judge_sof ? set_adj  : frame_adj;
       context_diag[context_now]    <= judge_sof ? set_diag : frame_diag;
       context_min[context_now]     <= judge_sof ? set_min  : frame_min;
