@@ -122,6 +122,7 @@ module psr_sequencer #(
   // code[i] describes slot slot_now - i. The slot 65 back is the pixel
   // judged next.
   logic [1:0]  code [1:LAG];
+  logic [1:0]  code_judged;
   logic [1:0]  code_newest;
   logic [1:0]  code_older [2:LAG];
   logic [1:0]  code_in;
@@ -208,7 +209,6 @@ module psr_sequencer #(
   assign pending  = |is_pixel;
 
   // Record of the next pixel to judge, ahead places after the usual one
-  logic [1:0]   code_judged;
   logic [LAG:1] is_end;
 
   always_comb begin
