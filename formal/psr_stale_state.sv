@@ -36,7 +36,9 @@ module psr_stale_state (
   logic        take_sof;
   logic        take_complete;
   logic        frame_open;
+  logic        boundary_now;
   logic        boundary_next;
+  logic        take_any;
   logic        word_valid;
   logic [3:0]  word_index;
   logic        word_complete;
@@ -62,7 +64,9 @@ module psr_stale_state (
     .take_sof      (take_sof),
     .take_complete (take_complete),
     .frame_open    (frame_open),
+    .boundary_now  (boundary_now),
     .boundary_next (boundary_next),
+    .take_any      (take_any),
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_complete (word_complete),
@@ -120,7 +124,9 @@ module psr_stale_state (
     .take_sof        (take_sof),
     .take_complete   (take_complete),
     .frame_open      (frame_open),
+    .boundary_now    (boundary_now),
     .boundary_next   (boundary_next),
+    .take_any        (take_any),
     .hist_ready      (hist_ready),
     .take_ready      (take_ready),
     .word_valid      (word_valid),
