@@ -118,7 +118,8 @@ Condition                                              ``hist_ready``
 =====================================================  ==================================
 ``rst_n`` asserted, or within 2 ``clk`` edges after     low
 its release
-result path full (``res_ready`` held low)              low at the next pixel start
+result path full (four results judged or in         low at the next pixel start
+judgement and not taken)
 gather slot running after a frame end (section 5.3)    low for the 15 cycles after the
                                                        slot's first cycle
 =====================================================  ==================================
@@ -141,7 +142,8 @@ counted again.
 
 Each framing error adds one to ``HIST_FRAMING_ERRORS``. A frame that ends
 early keeps the results of its complete pixels (section 5.2), and has no
-``res_eof``.
+``res_eof``. A ``hist_eof`` on beat 15 of a pixel with x below 63 ends the
+frame after that pixel, which is complete and keeps its result.
 
 2.4 Ambient estimate
 --------------------
@@ -178,7 +180,10 @@ the first beat of pixel p+65 is accepted, or before the slot that stands in
 for that pixel begins (section 5.3). A list accepted after that point is too
 late: the pixel is judged with an empty list and the list is discarded. A
 list accepted within the 16 cycles before that point may be used or may be
-taken as too late.
+taken as too late. A pixel p+65 that the frame's end cuts off still sets the
+deadline with its first beat. Once a candidate frame's next list lies
+524,288 places or more behind the judgements, the rest of that candidate
+frame is taken as too late.
 
 3.2 Pairing with histograms
 ---------------------------
@@ -207,17 +212,23 @@ list too late (section 3.1)                                     the pixel is jud
 ==============================================================  =======================================================
 
 A pixel is never held back waiting for its list, so no disagreement between
-the two streams can stop the block.
+the two streams can stop the block, except a ``cand_sof`` sent with the list
+of any pixel but (0, 0), after which both streams can stop until ``rst_n``.
 
 3.3 Store
 ---------
 
 The store holds 128 lists, two lines, and one more in its port register.
-``cand_ready`` is low during ``rst_n``, when the store is full, and in a cycle in which the store's macro for the next
-list is being read. The candidate port must be able to advance while
-``hist_ready`` is low. A list can be accepted once the pixel 128 places before it
-has been gathered, so at full rate the candidate stream may lead the
-histograms by about a line.
+``cand_ready`` is low during ``rst_n``, while the next list lies beyond that
+point, and in a cycle in which the store's macro for the next list is being
+read. The candidate port must be able to advance while ``hist_ready`` is low.
+Every pixel and every slot of section 5.3 that starts with no frame open
+takes one place. A list is stored while its place lies at most 63 places
+after the last place begun (the pixel whose first beat was accepted last, or
+the last slot started, or place -1 after ``rst_n``), and the port register
+holds one more, so the candidate stream leads the histograms by at most 64
+lists. Each slot that has run ahead of an open frame (section 5.3) moves
+that point one place further.
 
 4 Result stream
 ===============
@@ -227,7 +238,8 @@ histograms by about a line.
 
 Every complete pixel of every frame gets exactly one result beat, in pixel
 order. ``res_sof`` is high on the result of pixel (0, 0) of a frame and
-``res_eof`` on the result of the pixel that carried ``hist_eof``. The fields
+``res_eof`` on the result of the pixel that carried a ``hist_eof`` on beat 15
+of column 63. The fields
 are given below.
 
 =======  ==========================  =================================================
@@ -242,7 +254,8 @@ Bits     Field                       Meaning
 43:42    rank 1                      input rank of return 1, 0 if none
 46:44    rejected                    valid candidates of this pixel that were rejected
 47       missing                     the pixel was judged with an empty list because
-                                     its list never came
+                                     its list never came or came too late
+                                     (section 3.1)
 53:48    column                      x of the pixel
 55:54    reserved                    0
 63:56    ambient                     ambient level of the pixel (section 2.4)
@@ -306,9 +319,21 @@ input rank in ``REJECT_RANK0`` to ``REJECT_RANK3``.
 
 A pixel is judged while pixel p+65 arrives, so the last 65 pixels of a frame
 are judged while the next frame arrives. If no pixel follows, the block runs
-each remaining judgement in a 16-cycle slot of its own, starting in the cycle
-after the frame's last beat, as though the next frame followed at full rate.
-A histogram beat that comes during such a slot waits for its end.
+the 65 slots after the frame's last beat, each 16 cycles, starting in the
+cycle after that beat, as though the next frame followed at full rate, also
+where a slot has no pixel to judge. A histogram beat that comes during such a
+slot waits for its end. A pixel whose first beat is accepted in a slot's first
+cycle takes that slot, and its result follows its last beat (section 4.2). A
+frame that ends before its first complete pixel starts the remaining slots
+again in the cycle after its last beat. A slot also waits while the result
+path is full, so a stall delays the slots after a frame end and their results.
+
+The slots also run after the next frame has begun, at each pixel boundary at
+which its next pixel has not begun, while a pixel of the ended frame is still
+to be judged. Such a slot takes no place (section 3.3) and judges that pixel
+ahead of its turn. The next frame's pixels that follow judge nothing until
+they are 65 places ahead of the next judgement again, so a judgement left
+over when the next frame resumes waits for its own pixel p+65.
 
 5.4 Threshold set
 -----------------
@@ -331,15 +356,17 @@ clocks run.
 
 The registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is
 ignored. Every access completes with ``apb_pready`` high in its first access
-cycle, with no wait state, whatever the state of the core or its clock.
+cycle, with no wait state, whatever the state of the core or its clock,
+except in the first three ``pclk`` cycles after ``presetn`` ends (section 7.2).
 
 ========  ========================  ======  ============  ===========================================
 Offset    Name                      Access  Reset         Description
 ========  ========================  ======  ============  ===========================================
 0x000     ``ID``                    RO      0x0150_5352   bits 31:24 revision 1, bits 23:0 0x50_5352
-0x004     ``THRESH_ADJ``            RW      0x0000_0020   bits 10:0, threshold for neighbours in the
-                                                          same line or column
-0x008     ``THRESH_DIAG``           RW      0x0000_0030   bits 10:0, threshold for diagonal neighbours
+0x004     ``THRESH_ADJ``            RW      0x0000_0020   bits 10:0, unsigned, 0 to 2,047, threshold
+                                                          for neighbours in the same line or column
+0x008     ``THRESH_DIAG``           RW      0x0000_0030   bits 10:0, unsigned, 0 to 2,047, threshold
+                                                          for diagonal neighbours
 0x00C     ``MIN_SUPPORT``           RW      0x0000_0002   bits 3:0, minimum support count
 0x010     ``STATUS``                RO      see below     bit 0 ``CORE_RESET``, bit 1 ``SET_BUSY``
 0x020     ``REJECT_RANK0``          RO      0             rejected candidates of input rank 0
@@ -352,10 +379,11 @@ Offset    Name                      Access  Reset         Description
 ========  ========================  ======  ============  ===========================================
 
 Unused bits read 0. ``CORE_RESET`` reads 1 while the core is in reset and
-for a few ``pclk`` cycles after. ``SET_BUSY`` reads 1 while a threshold set
-is waiting to be sent or is on its way to the core. Because the set is sent
-again when either reset ends, ``SET_BUSY`` reads 1 in the first accesses after
-``presetn`` or ``rst_n`` ends, until that set has reached the core.
+for a few ``pclk`` cycles after either reset ends. ``SET_BUSY`` reads 1 while
+a threshold set is waiting to be sent or is on its way to the core, and
+whenever ``CORE_RESET`` reads 1. Because the set is sent again when either
+reset ends, ``SET_BUSY`` reads 1 in the first accesses after ``presetn`` or
+``rst_n`` ends, until that set has reached the core.
 
 6.2 Access rules
 ----------------
@@ -378,7 +406,10 @@ any access while ``presetn`` is asserted     ``apb_pready`` stays low, the acces
 
 The counters count in the core and wrap at 2^32. All seven are copied to the
 ``pclk`` side together, as one snapshot taken in one ``clk`` cycle, and a
-read returns the latest snapshot, at most 1 us old while both clocks run. The
+read returns the latest snapshot, at most 1 us old while both clocks run and
+``rst_n`` is high. During ``rst_n``, and until the first snapshot after it
+arrives (within 1 us of the release), a read returns the last snapshot from
+before it. The
 counters are cleared by ``rst_n`` only. After ``presetn`` alone they read 0
 until the next snapshot arrives, within 1 us.
 
@@ -408,7 +439,8 @@ core leaves reset, the register set is sent to it again.
 ``presetn`` is asserted asynchronously and released through a two-flop
 synchroniser on ``pclk``. It must stay low for at least 100 ns with both clocks
 running. It returns the registers to their reset values, and ``apb_pready``
-stays low while it is asserted. The core keeps running during ``presetn``
+stays low while it is asserted and for three ``pclk`` edges after its
+release. The core keeps running during ``presetn``
 alone, with the set it holds. When ``presetn`` ends, the reset-value set is
 sent to the core, which uses it from the next frame on.
 

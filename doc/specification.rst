@@ -109,14 +109,15 @@ the last beat of pixel p+65 by the same number of cycles, line ends included.
 2.2 Slot and bank rotation
 --------------------------
 
-Every slot of the schedule, a complete pixel or a timer slot after a frame
-end, takes one place of the line buffer. Place s is in slot (s div 64) mod 3
+Every slot of the schedule, a complete pixel or a timer slot that starts
+with no frame open, takes one place of the line buffer. Place s is in slot (s div 64) mod 3
 and bank s mod 4, at word address 16 ((s mod 64) div 4) + w. For full-rate
 streams of whole lines this is the same as storing line m, counted without a
 reset at frame starts, in slot m mod 3 and its pixel y in bank y mod 4. A
 frame that ends early, or a timer slot, moves the later lines along with the
-slots, so the judged pixel is always exactly 65 places behind the written one
-and its nine neighbour places fall in nine different tiles. The accesses
+slots, so the judged pixel is 65 places behind the written one and its nine
+neighbour places fall in nine different tiles. Section 2.4 gives the one
+exception, timer slots that run ahead while a frame is open. The accesses
 during the arrival of pixel (m, y) of a full-rate stream are given below.
 
 ======  ==========  ========================================  ==============================
@@ -144,8 +145,15 @@ comes round again after three lines whatever the frame boundaries.
 
 The list of pixel k of a frame goes to store entry (f + k) mod 128, where f is
 the place of the frame's first pixel, in candidate macro (entry div 64) and
-word entry mod 64. The entries that hold a list are kept as ranges, one open
-and up to three closed. Each candidate macro is read at most once per slot,
+word entry mod 64. The entries that hold a list are kept as the range of the
+open run, and as one flag per entry for the lists of closed runs, set when
+the next run opens and cleared as the judgement passes the entry. Slot
+numbers are 12 bits wide and are compared directly only within a store
+length of the judged place. The distances of the run's next list and of the
+frame's first place from the judged place are kept in 20-bit counters that
+saturate, a run that has passed its frame's limit stays there, and a limit
+keeps a flag once the judgement has passed it, so a late or extra list is
+recognised at any distance. Each candidate macro is read at most once per slot,
 for the prefetch of the next list to be judged, and ``cand_ready`` is low in
 the cycle before that read. The word read is captured under its macro in the
 next cycle and selected one cycle later, so the list is ready five cycles after
@@ -199,9 +207,21 @@ in the slots of the next frame's first line like any other line, with the
 new frame's data masked, so no cycle is lost at a frame boundary. When no
 pixel follows in time, a slot timer started by ``hist_eof`` supplies the
 slots as though the next frame followed at full rate, and the last line of
-the last frame completes. Each gather runs once, at the earlier of its
-pixel's arrival and its timer slot. How this shows on ``hist_ready`` is given
-in sections 2.2 and 5.3 of the interface specification.
+the last frame completes. How this shows on ``hist_ready`` is given in
+sections 2.2 and 5.3 of the interface specification.
+
+The timer also runs after the next frame has begun, at each pixel boundary
+that no first beat fills, while a pixel of an ended frame is unjudged. Such a
+slot takes no place, because a place would shift the open frame's lines
+against each other. It judges the oldest unjudged pixel ahead of its turn, with
+the tiles decoded for the place 65 after it, and counts one more in the
+ahead count. Below such a pixel only its left neighbour one place ahead can
+be written yet, which the records of the window show. The next pixel slots
+judge nothing and count the ahead count down, until the written place is 65
+ahead of the judged one again. A gather that such a pixel slot would run
+beside its own write could read a tile that is being written, so the ended
+frame's judgements still left when the next frame resumes wait for their own
+pixel p+65.
 
 2.5 Frame alignment of candidates
 ---------------------------------
@@ -855,7 +875,7 @@ west   110   APB, clocks and resets, scan from north to south, within the
              north band part of the edge
 =====  ====  ==============================================================
 
-The 110 west pins in about 300 um leave close to 3 um per pin.
+The 110 west pins stand at a 1.68 um pitch, over 183 um of the edge.
 
 7.5 Power grid
 --------------
