@@ -235,8 +235,8 @@ histogram framing by the rules below.
   until a ``cand_sof`` that comes after the ``hist_sof`` at which histograms
   resume (section 3.2).
 * A ``cand_sof`` closes the previous candidate frame. A pixel of that frame
-  whose list never came is judged with an empty list and counted, and no
-  gather waits for a list of a frame whose successor has started.
+  whose list never came is judged with an empty list and counted. No gather
+  ever waits for a list.
 
 3 Memories
 ==========
@@ -1249,18 +1249,34 @@ Run                 Content
                     seed 1 and with seed 2 (two runs)
 ``edges``           candidates and returns at bins 0, 1, 2, 125, 126 and 127
                     with non-zero ambient, and returns in the first and last
-                    lines and columns
+                    lines and columns. Then a one-line frame followed by a
+                    two-line frame that pauses 3,000 cycles after its third
+                    pixel, after starting in a later frame-end slot, or
+                    inside a pixel (``pause``): the frame-end slots must go on
+                    while the next frame is open
 ``oneline``         back-to-back one-line frames under result backpressure
-                    lasting two line times
+                    lasting two line times. Then a long frame with lists for
+                    its first line only (``unlisted``) and one whose list
+                    source resumes at pixel 2,200 (``late_lists``): lists
+                    more than 2,048 places late are taken and discarded, and
+                    ``cand_ready`` is never low for more than 256 cycles
 ``framing``         misplaced ``hist_sof`` and ``hist_eof``, a dropped list,
-                    short and long candidate frames and a repeated ``cand_sof``
+                    short and long candidate frames and a repeated ``cand_sof``.
+                    Then six frames cut after one to four pixels, each with a
+                    full candidate frame (``cut_frames``), and a frame with
+                    thousands of extra lists (``extra_lists``)
 ``apb``             each register and each kind of access of section 6.2 of
                     the interface specification
 ``thresholds``      sets written just before and after a frame's ``hist_sof``
-                    and around the arrival of its pixel 65
+                    and around the arrival of its pixel 65. Then distinct
+                    lists with ``MIN_SUPPORT`` 0 and a list source that
+                    resumes at pixel 4,180 (``late_reuse``): no late list is
+                    used for the pixel 4,096 places on
 ``reset_core``      ``rst_n`` alone in mid-traffic after programming, with APB
                     accesses during it and an access in the first cycle after
-                    it, from a random power-up state (seed 1)
+                    it, from a random power-up state (seed 1), and
+                    ``SET_BUSY`` read back to back after ``rst_n`` pulses of
+                    100, 150 and 200 ns
 ``reset_apb``       ``presetn`` alone in mid-traffic, with an access in the
                     first cycle after it, from a random power-up state (seed 4)
 ``reset_both``      both resets, in either order, at a random point of random

@@ -27,6 +27,8 @@ class Case:
         self.hist = []
         self.cand = []
         self.frame_count = 0
+        self.late = set()
+        self.short_lists = False
 
     def beats(self, words, sof_at=None, eof_at=None):
         for position, word in enumerate(words):
@@ -63,10 +65,17 @@ def check_waits(outcome):
 
 def write_case(case, root):
     model.check_order(case.hist, case.cand)
-    outcome = model.run(case.hist, case.cand, case.threshold_sets, width=model.DESIGN_WIDTH)
+    # The bench offers the late lists after their gather has started, so the
+    # model sees their places as empty.
+    model_cand = [(wait, sof, None if position in case.late else word)
+                  for position, (wait, sof, word) in enumerate(case.cand)]
+    outcome = model.run(case.hist, model_cand, case.threshold_sets, width=model.DESIGN_WIDTH)
     if outcome.pending:
         raise ValueError(f"{case.name}: {outcome.pending} pixels never get a result")
-    check_waits(outcome)
+    # A paced case leaves its pixels without a list to the judgement itself,
+    # which never waits for one.
+    if not case.short_lists:
+        check_waits(outcome)
     if max((wait for wait, _, _ in case.cand), default=0) > 0x7F:
         raise ValueError(f"{case.name}: wait index does not fit in 7 bits")
 
@@ -450,6 +459,114 @@ def case_defaults():
     return case
 
 
+# ----------------------------------------------------------------
+# Paced cases
+# ----------------------------------------------------------------
+
+# The bench holds the lists after the first line of each late case until
+# the pixel named here has begun. Every list up to the first kept one is
+# then offered after its gather has started, and the histograms wait for
+# the kept lists, so the split is exact.
+LATE_RESUME = {"late_lists": 2200, "late_reuse": 4180}
+
+
+def first_kept(resume):
+    # At one list a cycle the lists draw level with the pixels 65 places on
+    # near (16 r - 1040) / 15, and the margin covers the cycles in which the
+    # port is closed for a read.
+    return (16 * resume - 1040) // 15 + 40
+
+
+def case_pause():
+    rng = random.Random(83)
+    case = Case("pause", [model.ThresholdSet(0x20, 0x30, 2)])
+    for lines in (1, 2):
+        histograms = scene(rng, lines, objects=8, glints=10)
+        k = case.frame(histograms)
+        case.lists(k, engine_lists(rng, histograms))
+    return case
+
+
+def case_cut_frames():
+    rng = random.Random(89)
+    case = Case("cut_frames", [model.ThresholdSet(0x20, 0x30, 2)])
+    # complete pixels, beats of the cut pixel, lines of the candidate frame
+    cuts = ((2, 0, 2), (1, 7, 1), (4, 0, 2), (3, 11, 1), (1, 0, 2), (2, 3, 2))
+    for complete, partial, lines in cuts:
+        histograms = scene(rng, lines, objects=4, glints=6)
+        words = [word for histogram in histograms[:complete + 1]
+                 for word in model.histogram_beats(histogram)]
+        case.beats(words[:16 * complete + partial], sof_at=0)
+        case.lists(case.frame_count - 1, engine_lists(rng, histograms))
+    histograms = scene(rng, 1, objects=4, glints=6)
+    k = case.frame(histograms)
+    case.lists(k, engine_lists(rng, histograms))
+    return case
+
+
+def case_unlisted():
+    rng = random.Random(97)
+    case = Case("unlisted", [model.ThresholdSet(0x20, 0x30, 2)])
+    case.short_lists = True
+    histograms = scene(rng, 36, objects=60, glints=80, mean_range=(1.0, 8.0))
+    k = case.frame(histograms)
+    case.lists(k, engine_lists(rng, histograms[:COLUMNS]))
+    histograms = scene(rng, 2, objects=8, glints=10)
+    k = case.frame(histograms)
+    case.lists(k, engine_lists(rng, histograms))
+    return case
+
+
+def late_case(name, seed, lines, thresholds, distinct):
+    rng = random.Random(seed)
+    case = Case(name, [thresholds])
+    case.short_lists = True
+    histograms = scene(rng, lines, objects=4 * lines, glints=6 * lines, mean_range=(1.0, 8.0))
+    k = case.frame(histograms)
+    if distinct:
+        words = set()
+        lists = []
+        while len(lists) < len(histograms):
+            word = model.pack_list([model.pack_entry(1, rng.randrange(BINS), rng.randrange(256))
+                                    for _ in range(4)])
+            if word not in words:
+                words.add(word)
+                lists.append(word)
+    else:
+        lists = engine_lists(rng, histograms)
+    case.lists(k, lists)
+    case.late = set(range(COLUMNS, first_kept(LATE_RESUME[name])))
+    return case
+
+
+def case_late_lists():
+    return late_case("late_lists", 101, 38, model.ThresholdSet(0x20, 0x30, 2), False)
+
+
+def case_late_reuse():
+    return late_case("late_reuse", 103, 72, model.ThresholdSet(0x20, 0x30, 0), True)
+
+
+def case_extra_lists():
+    rng = random.Random(107)
+    case = Case("extra_lists", [model.ThresholdSet(0x20, 0x30, 2)])
+    histograms = scene(rng, 1, objects=6, glints=8)
+    k = case.frame(histograms)
+    case.lists(k, engine_lists(rng, histograms) + [rng.getrandbits(64) for _ in range(2600)])
+
+    # The bench holds this frame's lists until its last result, so all are late.
+    histograms = scene(rng, 2, objects=8, glints=10)
+    k = case.frame(histograms)
+    first = len(case.cand)
+    case.lists(k, engine_lists(rng, histograms))
+    case.late = set(range(first, len(case.cand)))
+
+    histograms = scene(rng, 1, objects=6, glints=8)
+    k = case.frame(histograms)
+    case.lists(k, engine_lists(rng, histograms))
+    return case
+
+
 PURPOSE = {
     "workload": "three 6-line frames at full rate, extended returns and glints",
     "random": "three 4-line frames of random histograms and lists",
@@ -458,6 +575,12 @@ PURPOSE = {
     "framing": "histogram marker errors and candidate pairing faults",
     "thresholds": "four 3-line frames, one threshold set each",
     "defaults": "two 2-line frames judged with the reset-value set",
+    "pause": "a 1-line frame, then a 2-line frame that pauses",
+    "cut_frames": "six frames cut after 1 to 4 pixels, each with a whole candidate frame",
+    "unlisted": "a 36-line frame with the lists of its first line only, then a 2-line frame",
+    "late_lists": "a 38-line frame whose lists resume late",
+    "late_reuse": "a 72-line frame with distinct lists that resume late, every candidate kept",
+    "extra_lists": "a 1-line frame with 2,600 extra lists, then a 2-line frame whose lists come late",
 }
 
 README_HEAD = """\
@@ -543,6 +666,36 @@ Frame  Pixels  Fault                                              Outcome
 =====  ======  =================================================  ===============================
 """
 
+TIMED_TABLE = """
+5 Paced cases
+=============
+
+The cases below are run with pacing of the bench's own, after a core reset
+and with ``res_ready`` held high. Where lists come too late for their gather,
+the expected results take their pixels as judged with an empty list. The
+first kept list K of a late case is (16 r - 1040) / 15 + 40, rounded down,
+for the resume pixel r given below.
+
+===============  ==============================================================
+Case             Pacing
+===============  ==============================================================
+``pause``        Three runs. Frame 1 begins right after frame 0, or in the
+                 first cycle of frame 0's sixth frame-end slot, or right after
+                 with a pause inside its pixel (0, 1). Each run then pauses
+                 at a pixel boundary of frame 1.
+``cut_frames``   Section 2 alone. Each frame is cut by the next ``hist_sof``
+                 while its candidate frame still arrives.
+``unlisted``     Section 2 alone.
+``late_lists``   The lists after line 0 wait until pixel 2,200 has begun.
+                 Each list below K goes out once the pixel 65 places on has
+                 begun, and each pixel from K + 65 on waits until the list 65
+                 places before it is 16 cycles old.
+``late_reuse``   As ``late_lists``, from pixel 4,180.
+``extra_lists``  Frame 1's lists wait until the last result of frame 1 has
+                 been taken, so all of them are late.
+===============  ==============================================================
+"""
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -551,6 +704,12 @@ CASES = {
     "framing": case_framing,
     "thresholds": case_thresholds,
     "defaults": case_defaults,
+    "pause": case_pause,
+    "cut_frames": case_cut_frames,
+    "unlisted": case_unlisted,
+    "late_lists": case_late_lists,
+    "late_reuse": case_late_reuse,
+    "extra_lists": case_extra_lists,
 }
 
 
@@ -578,7 +737,7 @@ def readme(rows):
     for row in rows:
         purposes.append(f"``{row['case']}``")
         purposes.append(f"    {PURPOSE[row['case']].capitalize()}.")
-    return README_HEAD + "\n".join(lines + purposes) + FRAMING_TABLE
+    return README_HEAD + "\n".join(lines + purposes) + FRAMING_TABLE + TIMED_TABLE
 
 
 def main():

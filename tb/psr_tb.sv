@@ -10,7 +10,7 @@ module psr_tb;
   // Constants
   // ==============================================================
 
-  localparam int MAX_BEATS     = 32768;
+  localparam int MAX_BEATS     = 131072;
   localparam int MAX_LISTS     = 8192;
   localparam int MAX_RESULTS   = 8192;
   localparam int MAX_CONFIG    = 256;
@@ -25,6 +25,10 @@ module psr_tb;
   localparam int DRAIN_LIMIT        = 40000;
   localparam int SWEEP_OFFSETS      = 41;
   localparam int BEATS_BEFORE_RESET = 40;
+  localparam int LIST_STALL_LIMIT   = 256;
+  localparam int COLUMNS            = 64;
+  localparam int LATE_LISTS_RESUME  = 2200;
+  localparam int LATE_REUSE_RESUME  = 4180;
 
   localparam longint RESET_PS     = 100000;
   localparam longint PCLK_HALF_PS = 10000;
@@ -179,14 +183,26 @@ module psr_tb;
   // Error reporting
   // ==============================================================
 
+  // Each paced part of a test starts a fresh budget of printed errors.
+  int errors_shown = 0;
+
   function automatic void fail(input string message);
     if (run_over)
       return;
     error_count++;
-    if (error_count <= 40)
+    errors_shown++;
+    if (errors_shown <= 40)
       $display("BENCH FAIL [%0.3f ns] %s", $realtime, message);
-    if (error_count == 40)
+    if (errors_shown == 40)
       $display("BENCH FAIL further errors are counted but not printed");
+  endfunction
+
+  // Verdicts of a whole part are printed whatever the budget.
+  function automatic void fail_always(input string message);
+    if (run_over)
+      return;
+    error_count++;
+    $display("BENCH FAIL [%0.3f ns] %s", $realtime, message);
   endfunction
 
   // The calling process runs on after $finish in this simulator, so
@@ -584,12 +600,27 @@ module psr_tb;
   int     seg_lists_taken  = 0;
   int     seg_sofs_taken   = 0;
   int     seg_frame_pixels [MAX_FRAMES];
+  longint seg_sof_edge     [MAX_FRAMES];
+  longint seg_eof_edge     [MAX_FRAMES];
   longint list_edge        [MAX_LISTS];
   longint seg_first_edge   = -1;
   longint seg_last_edge    = -1;
 
   bit  seg_lead_lists     = 1'b0;
   bit  lists_held         = 1'b0;
+
+  // Directed pacing of a segment, all off unless a test sets it
+  int  pause_beat   [$];
+  int  pause_cycles [$];
+  int  pause_results      = 0;
+  int  late_resume        = -1;
+  int  late_kept          = -1;
+  int  held_frame         = -1;
+  int  list_stall_limit   = 0;
+  int  list_stall_run     = 0;
+  int  list_stall_worst   = 0;
+  int  late_list_used     = 0;
+  int  kept_list_lost     = 0;
 
   int  result_index       = 0;
   int  results_taken      = 0;
@@ -724,6 +755,20 @@ module psr_tb;
                                   (beat[64] && !list_in_time(pixel))))
           core_step();
       end
+      if (late_kept >= 0) begin
+        pixel = (i - seg_beat_first) / 16;
+        while (!abort_traffic && (i - seg_beat_first) % 16 == 0 && pixel >= late_kept + JUDGE_LAG &&
+               !list_in_time(pixel - JUDGE_LAG))
+          core_step();
+      end
+      if (pause_beat.size() > 0 && i - seg_beat_first == pause_beat[0]) begin
+        drive_idle_histogram();
+        for (int c = 0; c < pause_cycles[0] && !abort_traffic; c++)
+          core_step();
+        pause_beat.pop_front();
+        pause_cycles.pop_front();
+        pause_results = result_index - seg_result_first;
+      end
       if (opt_random_flow) begin
         gap = hist_gap(beat[65]);
         if (gap > 0) begin
@@ -774,6 +819,17 @@ module psr_tb;
     core_steps(random_range(RNG_CAND, 0, 3));
   endtask
 
+  // A late list goes out only once the pixel 65 places on has begun, and
+  // not before the list source resumes.
+  task automatic hold_list_past_gather(input int list_index);
+    int pixel;
+    pixel = list_index + JUDGE_LAG;
+    if (pixel < late_resume)
+      pixel = late_resume;
+    while (!abort_traffic && seg_beats_taken <= 16 * pixel)
+      core_step();
+  endtask
+
   task automatic drive_lists();
     int gap;
     logic [71:0] line;
@@ -783,6 +839,11 @@ module psr_tb;
         core_step();
       if (seg_lead_lists && !line[64] && random_range(RNG_CAND, 0, 3) == 0)
         hold_list_late(j);
+      if (late_kept >= 0 && j >= COLUMNS && j < late_kept)
+        hold_list_past_gather(j);
+      if (seg_list_wait[j] == held_frame)
+        while (!abort_traffic && result_index < frame_result_start[seg_frame_first + held_frame + 1])
+          core_step();
       if (opt_random_flow) begin
         gap = list_gap();
         if (gap > 0) begin
@@ -913,37 +974,66 @@ module psr_tb;
   // ==============================================================
 
   // Follows the framing rules on the accepted beats and times every
-  // judgement slot: a real pixel ends with its sixteenth beat, a
-  // timer slot runs sixteen cycles from a slot boundary at which the
-  // ended frames still owe judgements and no hist_sof is accepted.
-  bit     track_in_frame  = 1'b0;
-  int     track_beat      = 0;
-  int     track_column    = 0;
-  int     track_timer     = 0;
-  int     track_last_slot = -1000;
-  longint slot_end [$];
-  int     pixel_slot [$];
+  // judgement. Each complete pixel takes a line-buffer place, and so does
+  // a timer slot that starts with no frame open. A pixel writing place w
+  // judges place w - 65 unless the timer slots have already judged it. A
+  // timer slot judges the oldest place not yet judged, and runs sixteen
+  // cycles from a slot boundary at which no pixel or hist_sof beat is
+  // accepted: with no frame open while a pixel lies among the last 65
+  // places, with a frame open while an ended frame still owes judgements.
+  bit     track_in_frame    = 1'b0;
+  int     track_beat        = 0;
+  int     track_column      = 0;
+  int     track_timer       = 0;
+  int     track_last_pixel  = -1000;
+  int     track_ended_pixel = -1000;
+  int     track_judge_place = -JUDGE_LAG;
+  bit     place_is_pixel [$];
+  longint judge_end      [$];
+  int     track_pixels      = 0;
+  int     timed_index       = 0;
 
   function automatic void track_clear();
-    track_in_frame  = 1'b0;
-    track_beat      = 0;
-    track_column    = 0;
-    track_timer     = 0;
-    track_last_slot = -1000;
-    slot_end.delete();
-    pixel_slot.delete();
+    track_in_frame    = 1'b0;
+    track_beat        = 0;
+    track_column      = 0;
+    track_timer       = 0;
+    track_last_pixel  = -1000;
+    track_ended_pixel = -1000;
+    track_judge_place = -JUDGE_LAG;
+    place_is_pixel.delete();
+    judge_end.delete();
+    track_pixels      = 0;
+    timed_index       = 0;
+  endfunction
+
+  // An empty place gives no result, so only pixels are timed.
+  function automatic void judge_oldest(input longint slot_last_edge);
+    int place;
+    place = track_judge_place;
+    if (place >= 0 && place < place_is_pixel.size() && place_is_pixel[place])
+      judge_end.push_back(slot_last_edge);
+    track_judge_place++;
   endfunction
 
   function automatic void track_pixel(input longint edge_now);
-    slot_end.push_back(edge_now);
-    track_last_slot = slot_end.size() - 1;
-    pixel_slot.push_back(track_last_slot);
+    int place;
+    place = place_is_pixel.size();
+    place_is_pixel.push_back(1'b1);
+    track_last_pixel = place;
+    track_pixels++;
+    if (track_judge_place == place - JUDGE_LAG)
+      judge_oldest(edge_now);
     if (seg_sofs_taken >= 1 && seg_sofs_taken <= MAX_FRAMES)
       seg_frame_pixels[seg_sofs_taken - 1]++;
   endfunction
 
   function automatic void track_beat_taken(input longint edge_now);
     if (hist_sof) begin
+      if (seg_sofs_taken < MAX_FRAMES)
+        seg_sof_edge[seg_sofs_taken] = edge_now;
+      if (track_in_frame)
+        track_ended_pixel = track_last_pixel;
       track_in_frame = 1'b1;
       track_beat     = 0;
       track_column   = 0;
@@ -954,7 +1044,10 @@ module psr_tb;
     if (track_beat == 15)
       track_pixel(edge_now);
     if (hist_eof) begin
-      track_in_frame = 1'b0;
+      if (seg_sofs_taken >= 1 && seg_sofs_taken <= MAX_FRAMES)
+        seg_eof_edge[seg_sofs_taken - 1] = edge_now;
+      track_in_frame    = 1'b0;
+      track_ended_pixel = track_last_pixel;
     end else if (track_beat == 15) begin
       track_beat   = 0;
       track_column = (track_column + 1) % 64;
@@ -964,7 +1057,9 @@ module psr_tb;
   endfunction
 
   function automatic void track_edge(input longint edge_now, input bit take);
+    bit boundary;
     bit pending;
+    bit first_beat;
     if (track_timer > 0) begin
       if (opt_timing && hist_ready)
         fail($sformatf("case %s: hist_ready high at edge %0d, cycle %0d of a timer slot",
@@ -972,16 +1067,22 @@ module psr_tb;
       if (take)
         track_beat_taken(edge_now);
       track_timer--;
-      if (track_timer == 0)
-        slot_end.push_back(edge_now);
     end else begin
       if (opt_timing && !hist_ready && core_release_edges >= 2)
         fail($sformatf("case %s: hist_ready low at edge %0d outside a timer slot, with res_ready high",
                        case_name, edge_now));
-      pending = !track_in_frame && (track_last_slot + JUDGE_LAG >= slot_end.size());
-      if (pending && hist_ready && !(take && hist_sof)) begin
+      boundary   = !track_in_frame || track_beat == 0;
+      first_beat = take && (hist_sof || (track_in_frame && track_beat == 0));
+      if (track_in_frame)
+        pending = track_judge_place <= track_ended_pixel;
+      else
+        pending = track_last_pixel + JUDGE_LAG >= place_is_pixel.size();
+      if (boundary && pending && hist_ready && !first_beat) begin
         track_timer = SLOT_CYCLES - 1;
         timer_slots++;
+        if (!track_in_frame)
+          place_is_pixel.push_back(1'b0);
+        judge_oldest(edge_now + SLOT_CYCLES - 1);
       end
       if (take)
         track_beat_taken(edge_now);
@@ -1024,6 +1125,10 @@ module psr_tb;
     if (seen === expected)
       return;
     place = result_place(result_index);
+    if (seen[47] !== expected[47]) begin
+      late_list_used += int'(expected[47] === 1'b1);
+      kept_list_lost += int'(expected[47] === 1'b0);
+    end
     compare_field(place, "res_sof", edge_now, 64'(seen[65]), 64'(expected[65]));
     compare_field(place, "res_eof", edge_now, 64'(seen[64]), 64'(expected[64]));
     compare_field(place, "return 0", edge_now, 64'(seen[15:0]), 64'(expected[15:0]));
@@ -1040,34 +1145,36 @@ module psr_tb;
   endfunction
 
   function automatic void time_result(input longint edge_now);
-    int     slot;
+    longint slot_last;
     longint latency;
-    if (pixel_slot.size() == 0) begin
+    int     index;
+    if (timed_index >= track_pixels) begin
       if (opt_timing)
         fail($sformatf("case %s %s edge %0d: offered with no complete pixel behind it",
                        case_name, result_place(result_index), edge_now));
       return;
     end
-    slot = pixel_slot.pop_front();
+    index = timed_index;
+    timed_index++;
     if (opt_spacing && last_offer >= 0 && edge_now - last_offer != longint'(SLOT_CYCLES))
       fail($sformatf("case %s %s: offered at edge %0d, %0d cycles after the previous result, expected %0d",
                      case_name, result_place(result_index), edge_now, edge_now - last_offer, SLOT_CYCLES));
     last_offer = edge_now;
     if (!opt_timing)
       return;
-    if (slot + JUDGE_LAG >= slot_end.size()) begin
-      fail($sformatf("case %s %s: offered at edge %0d before its judgement slot %0d ended",
-                     case_name, result_place(result_index), edge_now, slot + JUDGE_LAG));
+    if (index >= judge_end.size() || judge_end[index] >= edge_now) begin
+      fail($sformatf("case %s %s: offered at edge %0d before its judgement slot ended",
+                     case_name, result_place(result_index), edge_now));
       return;
     end
-    latency = edge_now - slot_end[slot + JUDGE_LAG];
+    slot_last = judge_end[index];
+    latency   = edge_now - slot_last;
     timed_results++;
     if (int'(latency) > worst_latency)
       worst_latency = int'(latency);
     if (latency != longint'(LATENCY))
       fail($sformatf("case %s %s: offered at edge %0d, %0d cycles after its judgement slot ended at edge %0d, expected %0d",
-                     case_name, result_place(result_index), edge_now, latency,
-                     slot_end[slot + JUDGE_LAG], LATENCY));
+                     case_name, result_place(result_index), edge_now, latency, slot_last, LATENCY));
   endfunction
 
   function automatic void check_result_port(input longint edge_now);
@@ -1157,6 +1264,24 @@ module psr_tb;
       end
       hist_waits   += int'(hist_valid && !hist_ready);
       list_waits   += int'(cand_valid && !cand_ready);
+
+      // The paced cases never fill the store for long, whether a list is
+      // offered or not. A port stopped with a list offered holds both streams
+      // for good, so the segment is ended and the test goes on.
+      if (list_stall_limit > 0 && traffic_active && !cand_ready)
+        list_stall_run++;
+      else
+        list_stall_run = 0;
+      if (list_stall_run > list_stall_worst)
+        list_stall_worst = list_stall_run;
+      if (list_stall_limit > 0 && list_stall_run >= list_stall_limit && cand_valid && !abort_traffic) begin
+        fail_always($sformatf("case %s: cand_ready low for %0d cycles in a row with list %0d offered (beat %0d, result %0d taken); the candidate port has stopped",
+                              case_name, list_stall_run, seg_lists_taken, seg_beats_taken, result_index - seg_result_first));
+        abort_traffic = 1'b1;
+      end else if (list_stall_limit > 0 && list_stall_run == list_stall_limit && !cand_valid) begin
+        fail_always($sformatf("case %s: cand_ready low for %0d cycles in a row with no list offered and %0d taken (beat %0d, result %0d taken)",
+                              case_name, list_stall_run, seg_lists_taken, seg_beats_taken, result_index - seg_result_first));
+      end
       result_waits += int'(res_valid && !res_ready);
       check_result_port(edge_now);
 
@@ -1687,6 +1812,10 @@ module psr_tb;
     check_counters();
     expect_status(32'h0, "after pclk restarted");
     reg_expect(ADDR_THRESH_DIAG, STOPPED_DIAG, 1'b0, "THRESH_DIAG after pclk restarted");
+
+    // STATUS right after rst_n alone, with no write pending
+    for (int i = 0; i < 3; i++)
+      check_set_busy_after_core_reset(RESET_PS + longint'(i) * 50000);
   endtask
 
   // APB reset in mid-traffic; the core keeps its set for the frame
@@ -1839,6 +1968,216 @@ module psr_tb;
   endtask
 
   // ==============================================================
+  // Paced traffic
+  // ==============================================================
+
+  longint paced_cycles_before = 0;
+  longint paced_beats_before  = 0;
+
+  // Every part starts from a core reset with every pacing option off.
+  task automatic start_paced_case(input string name);
+    pause_beat.delete();
+    pause_cycles.delete();
+    errors_shown     = 0;
+    pause_results    = 0;
+    late_resume      = -1;
+    late_kept        = -1;
+    held_frame       = -1;
+    list_stall_limit = 0;
+    list_stall_worst = 0;
+    late_list_used   = 0;
+    kept_list_lost   = 0;
+    set_flow(1'b0, READY_HIGH, 1'b1);
+    pulse_core_reset(now_ps());
+    load_case(name);
+    take_baseline();
+    expect_zero_baseline($sformatf("after the core reset before case %s", name));
+    paced_cycles_before = cpp_cycles;
+    paced_beats_before  = cpp_beats;
+  endtask
+
+  // Pauses would distort the throughput figure, so paced segments are
+  // left out of it. A segment that the stall check ended leaves the core
+  // stopped, and its counters are not compared.
+  task automatic run_paced_case();
+    run_segment(0, case_frames, 1'b1);
+    cpp_cycles = paced_cycles_before;
+    cpp_beats  = paced_beats_before;
+    if (list_stall_limit > 0)
+      $display("INFO case %s: cand_ready low for at most %0d cycles in a row", case_name, list_stall_worst);
+    if (abort_traffic)
+      return;
+    check_counters();
+  endtask
+
+  task automatic add_pause(input int beat, input int cycles);
+    pause_beat.push_back(beat);
+    pause_cycles.push_back(cycles);
+  endtask
+
+  // The first kept list is the first pixel after line 0 with a list.
+  task automatic plan_late_lists(input int resume);
+    late_resume = resume;
+    late_kept   = -1;
+    for (int i = COLUMNS; i < expect_total && late_kept < 0; i++)
+      if (expect_mem[i][47] === 1'b0)
+        late_kept = i;
+    if (case_frames != 1 || cand_total != expect_total || late_kept < resume - JUDGE_LAG)
+      fatal($sformatf("case %s does not fit a list source that resumes at pixel %0d", case_name, resume));
+    $display("INFO case %s: lists %0d to %0d offered late from pixel %0d on, lists from %0d on in time",
+             case_name, COLUMNS, late_kept - 1, resume, late_kept);
+  endtask
+
+  task automatic check_list_use();
+    if (late_list_used > 0)
+      fail_always($sformatf("case %s: %0d pixels judged with a list that came too late, expected an empty list",
+                            case_name, late_list_used));
+    if (kept_list_lost > 0)
+      fail_always($sformatf("case %s: %0d pixels judged with an empty list although their list came in time",
+                            case_name, kept_list_lost));
+  endtask
+
+  task automatic expect_tail_in_pause(input string how);
+    int owed;
+    owed = frame_result_start[1];
+    if (!abort_traffic && pause_results != owed)
+      fail_always($sformatf("case %s: %0d of frame 0's %0d results out by the end of frame 1's pause (%s), expected all; the frame-end slots must go on while the next frame is open",
+                            case_name, pause_results, owed, how));
+  endtask
+
+  typedef enum int {
+    PART_PAUSE_AFTER_EOF,
+    PART_PAUSE_IN_SLOT,
+    PART_PAUSE_INSIDE_PIXEL,
+    PART_CUT_FRAMES,
+    PART_EXTRA_LISTS,
+    PART_UNLISTED,
+    PART_LATE_LISTS,
+    PART_LATE_REUSE
+  } part_t;
+
+  task automatic run_paced_part(input part_t part);
+    string name;
+    int    second;
+    case (part)
+      PART_CUT_FRAMES:  name = "cut_frames";
+      PART_EXTRA_LISTS: name = "extra_lists";
+      PART_UNLISTED:    name = "unlisted";
+      PART_LATE_LISTS:  name = "late_lists";
+      PART_LATE_REUSE:  name = "late_reuse";
+      default:          name = "pause";
+    endcase
+    start_paced_case(name);
+    if (name != "pause")
+      list_stall_limit = LIST_STALL_LIMIT;
+
+    // pacing
+    second = frame_beat_start[case_frames > 1 ? 1 : 0];
+    case (part)
+      PART_PAUSE_AFTER_EOF: begin
+        add_pause(second + 3 * 16, 3000);
+      end
+      PART_PAUSE_IN_SLOT: begin
+        add_pause(second, 5 * SLOT_CYCLES);
+        add_pause(second + 2 * 16, 2000);
+      end
+      PART_PAUSE_INSIDE_PIXEL: begin
+        add_pause(second + 16 + 7, 500);
+        add_pause(second + 3 * 16, 1500);
+      end
+      PART_EXTRA_LISTS: held_frame = 1;
+      PART_LATE_LISTS:  plan_late_lists(LATE_LISTS_RESUME);
+      PART_LATE_REUSE:  plan_late_lists(LATE_REUSE_RESUME);
+      default: ;
+    endcase
+
+    run_paced_case();
+
+    // verdicts of the part
+    case (part)
+      PART_PAUSE_AFTER_EOF: begin
+        expect_tail_in_pause("hist_sof right after the last beat, 3,000 cycles after pixel (0, 2)");
+      end
+      PART_PAUSE_IN_SLOT: begin
+        expect_tail_in_pause("hist_sof 80 cycles after the last beat, 2,000 cycles after pixel (0, 1)");
+        if (!abort_traffic && seg_sof_edge[1] != seg_eof_edge[0] + 1 + 5 * SLOT_CYCLES)
+          fail($sformatf("case %s: hist_sof of frame 1 taken at edge %0d, expected %0d, the first cycle of frame 0's sixth frame-end slot",
+                         case_name, seg_sof_edge[1], seg_eof_edge[0] + 1 + 5 * SLOT_CYCLES));
+      end
+      PART_PAUSE_INSIDE_PIXEL: begin
+        expect_tail_in_pause("500 cycles inside pixel (0, 1), 1,500 cycles after pixel (0, 2)");
+      end
+      PART_CUT_FRAMES: ;
+      default: check_list_use();
+    endcase
+  endtask
+
+  // Parts that follow a run's own test. Verilator elaborates every task
+  // call in the main process as a copy of its own, so the parts are run
+  // from this one place to keep the bench quick to build.
+  task automatic run_paced_parts();
+    part_t parts [$];
+    case (test_name)
+      "edges":      parts = '{PART_PAUSE_AFTER_EOF, PART_PAUSE_IN_SLOT, PART_PAUSE_INSIDE_PIXEL};
+      "oneline":    parts = '{PART_UNLISTED, PART_LATE_LISTS};
+      "framing":    parts = '{PART_CUT_FRAMES, PART_EXTRA_LISTS};
+      "thresholds": parts = '{PART_LATE_REUSE};
+      default:      parts = '{};
+    endcase
+    foreach (parts[i])
+      run_paced_part(parts[i]);
+  endtask
+
+  // SET_BUSY after rst_n alone, with STATUS read back to back from the
+  // first pclk cycle after the release. The first read must have SET_BUSY
+  // set, and the reads may only step down from 0x3 to 0x2 to 0x0.
+  task automatic check_set_busy_after_core_reset(input longint low_ps);
+    longint start;
+    longint release_ps;
+    real    after_ns;
+    logic [31:0] value;
+    int     stage;
+    int     last_stage;
+    int     reads;
+
+    #(SNAPSHOT_NS);
+    start = reset_start_after(now_ps());
+    if (start < 0)
+      fatal("no reset moment clear of the clock edges");
+    wait_until_ps(start);
+    rst_n = 1'b0;
+    release_ps = clear_time_after(start + low_ps);
+    wait_until_ps(release_ps);
+    rst_n = 1'b1;
+
+    last_stage = 0;
+    reads      = 0;
+    while (now_ps() < release_ps + 2 * longint'(SNAPSHOT_NS * 1000.0)) begin
+      reg_read(ADDR_STATUS, value);
+      after_ns = real'(now_ps() - release_ps) / 1000.0;
+      case (value)
+        32'h3:   stage = 0;
+        32'h2:   stage = 1;
+        32'h0:   stage = 2;
+        default: stage = 3;
+      endcase
+      if (reads == 0 && value[1] !== 1'b1)
+        fail_always($sformatf("STATUS 0x%08h in the first access after rst_n ended (%0d ns low), SET_BUSY expected 1 until the set sent again reaches the core",
+                              value, low_ps / 1000));
+      else if (stage == 3 || stage < last_stage)
+        fail($sformatf("STATUS 0x%08h %0.0f ns after rst_n ended (%0d ns low), after 0x%08h; expected 0x3, 0x2 and 0x0 in that order",
+                       value, after_ns, low_ps / 1000, last_stage == 0 ? 32'h3 : last_stage == 1 ? 32'h2 : 32'h0));
+      else if (after_ns > 1100.0 && value !== 32'h0)
+        fail($sformatf("STATUS 0x%08h %0.0f ns after rst_n ended, expected 0 once the set has reached the core",
+                       value, after_ns));
+      if (stage < 3 && stage > last_stage)
+        last_stage = stage;
+      reads++;
+    end
+    core_step();
+  endtask
+
+  // ==============================================================
   // Main sequence
   // ==============================================================
 
@@ -1906,6 +2245,7 @@ module psr_tb;
       "reset_crossing": test_reset_crossing();
       default:          fatal($sformatf("unknown test %s", test_name));
     endcase
+    run_paced_parts();
 
     finish_run();
   end
