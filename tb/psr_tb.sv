@@ -59,6 +59,7 @@ module psr_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD   = 2;
+  localparam int READY_TRICKLE = 3;
 
   localparam int RNG_HIST  = 0;
   localparam int RNG_CAND  = 1;
@@ -964,6 +965,7 @@ module psr_tb;
             res_ready = 1'b1;
           end
         end
+        READY_TRICKLE: res_ready = (random_range(RNG_READY, 0, 39) == 0);
         default: res_ready = 1'b1;
       endcase
     end
@@ -2049,6 +2051,7 @@ module psr_tb;
     PART_PAUSE_AFTER_EOF,
     PART_PAUSE_IN_SLOT,
     PART_PAUSE_INSIDE_PIXEL,
+    PART_PAUSE_TRICKLE,
     PART_CUT_FRAMES,
     PART_EXTRA_LISTS,
     PART_UNLISTED,
@@ -2085,6 +2088,10 @@ module psr_tb;
         add_pause(second + 16 + 7, 500);
         add_pause(second + 3 * 16, 1500);
       end
+      PART_PAUSE_TRICKLE: begin
+        set_flow(1'b0, READY_TRICKLE, 1'b0);
+        add_pause(second + 3 * 16, 3000);
+      end
       PART_EXTRA_LISTS: held_frame = 1;
       PART_LATE_LISTS:  plan_late_lists(LATE_LISTS_RESUME);
       PART_LATE_REUSE:  plan_late_lists(LATE_REUSE_RESUME);
@@ -2119,7 +2126,7 @@ module psr_tb;
     part_t parts [$];
     case (test_name)
       "edges":      parts = '{PART_PAUSE_AFTER_EOF, PART_PAUSE_IN_SLOT, PART_PAUSE_INSIDE_PIXEL};
-      "oneline":    parts = '{PART_UNLISTED, PART_LATE_LISTS};
+      "oneline":    parts = '{PART_UNLISTED, PART_LATE_LISTS, PART_PAUSE_TRICKLE};
       "framing":    parts = '{PART_CUT_FRAMES, PART_EXTRA_LISTS};
       "thresholds": parts = '{PART_LATE_REUSE};
       default:      parts = '{};
