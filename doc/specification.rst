@@ -1309,17 +1309,16 @@ sections 2.2 and 4.2 of the interface specification.
 Mutants and coverage run through the ``signoff`` command, mutants from the
 first landing whose testbench passes and coverage from RTL freeze. A
 surviving mutant is answered with a better test, or with a proof in
-``formal/`` that it changes no output. The four survivors of the current
+``formal/`` that it changes no output. The three survivors of the current
 draw are answered by the proofs listed below. The first proof holds under the
 reset rules of section 7 of the interface specification, the others under
 any reset. The check's own prover allows any inputs and stops after about a
-minute, so it still reports all four as survivors.
+minute, so it still reports all three as survivors.
 
 =============================================================  ==========================
 Survivor                                                       Proof
 =============================================================  ==========================
 ``u_apb_regs.u_sync_set_ack.first_stage`` never reset          ``psr_set_ack_reset.sby``
-``u_sequencer.slot_judge`` never reset                         ``psr_stale_state.sby``
 ``u_ingress.group_valid`` stuck at 1                           ``psr_stale_state.sby``
 ``u_rank.in_valid`` inverted for ``stage_missing``             ``psr_stale_state.sby``
 =============================================================  ==========================

@@ -203,4 +203,7 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-28  641780a   sign-off    +0.214    0.000     +0.069   --        0      2,437,861    2026-12-28-release-1.3-second-run.rst
 2026-12-28  641780a   Rev B s-o   +0.209    0.000     +0.051   --        0      2,437,926    2026-12-28-release-1.3-second-run.rst
 2026-12-29  641780a   trial s-o   -0.033    -0.033    +0.051   --        --     --           2026-12-29-metal-eco-trial.rst
+2026-12-29  1fff739   CTS         -0.146    -0.146    +0.031   --        --     2,458,594    2026-12-29-rtl-mends-run.rst
+2026-12-29  1fff739   groute      -0.081    -0.215    -0.029   --        --     2,475,740    2026-12-29-rtl-mends-run.rst
+2026-12-29  1fff739   sign-off    -0.110    -0.209    +0.032   --        --     2,480,073    2026-12-29-rtl-mends-run.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

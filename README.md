@@ -32,7 +32,24 @@ flow. Releases 1.1 (5a39145) and 1.0 (2872303) stay buildable from their
 commits; release 1.1's table is kept in its run record
 (`runs/2026-12-27-release-1.1.rst`, section 9).
 
-Main holds the work towards release 1.3, which is **not signed off**: spare
+**Main holds mended RTL that is not signed off.** Commits 5b155da and
+1fff739 mend six faults of the sequencer, the candidate store and the
+register block (frame-end slots stopped once the next frame began, a full
+queue of closed runs and slot compares modulo 4,096 stopped or misplaced
+lists, and `SET_BUSY` read 0 just after `rst_n`). The testbench has a test
+for each (8613a18, 7383577), and the command's `lock`, `design`, `bench`,
+`coverage` and `mutants` pass on 7383577 (coverage 99.2% of lines and 98.6% of branches, mutants 29 of 30 and 18 of 20,
+the three survivors proved by `make formal`, which passes all four proofs).
+The release run of 1fff739 (`runs/2026-12-29-rtl-mends-run.rst`) failed
+Rev A: `SIGNOFF FAIL barite_psr: 27 passed; failed: slack, goals`, with
+setup -0.110 ns at slow on three `bypass_data` paths and a die of
+4,732,900 um2 against 4,732,000, since the floorplan sized the die from the
+larger netlist. Both are rows in `signoff/pending`. Rev B's verdict of that
+run is not recorded. The metal-only ECO stage and its trial (`eco/`) are
+outside the build and CI, and run at commit 641780a, whose netlist the
+trial's patch names (`runs/2026-12-29-metal-eco-trial.rst`).
+
+Before the mends, main held the work towards release 1.3, which is **not signed off**: spare
 cells in the base layers, the ID register's revision field from kept tie
 cells, a hold on the clocks' mean arrival in the ECO, and a metal-only ECO
 stage with a trial change that is not released (specification, sections
