@@ -18,10 +18,20 @@ flow stage. Rev A's command run ended:
 
     SIGNOFF FAIL barite_psr (not signed off): 27 passed; failed: slack, goals; not applicable: frozen, rebuilt, levels, faults, record
 
-So the mended RTL is **not signed off**, and release 1.2 stays the signed-off
-release. ``signoff run --release`` was not run, and ``runs/signoff.csv`` was
-not renewed from this run. Rev B's command run was still going (its ``lvs``
-had passed) when this record was written; its verdict is not known here.
+Rev B's command run and the make target ended::
+
+    SIGNOFF FAIL barite_psr_revb (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+    make signoff: failed: check-power-sources signoff(barite_psr_revb) signoff(barite_psr)
+
+Rev B's setup passed at +0.107 ns at slow and its hold at +0.035 ns, and its
+``goals`` failed on the same die area. The own check ``check-power-sources``
+failed because the feed points moved with the larger die (the TopMetal1
+straps' north ends at y 1,706.78 um, against 1,688.29 in the committed
+configuration). So the mended RTL is **not signed off**, and release 1.2
+stays the signed-off release. ``signoff run --release`` was not run, and
+``runs/signoff.csv`` was not renewed from this run. Excerpts are in
+``2026-12-29-rtl-mends-run.excerpts.txt``, and Rev A's final layout is
+``doc/images/barite_psr_1fff739_final.png``.
 
 1 What changed
 ==============

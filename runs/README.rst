@@ -206,4 +206,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-29  1fff739   CTS         -0.146    -0.146    +0.031   --        --     2,458,594    2026-12-29-rtl-mends-run.rst
 2026-12-29  1fff739   groute      -0.081    -0.215    -0.029   --        --     2,475,740    2026-12-29-rtl-mends-run.rst
 2026-12-29  1fff739   sign-off    -0.110    -0.209    +0.032   --        --     2,480,073    2026-12-29-rtl-mends-run.rst
+2026-12-29  1fff739   Rev B s-o   +0.107    0.000     +0.035   --        --     --           2026-12-29-rtl-mends-run.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -44,8 +44,12 @@ The release run of 1fff739 (`runs/2026-12-29-rtl-mends-run.rst`) failed
 Rev A: `SIGNOFF FAIL barite_psr: 27 passed; failed: slack, goals`, with
 setup -0.110 ns at slow on three `bypass_data` paths and a die of
 4,732,900 um2 against 4,732,000, since the floorplan sized the die from the
-larger netlist. Both are rows in `signoff/pending`. Rev B's verdict of that
-run is not recorded. The metal-only ECO stage and its trial (`eco/`) are
+larger netlist. Rev B failed only `goals`, on the same die (setup
++0.107 ns), and the own check `check-power-sources` failed because the feed
+points moved with the die. The three command failures are rows in
+`signoff/pending`; all are open. Rev A's final layout of that run is
+`doc/images/barite_psr_1fff739_final.png`. Every figure in the table below
+is release 1.2's, from its release run. The metal-only ECO stage and its trial (`eco/`) are
 outside the build and CI, and run at commit 641780a, whose netlist the
 trial's patch names (`runs/2026-12-29-metal-eco-trial.rst`).
 
