@@ -42,7 +42,8 @@ set c [expr {4.0 * $margin_x * $margin_y - $core_goal}]
 set die_h_goal [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set step [expr {$row_step * $row_height}]
-set rows [expr {$row_step * round($die_h_goal / $step)}]
+set rows_sized [expr {$row_step * round($die_h_goal / $step)}]
+set rows $frozen_rows
 
 # ------------------------------------------------------------------
 # Macro geometry
@@ -59,12 +60,13 @@ set pair_h   [expr {2.0 * $line_h + $channel_um}]
 set column_h [expr {3.0 * $pair_h + 2.0 * $back_gap_um}]
 
 # The north band must hold the candidate macros and a strip of logic, and the
-# spine the halos and the tiles' compares. Grow the outline if it does not.
+# spine the halos and the tiles' compares. The frozen outline must allow both.
 set band_min  [expr {$back_gap_um + $cand_h + 100.0}]
 set spine_min [expr {2.0 * $halo_side_um + 300.0}]
-while {$rows * $row_height - 2.0 * $margin_y < $column_h + $band_min ||
-       $a * $rows * $row_height - 2.0 * $margin_x < 2.0 * $line_w + $spine_min} {
-    incr rows $row_step
+if {$rows % $row_step != 0} { error "frozen outline of $rows rows is not a multiple of $row_step" }
+if {$rows * $row_height - 2.0 * $margin_y < $column_h + $band_min ||
+    $a * $rows * $row_height - 2.0 * $margin_x < 2.0 * $line_w + $spine_min} {
+    error "frozen outline of $rows rows leaves no room for the north band or the spine"
 }
 
 set die_h  [um [expr {$rows * $row_height}]]
@@ -77,8 +79,8 @@ puts $sizing [format "standard cells       %10.0f um2 (%d flops)" $cell_area $fl
 puts $sizing [format "grown for scan, tree %10.0f um2 (%.1f um2 a flop, x %.2f)" $grown_area $scan_growth_um2 $repair_growth]
 puts $sizing [format "macros               %10.0f um2" $macro_area]
 puts $sizing [format "core goal at %.0f%%    %10.0f um2" [expr {100 * $target_util}] $core_goal]
-puts $sizing [format "die height goal      %10.2f um" $die_h_goal]
-puts $sizing [format "die                  %10.2f x %.2f um (%d row heights, %.4f:1)" $die_w $die_h $rows [expr {$die_w / $die_h}]]
+puts $sizing [format "die height goal      %10.2f um (%d row heights, not used)" $die_h_goal $rows_sized]
+puts $sizing [format "die, frozen          %10.2f x %.2f um (%d row heights, %.4f:1)" $die_w $die_h $rows [expr {$die_w / $die_h}]]
 puts $sizing [format "core                 %10.2f x %.2f um" $core_w $core_h]
 puts $sizing [format "column height        %10.2f um, north band %.2f um" $column_h [expr {$core_h - $column_h}]]
 puts $sizing [format "spine                %10.2f um between columns" [expr {$core_w - 2.0 * $line_w}]]

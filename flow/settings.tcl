@@ -49,9 +49,15 @@ set abc_load_ff     6.0
 # Floorplan
 # ------------------------------------------------------------------
 
-# The die is sized from the synthesised cell area, grown for scan flops and for
+# The die was sized from the synthesised cell area, grown for scan flops and for
 # the tree and repair, at the target utilisation of cells and macros over the core.
+# Since release 1.1 the outline, pins, grid and macros are frozen (specification:
+# the final DEF equal to release 1.1's), so the sizing is reported only and the
+# die keeps 1.1's 450 row heights, 2,721.60 x 1,701.00 um. The RTL mends after
+# release 1.2 grew the netlist; sized from it, the die came out 2,751.84 x
+# 1,719.90 um, over the die-area limit of 4,732,000 um2.
 set target_util      0.52
+set frozen_rows      450
 set die_aspect       1.6
 set margin_x         16.32
 set margin_y         11.34
