@@ -983,8 +983,14 @@ if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "prepad"} {
 # midpoint nearest the target. The first round takes a buffer's delay as
 # trunk_delay_step; later rounds take the delay that the first round's
 # chains gave per buffer.
-# The chains drive each region's root and its twins from the fanout split
-# (clock_region_roots, clock_groups.tcl).
+# Each root of a region, and each twin from the fanout split
+# (clock_region_roots, clock_groups.tcl), gets a chain of its own beside it.
+# With one chain for all, its last sg13g2_buf_2 drove the wire from the root
+# to a twin at its loads' centroid: in the build of 1fff739 the three western
+# channels, the only regions with a twin, gained 0.15 to 0.37 ns a buffer
+# where 0.12 was taken, overshot the target by up to 0.2 ns, and set the
+# delay pads' target and the clock's mean arrival
+# (runs/2026-12-30-frozen-outline.rst).
 set trunk_delay_master [$db findMaster $trunk_delay_cell]
 set region_roots [clock_region_roots]
 if {[lsort [dict keys $region_roots]] ne [lsort [dict keys $taps]]} {
@@ -1011,14 +1017,20 @@ for {set round 1} {$round <= $trunk_delay_rounds} {incr round} {
     foreach region [dict keys $taps] {
         set count [expr {int(floor(($target - [dict get $mids $region]) / $step + 0.5))}]
         if {$count <= 0} continue
-        clock_chain_in_front [dict get $region_roots $region] $count $trunk_delay_master clkdly
+        foreach root [dict get $region_roots $region] {
+            clock_chain_in_front [list $root] $count $trunk_delay_master clkdly
+            incr trunk_delays $count
+        }
         dict set added $region $count
-        incr trunk_delays $count
     }
     set round_count 0
-    dict for {region count} $added { incr round_count $count }
+    dict for {region count} $added { incr round_count [expr {$count * [llength [dict get $region_roots $region]]}] }
     puts [format "clock trunk balance: round %d, %d delay buffers towards a midpoint of %.3f ns (%.3f ns a buffer)" \
         $round $round_count $target $step]
+    dict for {region count} $added {
+        puts [format "clock trunk balance: round %d, %-8s %d buffers before each of %d roots, midpoint %.3f ns" \
+            $round $region $count [llength [dict get $region_roots $region]] [dict get $mids $region]]
+    }
     if {![dict size $added]} break
     global_connect
     estimate_parasitics -placement
