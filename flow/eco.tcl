@@ -501,32 +501,45 @@ set trunk_delay_step 0.11
 # is taken out and the roots are joined to its input net.
 proc trunk_delay_remove {insts} {
     global master_before
-    set net [[[lindex $insts 0] findITerm A] getNet]
-    foreach inst $insts {
-        if {[[$inst findITerm A] getNet] ne $net} { return "" }
+    # Since 85018d2 each root and twin of a region has a chain of its own, so
+    # the roots are grouped by input net and each group loses its last buffer;
+    # a group whose driver is no trunk delay buffer, or drives other loads,
+    # leaves every group as it is.
+    set groups [dict create]
+    foreach inst $insts { dict lappend groups [[[$inst findITerm A] getNet] getName] $inst }
+    set block [ord::get_db_block]
+    set plan {}
+    dict for {net_name group} $groups {
+        set net [$block findNet $net_name]
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$driver eq "" || ![regexp {^clkdly_(eco_|mean_)?\d+$} [$driver getName]]} { return "" }
+        if {$loads != [llength $group]} { return "" }
+        lappend plan [list $net $driver $group]
     }
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        if {[$iterm isInputSignal]} { incr loads }
+    set names {}
+    foreach item $plan {
+        lassign $item net driver group
+        set name [$driver getName]
+        set input [[$driver findITerm A] getNet]
+        foreach inst $group {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $input
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        # The pass's count of removed cells (changed_cells) stops on any cell
+        # that left without its nets being traced; this one's nets are known
+        unset -nocomplain master_before($name)
+        set wire [$input getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend names $name
     }
-    if {$driver eq "" || ![regexp {^clkdly_(eco_|mean_)?\d+$} [$driver getName]]} { return "" }
-    if {$loads != [llength $insts]} { return "" }
-    set name [$driver getName]
-    set input [[$driver findITerm A] getNet]
-    foreach inst $insts {
-        [$inst findITerm A] disconnect
-        [$inst findITerm A] connect $input
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    # The pass's count of removed cells (changed_cells) stops on any cell
-    # that left without its nets being traced; this one's nets are known
-    unset -nocomplain master_before($name)
-    set wire [$input getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    return $name
+    return [join $names ", "]
 }
 
 proc region_midpoints {roots} {
