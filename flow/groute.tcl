@@ -11,6 +11,15 @@ set ::clock_tree_built 1
 read_constraints
 set_route_layers
 set_dont_use $dont_use
+# The horizontal layers keep less in reserve at this stage. With the die held
+# to release 1.1's outline and the mended RTL's larger netlist, the first
+# global route of the build of 85018d2 ended with 8 overflows of one track
+# on Metal3 and Metal5 at slot 0's western channel mouth (54.5% of the core in
+# cells and macros), and the incremental route after the repairs stopped on
+# them (GRT-0232) although it allows congestion. The detailed router takes
+# this stage's guides (route.tcl), so the change holds for it too.
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal5 0.10
 
 # ------------------------------------------------------------------
 # Long wires
