@@ -12,10 +12,17 @@ read_constraints
 set_route_layers
 set_dont_use $dont_use
 
-# The global route is not kept in the database, so it runs again here from
-# the same placement before the detailed router takes its guides.
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $report_dir/7_route.congestion.rpt
+# The global route is not kept in the database. The detailed router takes the
+# guides that the global-route stage wrote with its database (7_groute.guide,
+# written in the same session as 7_groute.odb, so it changes whenever the
+# stage's database does), which are the routes its repairs were timed on. A
+# global route run again here from the same placement took other detours: in
+# the build of 1fff739 a repair buffer's net across the eastern macro column,
+# which the stage had routed round the die's edge (780 um), went through the
+# spine (1,800 um), and the extraction before the ECO read -0.426 ns at slow
+# against -0.081 ns at the stage's end. Routed on the stage's guides, the same
+# database read -0.040 ns extracted (runs/2026-12-30-frozen-outline.rst).
+read_guides $build_dir/7_groute.guide
 
 detailed_route -output_drc $report_dir/7_route.drc.rpt -verbose 1
 write_checkpoint 7_route_first
@@ -38,5 +45,8 @@ global_connect
 # ------------------------------------------------------------------
 
 write_checkpoint 7_route
-estimate_parasitics -global_routing
+# Guides that were read carry no parasitics (GRT-0008), so this stage's report
+# is on placement estimates; the extraction that follows is the ECO's first
+# report (7_eco_extracted).
+estimate_parasitics -placement
 report_stage 7_route
