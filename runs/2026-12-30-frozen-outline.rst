@@ -1,0 +1,146 @@
+.. ----------------------------------------------------------------
+.. 2026-12-30-frozen-outline.rst  The mended RTL on the frozen outline
+.. ----------------------------------------------------------------
+
+=======================================================
+The mended RTL on the frozen outline: flow fixes and run
+=======================================================
+
+The release run of 1fff739 (``runs/2026-12-29-rtl-mends-run.rst``) failed
+Rev A on setup (-0.110 ns at slow) and on the die area, since the
+floorplan had sized a larger die from the mended RTL's netlist. This record
+gives the causes found on that run's databases, the four flow changes made
+for them, the trials that judged them, and the run of the changed flow.
+Figures are at the slow corner in mode ``func`` unless noted.
+
+1 Causes found on the run of 1fff739
+====================================
+
+1.1 The outline
+---------------
+
+``flow/floorplan.tcl`` sized the die from the synthesised cell area
+(895,025 um2, 7,854 flops) at 52% utilisation, which gave 455 row heights
+(2,751.84 x 1,719.90 um, 4,732,900 um2) against release 1.1's and 1.2's
+450 (2,721.60 x 1,701.00 um, 4,629,442 um2). The specification freezes the
+outline, the pins, the grid and the macros at release 1.1's, so the sizing
+should not have set the die at all after release 1.1.
+
+1.2 The route stage's own global route
+--------------------------------------
+
+The route stage ran a new global route from the placed and repaired
+database, and the detailed router followed it. Its routes were not those
+that the global-route stage's repairs had been timed on. The worst path
+before the ECO, ``bypass_data[60]`` into ``high_by_place[52]`` of
+``g_slot[0].g_bank[3]``, crossed the net of ``place26813`` (an
+``sg13g2_buf_2`` at x 2,549.76, y 608.58 um) to ``_061221_`` (y 986.58 um),
+across the eastern macro column. The global-route stage's guide took it
+round the die's east edge, about 780 um (``7_groute.guide``); the detailed
+route went west through the spine, about 1,800 um (``7_route.def``), and the
+buffer drove 0.44 pF with 1.37 ns of slew. The trunk's nets were routed
+within 120 um of their guides (routed length against the guides' extent,
+by a script outside the repository), so the clock was not the cause there.
+
+1.3 The trunk's delay chains in the western channels
+----------------------------------------------------
+
+The western channels ``W0``, ``W1`` and ``W2`` are the only regions whose
+root has a twin from the fanout split (``clkbuf_0_clktap_W2_net`` at x
+363, y 1,085 um, its twin at x 610, y 1,058 um). The trunk balance put one
+chain of ``sg13g2_buf_2`` in front of both, beside the first, and its last
+buffer drove the 160 to 270 um of wire to the other. Such a buffer gave
+0.15 to 0.37 ns where the balance took 0.12 ns, so these regions overshot
+the target, their latest sinks set the delay pads' target, and on the
+extraction they stood above every other region (the ECO read ``W1`` at
+2.451 ns and ``W2`` at 2.437 ns, against 2.183 to 2.368 ns elsewhere), so
+the ECO's balance raised the rest to them and ``clk``'s mean arrival ended
+at 2.32 ns, over the project's window of 2.157 to 2.216 ns.
+
+2 Flow changes
+==============
+
+==========  ================================================================
+Commit      Change
+==========  ================================================================
+cd20bfd     ``flow/floorplan.tcl``, ``flow/settings.tcl``: the die keeps
+            release 1.1's 450 row heights (``frozen_rows``); the sizing from
+            the netlist is reported only (``reports/floorplan_sizing.txt``),
+            and the stage stops if the north band or the spine no longer fit
+85018d2     ``flow/cts.tcl``: each root and each twin gets a trunk delay
+            chain of its own, beside it
+5d3ac40     ``flow/eco.tcl``: the step that takes the latest region's trunk
+            delay buffer out takes the last buffer of each root's chain
+04b3edf     ``flow/groute.tcl``: Metal3 and Metal5 keep 20% and 10% in
+            reserve at the global-route stage (25% and 15% before)
+c04d756     ``flow/route.tcl``: the detailed router takes the global-route
+            stage's guides (``read_guides``); the stage's report is on
+            placement estimates
+==========  ================================================================
+
+3 Trials
+========
+
+3.1 Routing on the global-route stage's guides
+----------------------------------------------
+
+On the global-routed database of 1fff739's run (``7_groute.odb``), a script
+outside the repository read ``7_groute.guide`` and ran the detailed router
+with the route stage's settings at six threads (62 minutes, 0 violations at
+the end), then the flow's extraction (``flow/extract.tcl``) and a timing
+session with the extraction loaded for both corners:
+
+======================================  ============  ===========  ===========
+Routed database of 1fff739's run        Setup WNS     TNS          ``clk`` mean
+======================================  ============  ===========  ===========
+route stage as committed (new global     -0.426 ns    -0.93 ns     2.197 ns
+route; after its antenna rounds)
+on the stage's guides (before antenna    -0.040 ns    -0.04 ns     2.140 ns
+rounds)
+======================================  ============  ===========  ===========
+
+The same script's antenna rounds on that database (``repair_antennas``,
+detailed route, with the guides read) went from 52 nets to 1 and then 0,
+and each detailed route ended with no violation.
+
+3.2 The frozen outline, to global route
+---------------------------------------
+
+A clone of cd20bfd (``w1``), whose build folder began empty apart from a
+copy of 1fff739's synthesis (rebuilt by its stamp, since
+``flow/settings.tcl`` changed), was built to the clock tree with eight
+threads:
+
+=================================  ===========================  ===========================
+Figure                             cd20bfd (one chain a         85018d2 (a chain for each
+                                   region)                      root)
+=================================  ===========================  ===========================
+placement, setup                   +0.027 ns, 52.2% of core     the same database
+clock tree, setup                  +0.001 ns                    +0.001 ns
+``W0`` / ``W2`` midpoint after     2.507 / 2.516 ns (target     2.359 / 2.304 ns (target
+the trunk's balance                2.309)                       2.309)
+delay pads' target                 2.516 ns                     2.456 ns
+``clk`` mean, placement estimates  2.338 ns                     2.308 ns
+=================================  ===========================  ===========================
+
+The global-route stage of 85018d2 (``make groute``) ended its first global
+route with 8 overflows of one track on Metal3 and Metal5 at slot 0's western
+channel mouth (x 742 to 792 um, y 972 to 1,116 um), at 54.5% of the core,
+and the incremental route after the repairs stopped on them with GRT-0232
+after 74 minutes. With 04b3edf the first global route had no overflow, and
+the stage ended at -0.267 ns (TNS -0.792 ns) and 54.7% of the core, on a
+``bypass_data[22]`` broadcast into ``high_by_place[70]`` of
+``g_slot[0].g_bank[0]``, launched at 2.54 ns and captured at 2.26 ns.
+``make check-floorplan`` passed on its placed database, and ``signoff run
+--early`` on it gave SIGNOFF PARTIAL with ``lock``, ``constrained``,
+``exceptions`` and ``sdc`` passed (rc 0).
+
+4 The run of c04d756
+====================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in the same clone, brought to
+c04d756 by fast-forwards (the commits after 85018d2 change only the ECO,
+global-route and route stages' scripts), from 05:01 on 2026-12-30. Its
+synthesis, floorplan, scan, grid and placement stages were those of
+section 3.2, built from the same inputs; its clock-tree stage was that of
+85018d2 and its global route that of 04b3edf, both unchanged at c04d756.

@@ -48,7 +48,13 @@ larger netlist. Rev B failed only `goals`, on the same die (setup
 +0.107 ns), and the own check `check-power-sources` failed because the feed
 points moved with the die. The three command failures are rows in
 `signoff/pending`; all are open. Rev A's final layout of that run is
-`doc/images/barite_psr_1fff739_final.png`. Every figure in the table below
+`doc/images/barite_psr_1fff739_final.png`. Commits cd20bfd to c04d756
+change the flow for the causes found on that run
+(`runs/2026-12-30-frozen-outline.rst`): the die keeps release 1.1's frozen
+outline, each root of a clock region gets its own trunk delay chain, the
+global-route stage keeps less in reserve on Metal3 and Metal5, and the
+detailed router takes the global-route stage's guides. The record gives the
+trials that judged them and the run of the changed flow. Every figure in the table below
 is release 1.2's, from its release run. The metal-only ECO stage and its trial (`eco/`) are
 outside the build and CI, and run at commit 641780a, whose netlist the
 trial's patch names (`runs/2026-12-29-metal-eco-trial.rst`).
