@@ -144,3 +144,54 @@ global-route and route stages' scripts), from 05:01 on 2026-12-30. Its
 synthesis, floorplan, scan, grid and placement stages were those of
 section 3.2, built from the same inputs; its clock-tree stage was that of
 85018d2 and its global route that of 04b3edf, both unchanged at c04d756.
+
+=====================  =========  =============================================
+Stage                  Finished   Note
+=====================  =========  =============================================
+global route           05:00      section 3.2, no overflow
+route                  06:26      on the stage's guides; antenna rounds 57
+                                  nets, then none; 0 router violations
+ECO                    07:47      two passes
+final and GDS          07:50
+=====================  =========  =============================================
+
+=======================================  ========  ========  =========
+Point (flow reports)                     Setup     Hold      Area um2
+                                                   (fast)
+=======================================  ========  ========  =========
+clock tree, after its repair             +0.001    +0.032    2,453,365
+global route, stage's end                -0.267    -0.084    2,470,558
+route, extraction (``7_eco_extracted``)  -0.296    -0.123    2,471,157
+ECO pass 1, extraction                   -0.033    -0.026    2,473,231
+ECO pass 2, extraction                   -0.041    +0.030    2,473,396
+final                                    -0.041    +0.040    2,473,396
+=======================================  ========  ========  =========
+
+The route extraction lies 0.029 ns below the global-route stage's end
+(1fff739's run: 0.345 ns), so routing on the stage's guides closed the gap
+that section 1.2 describes. The route stage's own report (placement
+estimates since c04d756, +0.214 ns) is no longer a routed figure.
+
+The ECO's balance read the regions' midpoints from 2.138 ns (``north_E``)
+to 2.324 ns (``E4``, which has no trunk delay chain); the western channels
+read 2.225 to 2.267 ns, no longer the latest. It added 14 trunk delay
+buffers, and the mean arrival read::
+
+    eco: clk mean arrival 2.2265 ns at slow, target 2.185 +/- 0.015 ns
+    eco: pass 1 extracted: clk mean arrival 2.2446 ns, pclk 0.7930 ns at slow
+    eco: pass 2 extracted: clk mean arrival 2.2447 ns, pclk 0.7930 ns at slow
+
+so ``clk`` ends 0.029 ns over the project's window (2.216 ns at most),
+against 0.105 ns over in 1fff739's run, and ``pclk`` 0.048 ns over 1.2's
+0.745 ns bound of the ECO's step (the specification's bound, 0.822 ns, is
+met). The step has no lever that moves a mean down.
+
+Both passes ended short of the ECO's +0.05 ns target ("setup under
+0.05 ns at slow"). The worst final path runs from ``bypass_data[14]``
+(clock at 2.26 ns) into ``high_by_place[88]`` of ``g_slot[0].g_bank[2]``
+(2.19 ns), the north-western tile: the ``bypass_data`` registers stand in
+the south of the die (y 160 to 600 um, x 410 to 2,399 um) and broadcast to
+all twelve tiles, so the northern tiles are reached over about 1,000 um of
+repair buffers. The macro inputs keep 90 ps of hold slack over sign-off's
+40 ps (``reports/8_final.macro_hold.txt``, ``A_DIN[37]`` of
+``u_cand_store.g_half[0]``), over design review R8's 70 ps.
