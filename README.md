@@ -54,7 +54,13 @@ change the flow for the causes found on that run
 outline, each root of a clock region gets its own trunk delay chain, the
 global-route stage keeps less in reserve on Metal3 and Metal5, and the
 detailed router takes the global-route stage's guides. The record gives the
-trials that judged them and the run of the changed flow. Every figure in the table below
+trials that judged them and the run of the changed flow, `make signoff
+SIGNOFF_FLAGS=--record` in a clone of c04d756: the route extraction read
+-0.296 ns (1fff739: -0.426 ns) and the ECO ended its two passes at
+-0.041 ns at slow, on a `bypass_data` broadcast into a northern tile, with
+`clk`'s mean arrival at 2.245 ns, 0.029 ns over the 2.216 ns allowed. Rev A's
+command run failed `electrical` (two repair-buffer inputs at 1.251 ns of
+slew against 1.2 ns), so the mended RTL is still **not signed off**. Every figure in the table below
 is release 1.2's, from its release run. The metal-only ECO stage and its trial (`eco/`) are
 outside the build and CI, and run at commit 641780a, whose netlist the
 trial's patch names (`runs/2026-12-29-metal-eco-trial.rst`).
