@@ -195,3 +195,7 @@ all twelve tiles, so the northern tiles are reached over about 1,000 um of
 repair buffers. The macro inputs keep 90 ps of hold slack over sign-off's
 40 ps (``reports/8_final.macro_hold.txt``, ``A_DIN[37]`` of
 ``u_cand_store.g_half[0]``), over design review R8's 70 ps.
+
+Rev A's final layout of this run is ``doc/images/barite_psr_c04d756_final.png``
+(``flow/layout_image.py`` on ``8_final.def``, written by the flow's GDS
+stage).

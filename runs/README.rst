@@ -207,4 +207,10 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-29  1fff739   groute      -0.081    -0.215    -0.029   --        --     2,475,740    2026-12-29-rtl-mends-run.rst
 2026-12-29  1fff739   sign-off    -0.110    -0.209    +0.032   --        --     2,480,073    2026-12-29-rtl-mends-run.rst
 2026-12-29  1fff739   Rev B s-o   +0.107    0.000     +0.035   --        --     --           2026-12-29-rtl-mends-run.rst
+2026-12-30  85018d2   CTS         +0.001    0.000     +0.032   --        --     2,453,365    2026-12-30-frozen-outline.rst
+2026-12-30  85018d2   GR first    -2.657    -408.414  --       8         --     2,459,314    2026-12-30-frozen-outline.rst
+2026-12-30  04b3edf   groute      -0.267    -0.792    -0.084   0         --     2,470,558    2026-12-30-frozen-outline.rst
+2026-12-30  trial     route       -0.040    -0.040    --       --        0      --           2026-12-30-frozen-outline.rst
+2026-12-30  c04d756   route       -0.296    -1.706    -0.123   --        0      2,471,157    2026-12-30-frozen-outline.rst
+2026-12-30  c04d756   ECO         -0.041    -0.041    +0.030   --        0      2,473,396    2026-12-30-frozen-outline.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
