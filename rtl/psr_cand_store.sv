@@ -322,17 +322,21 @@ module psr_cand_store (
   // A run that still holds lists for pending gathers hands them to one flag
   // per store entry when the next run opens. Its frame has ended by then,
   // so its limit is known. The flag of the judged entry clears as the
-  // judgement moves on.
+  // judgement moves on. run_low reaches the judged slot one cycle after the
+  // judgement moves, so the flags start at the later of the two: an entry
+  // already judged gets no flag.
   logic [127:0] closed_valid;
   logic         push;
   logic         run_filled;
   logic [11:0]  run_end;
+  logic [11:0]  flag_low;
   logic [7:0]   run_size;
 
   assign run_end    = (run_limited && earlier_than(run_limit, run_high)) ? run_limit : run_high;
   assign run_filled = (run_high != run_low) & earlier_than(judge, run_high) & ~(run_limited & run_passed);
   assign push       = open_new & run_filled;
-  assign run_size   = 8'(run_end - run_low);
+  assign flag_low   = earlier_than(run_low, judge) ? judge : run_low;
+  assign run_size   = 8'(run_end - flag_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -340,7 +344,7 @@ module psr_cand_store (
     end else begin
       for (int e = 0; e < 128; e++) begin
         logic [6:0] offset;
-        offset = 7'(e) - run_low[6:0];
+        offset = 7'(e) - flag_low[6:0];
         if (slot_advance & (judge[6:0] == 7'(e))) begin
           closed_valid[e] <= 1'b0;
         end else if (push & ({1'b0, offset} < run_size)) begin
