@@ -201,6 +201,78 @@ proc limit_violators {} {
     return $pins
 }
 
+# A long net that stays over its slew limit on the extraction: the run of
+# c04d756 ended both passes with one sg13g2_buf_8 driving two buffers 700 um
+# away at 1.25 ns (sign-off's limit 1.2), which repair_design found
+# (RSZ-0034) and left as it was. Each such net of over long_net_min_um from
+# its driver to its farthest load gets a long_net_buffer halfway between the
+# driver and its far loads (those beyond half that distance), which drives
+# the far loads.
+set long_net_min_um 300.0
+set long_net_buffer sg13g2_buf_8
+
+proc long_net_split {pass} {
+    global block long_net_min_um long_net_buffer
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    dict for {pin _} [limit_violators] {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "eco: unparsed pin $pin" }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL"} { error "eco: no pin $term_name on [$inst getName]" }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$net getName] $net
+    }
+    set added 0
+    dict for {name net} $nets {
+        set driver "NULL"
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} continue
+        lassign [iterm_centre $driver] dx dy
+        set far_um 0.0
+        foreach iterm $loads {
+            lassign [iterm_centre $iterm] lx ly
+            set d [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+            set far_um [expr {max($far_um, $d)}]
+        }
+        if {$far_um < $long_net_min_um} continue
+        set far {}
+        set sx 0
+        set sy 0
+        foreach iterm $loads {
+            lassign [iterm_centre $iterm] lx ly
+            if {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu > $far_um / 2.0} {
+                lappend far $iterm
+                incr sx $lx
+                incr sy $ly
+            }
+        }
+        set n [llength $far]
+        set x [expr {($dx + $sx / $n) / 2}]
+        set y [expr {($dy + $sy / $n) / 2}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $long_net_buffer] long_net_buffer_${pass}_$added]
+        set new_net [odb::dbNet_create $block long_net_${pass}_$added]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: net %s, %.0f um to its farthest load: %s at (%.1f, %.1f) um drives %d far loads" \
+            $name $far_um [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n]
+        incr added
+    }
+    puts "eco: $added long nets split"
+}
+
 proc macro_pin_buffers {pass} {
     global block macro_pin_reach
     set violators [limit_violators]
@@ -821,6 +893,7 @@ proc eco_pass {pass spef} {
     }
     clock_pin_slew_repair
     macro_pin_buffers $pass
+    long_net_split $pass
 
     # Slew and capacitance first: the first full pass ended with 167 pins
     # over their slew limit and 10 macro outputs over their load limit on

@@ -20,6 +20,41 @@ global_connect
 puts "spares: [hold_spares] cells held dont_touch"
 
 # ------------------------------------------------------------------
+# Region of the bypass_data registers (settings.tcl)
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set line_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master($line_macro)} {
+        set box [$inst getBBox]
+        lappend line_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+if {[llength $line_y] != 12} { error "found [llength $line_y] line macros, expected 12" }
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {round(([join $line_y +]) / 12.0)}]
+lassign $bypass_region_um region_w region_h
+set half_w [expr {round($region_w * $dbu / 2.0)}]
+set half_h [expr {round($region_h * $dbu / 2.0)}]
+set bypass_region [odb::dbRegion_create $block bypass_data]
+$bypass_region setRegionType INCLUSIVE
+odb::dbBox_create $bypass_region [expr {$centre_x - $half_w}] [expr {$centre_y - $half_h}] \
+    [expr {$centre_x + $half_w}] [expr {$centre_y + $half_h}]
+set bypass_regs 0
+foreach inst [$block getInsts] {
+    if {[regexp {^bypass_data\\?\[\d+\\?\]\$_DFF_P_$} [$inst getName]]} {
+        $bypass_region addInst $inst
+        incr bypass_regs
+    }
+}
+if {$bypass_regs != 64} { error "found $bypass_regs bypass_data registers, expected 64" }
+puts [format "bypass region: 64 registers in %.1f x %.1f um at (%.1f, %.1f) um" \
+    $region_w $region_h [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
