@@ -176,8 +176,8 @@ Lists arrive one per pixel in pixel order. ``cand_sof`` is high on the list
 of pixel (0, 0) of a frame. A frame's ``cand_sof`` must be sent after the
 same frame's ``hist_sof`` has been accepted and before the next frame's
 ``hist_sof``. The list of pixel p must be accepted at least 16 cycles before
-the first beat of pixel p+65 is accepted, or before the slot that stands in
-for that pixel begins (section 5.3). A list accepted after that point is too
+the first beat of pixel p+65 is accepted, or before the slot that judges
+pixel p begins (section 5.3), whichever comes first. A list accepted after that point is too
 late: the pixel is judged with an empty list and the list is discarded. A
 list accepted within the 16 cycles before that point may be used or may be
 taken as too late. A pixel p+65 that the frame's end cuts off still sets the
@@ -219,16 +219,21 @@ of any pixel but (0, 0), after which both streams can stop until ``rst_n``.
 ---------
 
 The store holds 128 lists, two lines, and one more in its port register.
-``cand_ready`` is low during ``rst_n``, while the next list lies beyond that
-point, and in a cycle in which the store's macro for the next list is being
-read. The candidate port must be able to advance while ``hist_ready`` is low.
+The candidate port must be able to advance while ``hist_ready`` is low.
 Every pixel and every slot of section 5.3 that starts with no frame open
 takes one place. A list is stored while its place lies at most 63 places
 after the last place begun (the pixel whose first beat was accepted last, or
 the last slot started, or place -1 after ``rst_n``), and the port register
 holds one more, so the candidate stream leads the histograms by at most 64
 lists. Each slot that has run ahead of an open frame (section 5.3) moves
-that point one place further.
+that point one place further, and each pixel of that frame that then judges
+nothing leaves it where it is from its first beat.
+
+``cand_ready`` is low during ``rst_n``, while the next list lies beyond that
+point, in a cycle in which the store's macro for the next list is being
+read, and in the two cycles after the list that follows a ``cand_sof`` sent
+for a frame that already has one. ``cand_ready`` follows a move of that
+point within two cycles.
 
 4 Result stream
 ===============
