@@ -189,13 +189,51 @@ met). The step has no lever that moves a mean down.
 Both passes ended short of the ECO's +0.05 ns target ("setup under
 0.05 ns at slow"). The worst final path runs from ``bypass_data[14]``
 (clock at 2.26 ns) into ``high_by_place[88]`` of ``g_slot[0].g_bank[2]``
-(2.19 ns), the north-western tile: the ``bypass_data`` registers stand in
-the south of the die (y 160 to 600 um, x 410 to 2,399 um) and broadcast to
-all twelve tiles, so the northern tiles are reached over about 1,000 um of
-repair buffers. The macro inputs keep 90 ps of hold slack over sign-off's
+(2.19 ns), the north-western tile. The 64 ``bypass_data`` registers lie
+spread over the die (x 410 to 2,399 um, y 129 to 1,108 um in ``8_final.def``)
+and each broadcasts to all twelve tiles, so a register at one end reaches
+tiles at the other over up to 2,600 um of repair buffers. The macro inputs keep 90 ps of hold slack over sign-off's
 40 ps (``reports/8_final.macro_hold.txt``, ``A_DIN[37]`` of
 ``u_cand_store.g_half[0]``), over design review R8's 70 ps.
 
 Rev A's final layout of this run is ``doc/images/barite_psr_c04d756_final.png``
 (``flow/layout_image.py`` on ``8_final.def``, written by the flow's GDS
 stage).
+
+4.1 The command's runs
+----------------------
+
+The command's run on Rev A (``build/signoff/barite_psr.log``) failed::
+
+    FAIL  electrical   17 of 19 items passed, 328 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst place26229/A 1.251 ns (at most 1.2), place26230/A 1.251 ns (at most 1.2)
+            fail slew/shift/slow_1p08V_125C: 2 pins over; worst place26229/A 1.251 ns (at most 1.2), place26230/A 1.251 ns (at most 1.2)
+            fail setup/func/slow_1p08V_125C: -0.04111 ns (at least 0), bypass_data[14]$_DFF_P_/Q to g_slot[0].g_bank[2].u_tile.high_by_place[88]$_DFF_P_/D; 1 of 18810 endpoints miss, by 0.04111 ns in all
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/die_area*: nothing fails under the pending row barite_psr:goals:die_area*: remove the row
+    SIGNOFF FAIL barite_psr (not signed off): 26 passed; failed: electrical, goals; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The die of 4,629,442 um2 meets the goal, so the ``goals`` failure is only
+the pending row that the outline change had left. Both slew pins are the
+inputs of two placement buffers at (2,441, 291) um, driven by one
+``sg13g2_buf_8`` at (2,494, 990) um over 700 um of wire. Hold passed at
++0.053 ns and power read 115.58 mW. Every other check passed, ``drc`` in
+5,978 s.
+
+Rev B's ECO ended at +0.0617 ns of setup on its final extraction, and its
+command run failed only the same pending row::
+
+    SIGNOFF FAIL barite_psr_revb (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+with setup +0.062 ns and hold +0.032 ns. Every own check of the run passed
+(``check-power-sources``, ``check-scan-shift``, ``check-x-reset``,
+``check-layout``, ``check-spares``, ``formal``, ``check-views``,
+``check-revb``, and ``check-scan-shift``, ``check-layout`` and
+``check-spares`` on Rev B), and ``make signoff`` ended with::
+
+    make signoff: failed: signoff(barite_psr_revb) signoff(barite_psr)
+
+The run ended at 10:07, 5 hours 6 minutes after it began. The die_area rows
+have left ``signoff/pending``; ``barite_psr:slack`` and
+``barite_psr:electrical`` carry the command's figures.
+

@@ -213,4 +213,6 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-30  trial     route       -0.040    -0.040    --       --        0      --           2026-12-30-frozen-outline.rst
 2026-12-30  c04d756   route       -0.296    -1.706    -0.123   --        0      2,471,157    2026-12-30-frozen-outline.rst
 2026-12-30  c04d756   ECO         -0.041    -0.041    +0.030   --        0      2,473,396    2026-12-30-frozen-outline.rst
+2026-12-30  c04d756   sign-off    -0.041    -0.041    +0.053   --        --     --           2026-12-30-frozen-outline.rst
+2026-12-30  c04d756   Rev B s-o   +0.062    0.000     +0.032   --        --     --           2026-12-30-frozen-outline.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
