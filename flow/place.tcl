@@ -26,16 +26,18 @@ puts "spares: [hold_spares] cells held dont_touch"
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set line_y {}
+set line_macros 0
+set line_y_sum  0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master($line_macro)} {
         set box [$inst getBBox]
-        lappend line_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr line_y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr line_macros
     }
 }
-if {[llength $line_y] != 12} { error "found [llength $line_y] line macros, expected 12" }
+if {$line_macros != 12} { error "found $line_macros line macros, expected 12" }
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {round(([join $line_y +]) / 12.0)}]
+set centre_y [expr {$line_y_sum / $line_macros}]
 lassign $bypass_region_um region_w region_h
 set half_w [expr {round($region_w * $dbu / 2.0)}]
 set half_h [expr {round($region_h * $dbu / 2.0)}]
