@@ -147,7 +147,10 @@ The list of pixel k of a frame goes to store entry (f + k) mod 128, where f is
 the place of the frame's first pixel, in candidate macro (entry div 64) and
 word entry mod 64. The entries that hold a list are kept as the range of the
 open run, and as one flag per entry for the lists of closed runs, set when
-the next run opens and cleared as the judgement passes the entry. Slot
+the next run opens and cleared as the judgement passes the entry. The flags
+are set from the later of the run's low end and the judged place, because
+the low end reaches the judged place only one cycle after the judgement
+moves, and an entry already judged must get no flag. Slot
 numbers are 12 bits wide and are compared directly only within a store
 length of the judged place. The distances of the run's next list and of the
 frame's first place from the judged place are kept in 20-bit counters that
