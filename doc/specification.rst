@@ -1266,8 +1266,13 @@ Run                 Content
 ``framing``         misplaced ``hist_sof`` and ``hist_eof``, a dropped list,
                     short and long candidate frames and a repeated ``cand_sof``.
                     Then six frames cut after one to four pixels, each with a
-                    full candidate frame (``cut_frames``), and a frame with
-                    thousands of extra lists (``extra_lists``)
+                    full candidate frame (``cut_frames``), a frame with
+                    thousands of extra lists (``extra_lists``), and a two-line
+                    frame with 20 lists whose ``cand_sof`` is taken in the
+                    cycle after the first beat of its pixel (0, 10) or
+                    (0, 40), while the lists of the one-line frame before it
+                    still wait (``sof_after_slot``): every pixel without a
+                    list is judged with an empty list
 ``apb``             each register and each kind of access of section 6.2 of
                     the interface specification
 ``thresholds``      sets written just before and after a frame's ``hist_sof``

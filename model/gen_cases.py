@@ -517,6 +517,17 @@ def case_unlisted():
     return case
 
 
+def distinct_lists(rng, count, used):
+    lists = []
+    while len(lists) < count:
+        word = model.pack_list([model.pack_entry(1, rng.randrange(BINS), rng.randrange(256))
+                                for _ in range(4)])
+        if word not in used:
+            used.add(word)
+            lists.append(word)
+    return lists
+
+
 def late_case(name, seed, lines, thresholds, distinct):
     rng = random.Random(seed)
     case = Case(name, [thresholds])
@@ -524,14 +535,7 @@ def late_case(name, seed, lines, thresholds, distinct):
     histograms = scene(rng, lines, objects=4 * lines, glints=6 * lines, mean_range=(1.0, 8.0))
     k = case.frame(histograms)
     if distinct:
-        words = set()
-        lists = []
-        while len(lists) < len(histograms):
-            word = model.pack_list([model.pack_entry(1, rng.randrange(BINS), rng.randrange(256))
-                                    for _ in range(4)])
-            if word not in words:
-                words.add(word)
-                lists.append(word)
+        lists = distinct_lists(rng, len(histograms), set())
     else:
         lists = engine_lists(rng, histograms)
     case.lists(k, lists)
@@ -567,6 +571,20 @@ def case_extra_lists():
     return case
 
 
+def case_sof_after_slot():
+    rng = random.Random(109)
+    case = Case("sof_after_slot", [model.ThresholdSet(0x20, 0x30, 0)])
+    case.short_lists = True
+    used = set()
+
+    # Frame 1 stops after 20 lists, so its second line is judged without lists.
+    for lines, listed in ((1, COLUMNS), (2, 20), (1, COLUMNS)):
+        histograms = scene(rng, lines, objects=4 * lines, glints=6 * lines)
+        k = case.frame(histograms)
+        case.lists(k, distinct_lists(rng, listed, used))
+    return case
+
+
 PURPOSE = {
     "workload": "three 6-line frames at full rate, extended returns and glints",
     "random": "three 4-line frames of random histograms and lists",
@@ -581,6 +599,7 @@ PURPOSE = {
     "late_lists": "a 38-line frame whose lists resume late",
     "late_reuse": "a 72-line frame with distinct lists that resume late, every candidate kept",
     "extra_lists": "a 1-line frame with 2,600 extra lists, then a 2-line frame whose lists come late",
+    "sof_after_slot": "a 1-line frame, a 2-line frame with 20 lists and a 1-line frame, distinct lists, every candidate kept",
 }
 
 README_HEAD = """\
@@ -676,24 +695,29 @@ the expected results take their pixels as judged with an empty list. The
 first kept list K of a late case is (16 r - 1040) / 15 + 40, rounded down,
 for the resume pixel r given below.
 
-===============  ==============================================================
-Case             Pacing
-===============  ==============================================================
-``pause``        Three runs. Frame 1 begins right after frame 0, or in the
-                 first cycle of frame 0's sixth frame-end slot, or right after
-                 with a pause inside its pixel (0, 1). Each run then pauses
-                 at a pixel boundary of frame 1.
-``cut_frames``   Section 2 alone. Each frame is cut by the next ``hist_sof``
-                 while its candidate frame still arrives.
-``unlisted``     Section 2 alone.
-``late_lists``   The lists after line 0 wait until pixel 2,200 has begun.
-                 Each list below K goes out once the pixel 65 places on has
-                 begun, and each pixel from K + 65 on waits until the list 65
-                 places before it is 16 cycles old.
-``late_reuse``   As ``late_lists``, from pixel 4,180.
-``extra_lists``  Frame 1's lists wait until the last result of frame 1 has
-                 been taken, so all of them are late.
-===============  ==============================================================
+==================  ==============================================================
+Case                Pacing
+==================  ==============================================================
+``pause``           Three runs. Frame 1 begins right after frame 0, or in the
+                    first cycle of frame 0's sixth frame-end slot, or right after
+                    with a pause inside its pixel (0, 1). Each run then pauses
+                    at a pixel boundary of frame 1.
+``cut_frames``      Section 2 alone. Each frame is cut by the next ``hist_sof``
+                    while its candidate frame still arrives.
+``unlisted``        Section 2 alone.
+``late_lists``      The lists after line 0 wait until pixel 2,200 has begun.
+                    Each list below K goes out once the pixel 65 places on has
+                    begun, and each pixel from K + 65 on waits until the list 65
+                    places before it is 16 cycles old.
+``late_reuse``      As ``late_lists``, from pixel 4,180.
+``extra_lists``     Frame 1's lists wait until the last result of frame 1 has
+                    been taken, so all of them are late.
+``sof_after_slot``  Two runs at full rate. Frame 1's ``hist_sof`` is taken at
+                    edge T + 1, where T is the edge that takes frame 0's
+                    ``hist_eof``, and its ``cand_sof`` at edge T + 16 k + 2,
+                    the cycle after the first beat of its pixel (0, k), for
+                    k = 10 and k = 40. Both edges are checked.
+==================  ==============================================================
 """
 
 CASES = {
@@ -710,6 +734,7 @@ CASES = {
     "late_lists": case_late_lists,
     "late_reuse": case_late_reuse,
     "extra_lists": case_extra_lists,
+    "sof_after_slot": case_sof_after_slot,
 }
 
 

@@ -29,6 +29,8 @@ module psr_tb;
   localparam int COLUMNS            = 64;
   localparam int LATE_LISTS_RESUME  = 2200;
   localparam int LATE_REUSE_RESUME  = 4180;
+  localparam int SOF_SLOT           = 10;
+  localparam int SOF_LATER_SLOT     = 40;
 
   localparam longint RESET_PS     = 100000;
   localparam longint PCLK_HALF_PS = 10000;
@@ -622,6 +624,10 @@ module psr_tb;
   int  list_stall_worst   = 0;
   int  late_list_used     = 0;
   int  kept_list_lost     = 0;
+  int  sof_slot           = -1;
+  int  sof_list           = -1;
+  int  sof_beats          = -1;
+  longint sof_edge        = -1;
 
   int  result_index       = 0;
   int  results_taken      = 0;
@@ -831,6 +837,18 @@ module psr_tb;
       core_step();
   endtask
 
+  // Frame 1's cand_sof is offered for the edge after the first beat of
+  // its pixel (0, sof_slot), counted from frame 0's hist_eof at full rate.
+  // The beats taken by then are kept, so the verdict can tell a drift of
+  // the histograms from a late acceptance.
+  task automatic hold_sof_for_slot(input int list_index);
+    sof_edge = seg_eof_edge[0] + 1 + longint'(SLOT_CYCLES * sof_slot) + 1;
+    while (!abort_traffic && clk_edges + 1 < sof_edge)
+      core_step();
+    sof_list  = list_index;
+    sof_beats = seg_beats_taken - (frame_beat_start[1] - seg_beat_first);
+  endtask
+
   task automatic drive_lists();
     int gap;
     logic [71:0] line;
@@ -845,6 +863,8 @@ module psr_tb;
       if (seg_list_wait[j] == held_frame)
         while (!abort_traffic && result_index < frame_result_start[seg_frame_first + held_frame + 1])
           core_step();
+      if (sof_slot >= 0 && line[64] && seg_list_wait[j] == 1)
+        hold_sof_for_slot(j);
       if (opt_random_flow) begin
         gap = list_gap();
         if (gap > 0) begin
@@ -1989,6 +2009,10 @@ module psr_tb;
     list_stall_worst = 0;
     late_list_used   = 0;
     kept_list_lost   = 0;
+    sof_slot         = -1;
+    sof_list         = -1;
+    sof_beats        = -1;
+    sof_edge         = -1;
     set_flow(1'b0, READY_HIGH, 1'b1);
     pulse_core_reset(now_ps());
     load_case(name);
@@ -2039,6 +2063,32 @@ module psr_tb;
                             case_name, kept_list_lost));
   endtask
 
+  // The edges are checked as well as the results, because a part whose
+  // cand_sof drifted out of its cycle would pass without testing it.
+  task automatic check_sof_after_slot();
+    longint eof_edge;
+    eof_edge = seg_eof_edge[0];
+    if (abort_traffic)
+      return;
+    $display("INFO case %s: hist_eof of frame 0 at edge %0d, cand_sof of frame 1 taken at edge %0d, slot %0d",
+             case_name, eof_edge, sof_list >= 0 ? list_edge[sof_list] : -1, sof_slot);
+    if (seg_sof_edge[1] != eof_edge + 1)
+      fail_always($sformatf("case %s: hist_sof of frame 1 taken at edge %0d, expected %0d, right after frame 0's hist_eof",
+                            case_name, seg_sof_edge[1], eof_edge + 1));
+    if (sof_beats != SLOT_CYCLES * sof_slot + 1)
+      fail_always($sformatf("case %s: %0d beats of frame 1 taken by edge %0d, expected %0d at full rate",
+                            case_name, sof_beats, sof_edge - 1, SLOT_CYCLES * sof_slot + 1));
+    if (sof_list < 0 || list_edge[sof_list] != sof_edge)
+      fail_always($sformatf("case %s: cand_sof of frame 1 taken at edge %0d, expected %0d, the cycle after the first beat of its pixel (0, %0d)",
+                            case_name, sof_list >= 0 ? list_edge[sof_list] : -1, sof_edge, sof_slot));
+    if (late_list_used > 0)
+      fail_always($sformatf("case %s: %0d pixels without a list judged with a stored list, expected an empty list, after frame 1's cand_sof was taken in the cycle after the first beat of its pixel (0, %0d)",
+                            case_name, late_list_used, sof_slot));
+    if (kept_list_lost > 0)
+      fail_always($sformatf("case %s: %0d pixels judged with an empty list although their list came in time",
+                            case_name, kept_list_lost));
+  endtask
+
   task automatic expect_tail_in_pause(input string how);
     int owed;
     owed = frame_result_start[1];
@@ -2056,7 +2106,9 @@ module psr_tb;
     PART_EXTRA_LISTS,
     PART_UNLISTED,
     PART_LATE_LISTS,
-    PART_LATE_REUSE
+    PART_LATE_REUSE,
+    PART_SOF_AFTER_SLOT,
+    PART_SOF_AFTER_LATER_SLOT
   } part_t;
 
   task automatic run_paced_part(input part_t part);
@@ -2068,6 +2120,7 @@ module psr_tb;
       PART_UNLISTED:    name = "unlisted";
       PART_LATE_LISTS:  name = "late_lists";
       PART_LATE_REUSE:  name = "late_reuse";
+      PART_SOF_AFTER_SLOT, PART_SOF_AFTER_LATER_SLOT: name = "sof_after_slot";
       default:          name = "pause";
     endcase
     start_paced_case(name);
@@ -2095,6 +2148,8 @@ module psr_tb;
       PART_EXTRA_LISTS: held_frame = 1;
       PART_LATE_LISTS:  plan_late_lists(LATE_LISTS_RESUME);
       PART_LATE_REUSE:  plan_late_lists(LATE_REUSE_RESUME);
+      PART_SOF_AFTER_SLOT:       sof_slot = SOF_SLOT;
+      PART_SOF_AFTER_LATER_SLOT: sof_slot = SOF_LATER_SLOT;
       default: ;
     endcase
 
@@ -2115,6 +2170,7 @@ module psr_tb;
         expect_tail_in_pause("500 cycles inside pixel (0, 1), 1,500 cycles after pixel (0, 2)");
       end
       PART_CUT_FRAMES: ;
+      PART_SOF_AFTER_SLOT, PART_SOF_AFTER_LATER_SLOT: check_sof_after_slot();
       default: check_list_use();
     endcase
   endtask
@@ -2127,7 +2183,7 @@ module psr_tb;
     case (test_name)
       "edges":      parts = '{PART_PAUSE_AFTER_EOF, PART_PAUSE_IN_SLOT, PART_PAUSE_INSIDE_PIXEL};
       "oneline":    parts = '{PART_UNLISTED, PART_LATE_LISTS, PART_PAUSE_TRICKLE};
-      "framing":    parts = '{PART_CUT_FRAMES, PART_EXTRA_LISTS};
+      "framing":    parts = '{PART_CUT_FRAMES, PART_EXTRA_LISTS, PART_SOF_AFTER_SLOT, PART_SOF_AFTER_LATER_SLOT};
       "thresholds": parts = '{PART_LATE_REUSE};
       default:      parts = '{};
     endcase
