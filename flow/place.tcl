@@ -25,7 +25,7 @@ puts "spares: [hold_spares] cells held dont_touch"
 
 # The global placer left an inclusive region without a group unused, and
 # with a group and an exclusive region it diverged (GPL-0305). The registers
-# are therefore set out in an array and held FIXED through global placement
+# are therefore set out in an array and held FIRM through global placement
 # only, then legalised with the rest.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -65,7 +65,7 @@ set index 0
 foreach item [lsort -integer -index 0 $bypass_regs] {
     set inst [lindex $item 1]
     $inst setLocation [expr {$first_x + ($index % $columns) * $pitch_x}] [expr {$first_y + ($index / $columns) * $pitch_y}]
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     incr index
 }
 puts [format "bypass array: 64 registers in %d columns from (%.2f, %.2f) um" \
