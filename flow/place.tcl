@@ -20,64 +20,11 @@ global_connect
 puts "spares: [hold_spares] cells held dont_touch"
 
 # ------------------------------------------------------------------
-# Array of the bypass_data registers (settings.tcl)
-# ------------------------------------------------------------------
-
-# The global placer left an inclusive region without a group unused, and
-# with a group and an exclusive region it diverged (GPL-0305). The registers
-# are therefore set out in an array and held FIRM through global placement
-# only, then legalised with the rest.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set line_macros 0
-set line_y_sum  0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master($line_macro)} {
-        set box [$inst getBBox]
-        incr line_y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr line_macros
-    }
-}
-if {$line_macros != 12} { error "found $line_macros line macros, expected 12" }
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {$line_y_sum / $line_macros}]
-
-set bypass_regs {}
-foreach inst [$block getInsts] {
-    if {[regexp {^bypass_data\\?\[(\d+)\\?\]\$_DFF_P_$} [$inst getName] -> bit]} {
-        lappend bypass_regs [list $bit $inst]
-    }
-}
-if {[llength $bypass_regs] != 64} { error "found [llength $bypass_regs] bypass_data registers, expected 64" }
-
-lassign $bypass_array columns pitch_x_sites pitch_y_rows
-set site_dbu  [expr {round($site_width * $dbu)}]
-set row_dbu   [expr {round($row_height * $dbu)}]
-set pitch_x   [expr {$pitch_x_sites * $site_dbu}]
-set pitch_y   [expr {$pitch_y_rows * $row_dbu}]
-set rows_used [expr {(64 + $columns - 1) / $columns}]
-set first_x   [expr {$centre_x - ($columns * $pitch_x) / 2}]
-set first_y   [expr {$centre_y - ($rows_used * $pitch_y) / 2}]
-set first_x   [expr {[$core xMin] + (($first_x - [$core xMin]) / $site_dbu) * $site_dbu}]
-set first_y   [expr {[$core yMin] + (($first_y - [$core yMin]) / $row_dbu) * $row_dbu}]
-set index 0
-foreach item [lsort -integer -index 0 $bypass_regs] {
-    set inst [lindex $item 1]
-    $inst setLocation [expr {$first_x + ($index % $columns) * $pitch_x}] [expr {$first_y + ($index / $columns) * $pitch_y}]
-    $inst setPlacementStatus FIRM
-    incr index
-}
-puts [format "bypass array: 64 registers in %d columns from (%.2f, %.2f) um" \
-    $columns [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}]]
-
-# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
-foreach item $bypass_regs { [lindex $item 1] setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------
 # Revision ties

@@ -135,15 +135,6 @@ set macro_strap_offset 6.0
 # ------------------------------------------------------------------
 
 set place_density   0.60
-
-# The 64 bypass_data registers broadcast to the window logic of all 12
-# tiles. Global placement spread them over the die (x 410 to 2,399 um,
-# y 129 to 1,108 um in the run of c04d756), so a register at one end fed
-# tiles at the other over up to 2,600 um of wire, and the last setup miss
-# (-0.041 ns) and the tiles' hold delay cells sit on these broadcasts. They
-# are set out in an array (columns, pitch in sites, pitch in rows) centred on
-# the spine and on the mean height of the line macros.
-set bypass_array {8 30 2}
 set channel_mouth_um 60.0
 set mouth_density   20.0
 
