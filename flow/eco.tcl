@@ -219,6 +219,7 @@ proc long_net_split {pass} {
         if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "eco: unparsed pin $pin" }
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
         if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
         set iterm [$inst findITerm $term_name]
         if {$iterm eq "NULL"} { error "eco: no pin $term_name on [$inst getName]" }
