@@ -215,4 +215,10 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-30  c04d756   ECO         -0.041    -0.041    +0.030   --        0      2,473,396    2026-12-30-frozen-outline.rst
 2026-12-30  c04d756   sign-off    -0.041    -0.041    +0.053   --        --     --           2026-12-30-frozen-outline.rst
 2026-12-30  c04d756   Rev B s-o   +0.062    0.000     +0.032   --        --     --           2026-12-30-frozen-outline.rst
+2026-12-30  f6adab7   place       -0.012    -0.012    --       --        --     2,360,136    2026-12-30-closed-run-flags.rst
+2026-12-30  f6adab7   CTS         -0.010    -0.010    +0.025   --        --     2,460,334    2026-12-30-closed-run-flags.rst
+2026-12-30  8f63fc0   place       +0.044    0.000     --       --        --     2,362,413    2026-12-30-closed-run-flags.rst
+2026-12-30  8f63fc0   CTS         -0.003    -0.003    +0.031   --        --     2,463,994    2026-12-30-closed-run-flags.rst
+2026-12-30  8f63fc0   groute      -0.038    -0.234    -0.033   0         --     2,481,118    2026-12-30-closed-run-flags.rst
+2026-12-30  8f63fc0   route       -0.381    -1.009    -0.086   --        --     --           2026-12-30-closed-run-flags.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -32,38 +32,36 @@ flow. Releases 1.1 (5a39145) and 1.0 (2872303) stay buildable from their
 commits; release 1.1's table is kept in its run record
 (`runs/2026-12-27-release-1.1.rst`, section 9).
 
-**Main holds mended RTL that is not signed off.** Commits 5b155da and
-1fff739 mend six faults of the sequencer, the candidate store and the
-register block (frame-end slots stopped once the next frame began, a full
+**Main holds mended RTL that is not signed off.** Commits 5b155da, 1fff739
+and 3a47eb4 mend seven faults of the sequencer, the candidate store and the
+register block: frame-end slots stopped once the next frame began, a full
 queue of closed runs and slot compares modulo 4,096 stopped or misplaced
-lists, and `SET_BUSY` read 0 just after `rst_n`). The testbench has a test
-for each (8613a18, 7383577), and the command's `lock`, `design`, `bench`,
-`coverage` and `mutants` pass on 7383577 (coverage 99.2% of lines and 98.6% of branches, mutants 29 of 30 and 18 of 20,
-the three survivors proved by `make formal`, which passes all four proofs).
-The release run of 1fff739 (`runs/2026-12-29-rtl-mends-run.rst`) failed
-Rev A: `SIGNOFF FAIL barite_psr: 27 passed; failed: slack, goals`, with
-setup -0.110 ns at slow on three `bypass_data` paths and a die of
-4,732,900 um2 against 4,732,000, since the floorplan sized the die from the
-larger netlist. Rev B failed only `goals`, on the same die (setup
-+0.107 ns), and the own check `check-power-sources` failed because the feed
-points moved with the die. The three command failures are rows in
-`signoff/pending`; all are open. Rev A's final layout of that run is
-`doc/images/barite_psr_1fff739_final.png`. Commits cd20bfd to c04d756
-change the flow for the causes found on that run
-(`runs/2026-12-30-frozen-outline.rst`): the die keeps release 1.1's frozen
-outline, each root of a clock region gets its own trunk delay chain, the
-global-route stage keeps less in reserve on Metal3 and Metal5, and the
-detailed router takes the global-route stage's guides. The record gives the
-trials that judged them and the run of the changed flow, `make signoff
-SIGNOFF_FLAGS=--record` in a clone of c04d756: the route extraction read
--0.296 ns (1fff739: -0.426 ns) and the ECO ended its two passes at
--0.041 ns at slow, on a `bypass_data` broadcast into a northern tile, with
-`clk`'s mean arrival at 2.245 ns, 0.029 ns over the 2.216 ns allowed. Rev A's
-command run failed `electrical` (two repair-buffer inputs at 1.251 ns of
-slew against 1.2 ns), so the mended RTL is still **not signed off**. Every figure in the table below
-is release 1.2's, from its release run. The metal-only ECO stage and its trial (`eco/`) are
-outside the build and CI, and run at commit 641780a, whose netlist the
-trial's patch names (`runs/2026-12-29-metal-eco-trial.rst`).
+lists, `SET_BUSY` read 0 just after `rst_n`, and a closed run's flags could
+mark an entry already judged, so that the pixel 128 places on took an old
+list. The testbench has a test for each (8613a18, 7383577, adf4146). On
+the RTL and bench of adf4146 the command's `lock`, `design`, `bench`,
+`coverage` and `mutants` pass (coverage 99.2% of lines and 98.6% of
+branches, mutants 29 of 30 and 18 of 20, the three survivors those that
+`make formal` proves).
+
+No layout of 3a47eb4's store has run to the end yet. The last full run of
+the mended RTL, `make signoff SIGNOFF_FLAGS=--record` in a clone of c04d756
+(the six earlier mends, `runs/2026-12-30-frozen-outline.rst`), failed Rev A
+with `electrical` (two repair-buffer inputs at 1.251 ns of slew against
+1.2 ns) and setup open at -0.041 ns on one `bypass_data` path, and both
+revisions' `goals` on a pending row of the former die size, since removed.
+Rev B's setup passed at +0.062 ns, and every own check of that run passed.
+Since then Rev A's ECO splits long nets
+left over a slew limit (7d65e90). A run of that flow with all seven mends,
+`make signoff SIGNOFF_FLAGS=--record` in a clone of 8f63fc0
+(`runs/2026-12-30-closed-run-flags.rst`), reached the route stage (route
+extraction -0.381 ns at slow) and stopped in its ECO stage on a name
+look-up of the long-net split, since mended and not yet run. It has no
+final database and no run of the command.
+
+The metal-only ECO stage and its trial (`eco/`) are outside the build and
+CI, and run at commit 641780a, whose netlist the trial's patch names
+(`runs/2026-12-29-metal-eco-trial.rst`).
 
 Before the mends, main held the work towards release 1.3, which is **not signed off**: spare
 cells in the base layers, the ID register's revision field from kept tie
@@ -72,8 +70,8 @@ stage with a trial change that is not released (specification, sections
 4.5, 7.6 and 8.6). Its second release run, of commit 641780a, gave SIGNOFF
 PASS on both revisions, but two own checks of the same run failed
 (`formal` and `check-spares`), so it is not a release
-(`runs/2026-12-28-release-1.3-second-run.rst`). Their fixes (4973559) have
-not run in a full build. The table below is release 1.2's, and 1.2 is the
+(`runs/2026-12-28-release-1.3-second-run.rst`). With their fixes (4973559)
+both checks passed in the full run of c04d756. The table below is release 1.2's, and 1.2 is the
 release to use.
 
 Both revisions of release 1.2 are **signed off** by its release run, and
@@ -217,8 +215,8 @@ Main's own state, towards release 1.3 (figures from the runs named):
   repair-buffer tree is longer than in 1.2. **Failed own checks:** `formal`
   (two proofs lacked `psr_const_bit.sv` since f1aa6b4) and `check-spares`
   on both revisions (`spare_05_flop_0` PLACED at its planned place after the
-  route stage's antenna repair). Fixed in 4973559; not yet run in a full
-  build. Open.
+  route stage's antenna repair). Fixed in 4973559; both passed in the full
+  run of c04d756.
 - **`clk`'s and `pclk`'s mean arrival** are held by Rev A's ECO since
   7a6bd9c to 7c6fcce: a trunk delay buffer out of a region far later than
   the rest, the clock root's master, trunk delay buffers, and `pclk`'s tree
@@ -239,8 +237,8 @@ Main's own state, towards release 1.3 (figures from the runs named):
   the extraction (`scripts/compare_parasitics.tcl`).
 - **`signoff/pending`** holds the trial's six failed checks
   (`barite_psr_trial:routing`, `drc`, `lvs`, `slack`, `electrical`,
-  `record`) with their figures. No check of the released configurations
-  has failed with the spares, so they have no row.
+  `record`) and Rev A's `barite_psr:slack` and `barite_psr:electrical` from
+  c04d756's run of the mended RTL, with their figures.
 
 ![Rev A's final database in the run of 641780a](doc/images/barite_psr_1.3_641780a_final.png)
 
