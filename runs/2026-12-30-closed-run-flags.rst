@@ -131,10 +131,13 @@ with hold at -0.086 ns at fast, against -0.296 ns (TNS -1.706 ns) and
 
 The ECO stage stopped at once, in its first ``long_net_split``::
 
-    Error: eco.tcl, 1021 eco: no instance for pin g_slot[1].g_bank[1].u_tile.high_by_place[71]$_DFF_P_/S
+    Error: eco.tcl, 1021 eco: no instance for pin g_slot[1].g_bank[1].u_tile.high_by_place[71]$_DFF_P_/SCD
 
 The timer prints the instance names without the database's escapes of
 ``[`` and ``]``, and the trial of section 2.1 had met only names without
-brackets. The commit after 8f63fc0's record adds the escaped form to the
-look-up. Neither the fix nor the ECO stage has run since, so this run has
-no final database, no GDS and no command run.
+brackets. b96c642 adds the escaped form to the look-up. Neither the fix nor the ECO stage has run since, so this run has
+no final database, no GDS and no command run. Its route-stage layout is
+``doc/images/barite_psr_8f63fc0_route.png`` (``flow/layout_image.py`` on
+``7_route.def``, written by the flow), and short excerpts of its reports
+and of c04d756's command runs are in
+``runs/2026-12-30-closed-run-flags.excerpts.txt``.

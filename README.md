@@ -57,7 +57,9 @@ left over a slew limit (7d65e90). A run of that flow with all seven mends,
 (`runs/2026-12-30-closed-run-flags.rst`), reached the route stage (route
 extraction -0.381 ns at slow) and stopped in its ECO stage on a name
 look-up of the long-net split, since mended and not yet run. It has no
-final database and no run of the command.
+final database and no run of the command. Its route-stage layout is
+`doc/images/barite_psr_8f63fc0_route.png`. Rev A's `slack` and
+`electrical` stay open as rows of `signoff/pending`.
 
 The metal-only ECO stage and its trial (`eco/`) are outside the build and
 CI, and run at commit 641780a, whose netlist the trial's patch names
