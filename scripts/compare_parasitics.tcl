@@ -81,7 +81,15 @@ line "extraction $spef_file"
 # Path records
 # ------------------------------------------------------------------
 
-proc esc {name} { return [string map {[ \\[ ] \\]} $name] }
+# Brackets in the flat netlist's instance and net names are escaped; a pin
+# name after the last '/' is left as it is, since a macro's bus pin
+# (A_DOUT[25]) is found only by its own index.
+proc esc {name} {
+    set slash [string last / $name]
+    if {$slash < 0} { return [string map {[ \\[ ] \\]} $name] }
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    return "[string map {[ \\[ ] \\]} $inst]/[string range $name [expr {$slash + 1}] end]"
+}
 
 # Points of a path: pin, arrival; the first is the launch register's clock
 # pin or an input port
