@@ -1,20 +1,20 @@
 name,figure,value
 barite_psr,bench_cycles_per_pixel,16
 barite_psr,bench_latency_cycles,14
-barite_psr,cell_area_um2,1.19506e+06
+barite_psr,cell_area_um2,1.26511e+06
 barite_psr,core_area_um2,4.51294e+06
 barite_psr,die_area_um2,4.62944e+06
 barite_psr,die_aspect,1.6
-barite_psr,excepted_endpoints,3936
+barite_psr,excepted_endpoints,4148
 barite_psr,exceptions,10
-barite_psr,hold_slack_ns,0.055594
+barite_psr,hold_slack_ns,0.047703
 barite_psr,max_delays_ns,77.2338
 barite_psr,period_ns,7.2338
-barite_psr,power_mw,112.991
-barite_psr,setup_slack_ns,0.212445
-barite_psr,synth_cells,67444
-barite_psr,timed_endpoints,39900
-barite_psr,wire_length_um,5.61078e+06
+barite_psr,power_mw,116.844
+barite_psr,setup_slack_ns,0.110232
+barite_psr,synth_cells,69188
+barite_psr,timed_endpoints,41058
+barite_psr,wire_length_um,5.93094e+06
 barite_psr_revb,bench_cycles_per_pixel,16
 barite_psr_revb,bench_latency_cycles,14
 barite_psr_revb,cell_area_um2,1.19511e+06
