@@ -13,16 +13,21 @@ the supported peaks there, runs on ``clk`` at 138.24 MHz and ``pclk`` at
 50 MHz, and is fed through its TopMetal1 straps. The function of its ports
 and registers is given in the interface specification.
 
-Both revisions are delivered from release 1.2, commit 403b1c1. Every figure
-below comes from its release run, ``make signoff SIGNOFF_FLAGS=--record``
-in a clone of that commit whose build folder began empty, which built Rev A,
-Rev B, the views and the project's own checks and ran the sign-off command
-on each revision (``runs/2026-12-28-release-1.2-second-run.rst``). Figures marked
-"release 1.2" are those of the command's run or of the own checks, and
-figures marked "DEF, release 1.2" were read from the run's final DEF by
-``scripts/def_figures.py``. What changed from release 1.1 is given in
-section 9, and the figures of earlier runs are kept in
-``runs/2026-12-27-datasheet-history.rst`` and in release 1.1's record.
+Both revisions are delivered from release 1.3, the design and flow of commit
+4e3bd74, whose run figures are committed at 950092e. Every figure below
+comes from its release run, ``make signoff SIGNOFF_FLAGS=--record``, which
+built Rev A, Rev B, the views and the project's own checks and ran the
+sign-off command on each revision (run record "Closed-run flags: mend, test
+and flow trials", section 3). Every stage of Rev A was built from synthesis
+in that run, up to the route stage in a clone of 8f63fc0 and from the ECO
+stage on at 67f2318. Both commits hold the flow and design files of 4e3bd74
+for the stages that they built. Figures marked "release 1.3" are those of
+the command's run or of the own checks, and figures marked "DEF, release
+1.3" were read from the run's final DEF by ``scripts/def_figures.py``, which
+prints the same figures for both revisions. What changed from release 1.2 is
+given in section 9. The figures of earlier releases are kept in their run
+records and in "Integration datasheet figures before release 1.1"
+(``runs/2026-12-27-datasheet-history.rst``).
 
 1 The block
 ===========
@@ -30,23 +35,27 @@ section 9, and the figures of earlier runs are kept in
 1.1 Outline
 -----------
 
-The outline is sized from the synthesised area at 52% utilisation and keeps
-exactly 1.6:1 with the long edge north (design specification, section 7.1).
-Its figures are given below.
+The outline was sized from the synthesised area of the netlist of 9d53a8e
+at 52% utilisation and keeps exactly 1.6:1 with the long edge north (design
+specification, section 7.1). It is held at release 1.1's 450 row heights.
+The netlist of release 1.3 would size the die to 455 row heights, so the
+floorplan keeps the frozen outline and only reports that sizing
+(``reports/floorplan_sizing.txt``, release 1.3). The outline's figures are
+given below.
 
 ====================  ==============================================  =========================
 Quantity              Value                                           Run
 ====================  ==============================================  =========================
-die                   2,721.60 x 1,701.00 um, 4.629 mm2               DEF, release 1.2
-aspect                1.600:1, long edge north                        DEF, release 1.2
-core                  2,688.96 x 1,678.32 um                          DEF, release 1.2
-margins               16.32 um east and west, 11.34 um north and      DEF, release 1.2
+die                   2,721.60 x 1,701.00 um, 4.629 mm2               DEF, release 1.3
+aspect                1.600:1, long edge north                        DEF, release 1.3
+core                  2,688.96 x 1,678.32 um                          DEF, release 1.3
+margins               16.32 um east and west, 11.34 um north and      DEF, release 1.3
                       south
-rows and sites        444 rows of 3.78 um, sites of 0.48 um           DEF, release 1.2
-macro columns         1,242.68 um high from the core's south edge     DEF, release 1.2
-north band            435.64 um, above the columns                    DEF, release 1.2
-spine                 1,120.00 um between the columns                 DEF, release 1.2
-cells and macros      2,414,201 um2, 53.50% of the core               release 1.2
+rows and sites        444 rows of 3.78 um, sites of 0.48 um           DEF, release 1.3
+macro columns         1,242.68 um high from the core's south edge     DEF, release 1.3
+north band            435.64 um, above the columns                    DEF, release 1.3
+spine                 1,120.00 um between the columns                 DEF, release 1.3
+cells and macros      2,484,257 um2, 55.05% of the core               release 1.3
 ====================  ==============================================  =========================
 
 1.2 Layers
@@ -58,17 +67,17 @@ their whole area. The wire lengths are those of the routed signal nets.
 ===========  ==========================================================  =========================
 Layer        Use in the block                                            Run
 ===========  ==========================================================  =========================
-Metal1       standard-cell rails and cell wiring, no routed signal wire  release 1.2
-Metal2       signals, 1,556,576 um                                       release 1.2
-Metal3       signals, 2,633,206 um, and the west pins                    release 1.2
-Metal4       signals, 458,229 um, the north pins and the macros'         release 1.2
+Metal1       standard-cell rails and cell wiring, no routed signal wire  release 1.3
+Metal2       signals, 1,638,134 um                                       release 1.3
+Metal3       signals, 2,850,987 um, and the west pins                    release 1.3
+Metal4       signals, 491,511 um, the north pins and the macros'         release 1.3
              supply pins
-Metal5       signals, 953,515 um, and east-west supply straps            release 1.2
-TopMetal1    north-south supply straps, which are the supply pins, and   release 1.2
+Metal5       signals, 950,312 um, and east-west supply straps            release 1.3
+TopMetal1    north-south supply straps, which are the supply pins, and   release 1.3
              fill
-TopVia2      nothing                                                     release 1.2
+TopVia2      nothing                                                     release 1.3
                                                                          (``check-gds-layers``)
-TopMetal2    nothing, kept for the chip                                  release 1.2
+TopMetal2    nothing, kept for the chip                                  release 1.3
                                                                          (``check-gds-layers``)
 ===========  ==========================================================  =========================
 
@@ -85,8 +94,12 @@ the twelve tiles. The two candidate macros
 band, which also holds the histogram ingress, the candidate control, the
 result FIFO and the APB registers. The spine between the columns holds the
 sequencer, support and ranking, the tiles' compares and the root of the
-``clk`` tree. The netlist has 58,241 logic cells and 7,748 scan flops, and
-84,354 standard cells are placed in all, fill aside (release 1.2).
+``clk`` tree. The netlist has 59,969 logic cells and 7,982 scan flops, and
+89,540 standard cells are placed in all, fill and decap aside (release 1.3).
+Among them are 1,960 spare cells in 88 islands (1.99% of the standard-cell
+area), which are held for later metal-only changes. Their 128 flops are
+stitched into the scan chains (``check-spares`` and ``check-scan-shift``,
+release 1.3).
 
 2 Pins
 ======
@@ -101,8 +114,8 @@ the die's south-west corner.
 =====  ======  ====  ========  ====================================  ===============  ================
 Edge   Layer   Pins  Pitch     Pin centres (um)                      Pin shape        Run
 =====  ======  ====  ========  ====================================  ===============  ================
-north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, release 1.2
-west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, release 1.2
+north  Metal4  203   8.64 um   x = 488.16 to 2,233.44, y = 1,700.50  0.20 x 1.00 um   DEF, release 1.3
+west   Metal3  110   1.68 um   x = 0.50, y = 1,684.62 to 1,501.50    1.00 x 0.20 um   DEF, release 1.3
 =====  ======  ====  ========  ====================================  ===============  ================
 
 Every pin touches the die edge. The north row is centred on the edge, and
@@ -132,38 +145,38 @@ the one at its west or north end, and bit 0 of a bus is its first pin.
 ===============  ====  =====  =====  ======================  ======================  ================
 Group            Dir   Width  Edge   First pin (x, y)        Last pin (x, y)         Run
 ===============  ====  =====  =====  ======================  ======================  ================
-``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, release 1.2
-``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, release 1.2
-``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, release 1.2
-``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, release 1.2
-``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, release 1.2
-``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, release 1.2
-``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, release 1.2
-``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, release 1.2
-``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, release 1.2
-``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, release 1.2
-``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, release 1.2
-``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, release 1.2
-``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, release 1.2
-``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, release 1.2
-``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, release 1.2
-``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, release 1.2
-``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, release 1.2
-``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, release 1.2
-``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, release 1.2
-``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, release 1.2
-``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, release 1.2
-``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, release 1.2
-``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, release 1.2
-``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, release 1.2
-``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, release 1.2
-``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, release 1.2
-``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, release 1.2
-``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, release 1.2
-``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, release 1.2
-``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, release 1.2
-``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, release 1.2
-``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, release 1.2
+``hist_valid``   in    1      north  (488.16, 1,700.50)      (488.16, 1,700.50)      DEF, release 1.3
+``hist_ready``   out   1      north  (496.80, 1,700.50)      (496.80, 1,700.50)      DEF, release 1.3
+``hist_data``    in    64     north  (505.44, 1,700.50)      (1,049.76, 1,700.50)    DEF, release 1.3
+``hist_sof``     in    1      north  (1,058.40, 1,700.50)    (1,058.40, 1,700.50)    DEF, release 1.3
+``hist_eof``     in    1      north  (1,067.04, 1,700.50)    (1,067.04, 1,700.50)    DEF, release 1.3
+``cand_valid``   in    1      north  (1,075.68, 1,700.50)    (1,075.68, 1,700.50)    DEF, release 1.3
+``cand_ready``   out   1      north  (1,084.32, 1,700.50)    (1,084.32, 1,700.50)    DEF, release 1.3
+``cand_data``    in    64     north  (1,092.96, 1,700.50)    (1,637.28, 1,700.50)    DEF, release 1.3
+``cand_sof``     in    1      north  (1,645.92, 1,700.50)    (1,645.92, 1,700.50)    DEF, release 1.3
+``res_valid``    out   1      north  (1,654.56, 1,700.50)    (1,654.56, 1,700.50)    DEF, release 1.3
+``res_ready``    in    1      north  (1,663.20, 1,700.50)    (1,663.20, 1,700.50)    DEF, release 1.3
+``res_data``     out   64     north  (1,671.84, 1,700.50)    (2,216.16, 1,700.50)    DEF, release 1.3
+``res_sof``      out   1      north  (2,224.80, 1,700.50)    (2,224.80, 1,700.50)    DEF, release 1.3
+``res_eof``      out   1      north  (2,233.44, 1,700.50)    (2,233.44, 1,700.50)    DEF, release 1.3
+``apb_psel``     in    1      west   (0.50, 1,684.62)        (0.50, 1,684.62)        DEF, release 1.3
+``apb_penable``  in    1      west   (0.50, 1,682.94)        (0.50, 1,682.94)        DEF, release 1.3
+``apb_pwrite``   in    1      west   (0.50, 1,681.26)        (0.50, 1,681.26)        DEF, release 1.3
+``apb_paddr``    in    12     west   (0.50, 1,679.58)        (0.50, 1,661.10)        DEF, release 1.3
+``apb_pwdata``   in    32     west   (0.50, 1,659.42)        (0.50, 1,607.34)        DEF, release 1.3
+``apb_pstrb``    in    4      west   (0.50, 1,605.66)        (0.50, 1,600.62)        DEF, release 1.3
+``apb_pprot``    in    3      west   (0.50, 1,598.94)        (0.50, 1,595.58)        DEF, release 1.3
+``apb_prdata``   out   32     west   (0.50, 1,593.90)        (0.50, 1,541.82)        DEF, release 1.3
+``apb_pready``   out   1      west   (0.50, 1,540.14)        (0.50, 1,540.14)        DEF, release 1.3
+``apb_pslverr``  out   1      west   (0.50, 1,538.46)        (0.50, 1,538.46)        DEF, release 1.3
+``clk``          in    1      west   (0.50, 1,536.78)        (0.50, 1,536.78)        DEF, release 1.3
+``rst_n``        in    1      west   (0.50, 1,535.10)        (0.50, 1,535.10)        DEF, release 1.3
+``pclk``         in    1      west   (0.50, 1,533.42)        (0.50, 1,533.42)        DEF, release 1.3
+``presetn``      in    1      west   (0.50, 1,531.74)        (0.50, 1,531.74)        DEF, release 1.3
+``scan_en``      in    1      west   (0.50, 1,530.06)        (0.50, 1,530.06)        DEF, release 1.3
+``test_mode``    in    1      west   (0.50, 1,528.38)        (0.50, 1,528.38)        DEF, release 1.3
+``scan_in``      in    8      west   (0.50, 1,526.70)        (0.50, 1,514.94)        DEF, release 1.3
+``scan_out``     out   8      west   (0.50, 1,513.26)        (0.50, 1,501.50)        DEF, release 1.3
 ===============  ====  =====  =====  ======================  ======================  ================
 
 3 Supplies
@@ -180,9 +193,9 @@ straps are given below.
 ===  ======  ==================================  ======  =================================  ================
 Net  Straps  Centres x (um)                      Width   Ends y (um)                        Run
 ===  ======  ==================================  ======  =================================  ================
-VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, release 1.2
+VDD  35      67.72 + 75.6 k, k = 0 to 34,        2.2 um  11.12 to 1,689.88                  DEF, release 1.3
              up to 2,638.12
-VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, release 1.2
+VSS  36      29.92 + 75.6 k, k = 0 to 35,        2.2 um  11.12 to 1,690.29, with the 14     DEF, release 1.3
              up to 2,675.92                              straps from x = 861.52 to
                                                          1,844.32 starting at 10.71
 ===  ======  ==================================  ======  =================================  ================
@@ -207,8 +220,8 @@ points held at the ideal supply.
 ====  =====  =================  =======================================  =========================
 Rail  Limit  Worst drop         Worst point                              Run
 ====  =====  =================  =======================================  =========================
-VDD   3%     7.27 mV, 0.61%     a clock buffer at (342.8, 1,043.6) um    release 1.2
-VSS   3%     6.98 mV, 0.58%     a repair buffer at (2,477.2, 706.5) um   release 1.2
+VDD   3%     7.38 mV, 0.61%     a register at (2,696.7, 710.1) um        release 1.3
+VSS   3%     6.97 mV, 0.58%     a port buffer at (2,568.2, 707.2) um     release 1.3
 ====  =====  =================  =======================================  =========================
 
 The drop on VDD is under a quarter of the 32 mV share. The power behind
@@ -217,10 +230,10 @@ these figures is given below.
 =====================  ========  =========================
 Part                   mW        Run
 =====================  ========  =========================
-total                  113.0     release 1.2
-macros                 48.5      release 1.2
-clock network          24.3      release 1.2
-leakage                0.02      release 1.2
+total                  116.84    release 1.3
+macros                 48.49     release 1.3
+clock network          25.98     release 1.3
+leakage                0.02      release 1.3
 =====================  ========  =========================
 
 3.3 TopMetal2
@@ -267,16 +280,16 @@ Clock      ``func``                      ``shift``  Uncertainty
 =========  ============================  =========  ==================
 
 The block's own trees reach its registers after the delays below, given as
-the mean arrival at the port registers, from which the port budgets of
-section 4.3 count. The tree of ``clk`` is described in the design
+the mean arrival over every flop of the clock (7,652 on ``clk``, 330 on
+``pclk``), from which the port budgets of section 4.3 count. The tree of ``clk`` is described in the design
 specification, section 4.5. The chip's clock tree must allow for them. Skew is the
 largest distance of a port register from that mean.
 
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 Clock      Port registers  Slow      Typical   Fast      Skew, slow  Limit   Run
 =========  ==============  ========  ========  ========  ==========  ======  =========================
-``clk``    439             2.207 ns  1.391 ns  0.922 ns  0.122 ns    0.5 ns  release 1.2
-``pclk``   62              0.725 ns  0.448 ns  0.287 ns  0.088 ns    0.6 ns  release 1.2
+``clk``    440             2.186 ns  1.367 ns  0.899 ns  0.110 ns    0.5 ns  release 1.3
+``pclk``   62              0.734 ns  0.456 ns  0.291 ns  0.078 ns    0.6 ns  release 1.3
 =========  ==============  ========  ========  ========  ==========  ======  =========================
 
 The skew limit is 3% of the period or 500 ps, whichever is larger, because
@@ -310,7 +323,7 @@ flops directly.
 
 The port budgets are the specification's limits, set by the SDC and checked
 by the sign-off configuration. A delay counts from the mean arrival of the
-port's clock at the block's port registers (section 4.1), not from the clock
+port's clock at the block's flops (section 4.1), not from the clock
 pin. The budgets are given below.
 
 ===================  ==============================================  ========  ============  ============  =======
@@ -347,8 +360,8 @@ The slack left at the ports in the release run is given below, in mode
 ========================  ========  ========  ========  =========================
 Check                     Slow      Typical   Fast      Run
 ========================  ========  ========  ========  =========================
-output setup, worst port  1.010 ns  2.005 ns  2.566 ns  release 1.2
-output hold, worst port   0.465 ns  0.284 ns  0.173 ns  release 1.2
+output setup, worst port  1.348 ns  2.184 ns  2.660 ns  release 1.3
+output hold, worst port   0.476 ns  0.276 ns  0.163 ns  release 1.3
 ========================  ========  ========  ========  =========================
 
 4.4 Drive and load
@@ -369,7 +382,7 @@ on-chip variation                 5% early and late derate on cells and nets
 ================================  ==================================================
 
 Every port that switches has a buffer of its own inside the block
-(release 1.2).
+(release 1.3).
 
 5 Scan chains and test mode
 ===========================
@@ -383,18 +396,18 @@ and shifted in simulation by ``check-scan-shift``.
 =====  ========  ===============  ================  =====  =========================
 Chain  Clock     Input            Output            Flops  Run
 =====  ========  ===============  ================  =====  =========================
-0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,060  release 1.2
-1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,061  release 1.2
-2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,061  release 1.2
-3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,061  release 1.2
-4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,061  release 1.2
-5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,061  release 1.2
-6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,061  release 1.2
-7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   322    release 1.2
+0      ``clk``   ``scan_in[0]``   ``scan_out[0]``   1,093  release 1.3
+1      ``clk``   ``scan_in[1]``   ``scan_out[1]``   1,093  release 1.3
+2      ``clk``   ``scan_in[2]``   ``scan_out[2]``   1,093  release 1.3
+3      ``clk``   ``scan_in[3]``   ``scan_out[3]``   1,093  release 1.3
+4      ``clk``   ``scan_in[4]``   ``scan_out[4]``   1,093  release 1.3
+5      ``clk``   ``scan_in[5]``   ``scan_out[5]``   1,093  release 1.3
+6      ``clk``   ``scan_in[6]``   ``scan_out[6]``   1,094  release 1.3
+7      ``pclk``  ``scan_in[7]``   ``scan_out[7]``   330    release 1.3
 =====  ========  ===============  ================  =====  =========================
 
 In shift mode the tester drives both clocks at 50 ns (20 MHz), so the longest
-chain loads in 1,061 cycles or 53.05 us. The two modes differ as given below.
+chain loads in 1,094 cycles or 54.70 us. The two modes differ as given below.
 
 ============================  ======================================  ======================================
 Item                          ``func``                                ``shift``
@@ -414,8 +427,8 @@ release run is given below.
 ==============  ==========  ==========  ==========  =========================
 Slack           Slow        Typical     Fast        Run
 ==============  ==========  ==========  ==========  =========================
-setup           +33.548 ns  +35.687 ns  +36.864 ns  release 1.2
-hold            +0.185 ns   +0.111 ns   +0.056 ns   release 1.2
+setup           +34.217 ns  +36.088 ns  +37.120 ns  release 1.3
+hold            +0.168 ns   +0.096 ns   +0.048 ns   release 1.3
 ==============  ==========  ==========  ==========  =========================
 
 Only shift is a sign-off mode. The capture cycle between loads (``scan_en``
@@ -431,7 +444,7 @@ Their limits are given below.
 ==========================  ====================================  ====================================
 Item                        Rev A                                 Rev B
 ==========================  ====================================  ====================================
-design                      RTL to GDS, on the RTL of 9d53a8e     an ECO script on Rev A's routed
+design                      RTL to GDS, on the RTL of 4e3bd74     an ECO script on Rev A's routed
                                                                   database, with no functional change
 hold uncertainty            40 ps                                 60 ps
 data slew                   1.2 ns                                0.8 ns
@@ -456,29 +469,30 @@ are given below.
 ==============================  ===================================  ===================================
 Figure                          Rev A                                Rev B
 ==============================  ===================================  ===================================
-setup slack, ``func``, slow     +0.212 ns                            +0.210 ns
-hold slack, worst corner        +0.056 ns (fast)                     +0.036 ns (fast, 60 ps uncertainty)
-hold margin at macro inputs     102 ps over 40 ps (70 ps planned)    83 ps over 60 ps; none changed
-worst data slew, slow           0.825 ns against 1.2                 0.738 ns against 0.8
+setup slack, ``func``, slow     +0.110 ns                            +0.115 ns
+hold slack, worst corner        +0.048 ns (fast)                     +0.029 ns (fast, 60 ps uncertainty)
+hold margin at macro inputs     95 ps over 40 ps (70 ps planned)     77 ps over 60 ps, none changed
+worst data slew, slow           0.775 ns against 1.2                 0.775 ns against 0.8
 macro pins over a limit         none                                 none
-instances added or resized      not applicable                       7 of 84,536 (0.01%)
+instances added or resized      not applicable                       1 of 89,554 (0.00%)
 hold-buffer area                not applicable                       0.25% of the standard cells
 static IR drop, VDD             0.61%                                0.61%
-power, ``workload``             113.0 mW                             113.0 mW
+power, ``workload``             116.84 mW                            116.83 mW
 verdict                         ``SIGNOFF PASS``                     ``SIGNOFF PASS``
 ==============================  ===================================  ===================================
 
-All figures are from the release run (release 1.2), the hold margin at the
+All figures are from the release run (release 1.3), the hold margin at the
 macro inputs from the finish stage of Rev A and the ECO of Rev B
 (``reports/8_final.macro_hold.txt`` of each), and Rev B's changes from
 ``make check-revb`` against Rev A's final database. Rev B is made by
 ``eco/revb.tcl`` (``make revb``) on Rev A's final database, with
 ``eco/revb.sdc`` read after each mode's constraints, and ends with a setup
-check on its final extraction that fails below +0.050 ns (+0.2101 ns in
-the release run). Its seven changes are one repeater on a long net
-(``net25712``) and six antenna diodes on the nets that it rerouted. None
-of the 1,004 macro data and address inputs needed a hold change: design
-review R8's margin in Rev A covered Rev B's 60 ps.
+check on its final extraction that fails below +0.050 ns (+0.1149 ns in
+the release run). In the release run its one pass added or resized no cell
+for slew, setup or hold, and its only change is one antenna diode on a net
+that it rerouted. None of the 1,004 macro data and address inputs needed a
+hold change, because the margin of design review R8 in Rev A covered Rev B's
+60 ps.
 
 7 Views and how to build them
 =============================
@@ -508,91 +522,106 @@ With several corners in one session, every view gets the slow corner's
 clock-to-output, which would hide hold misses at the chip. The SDC read for
 the Liberty views leaves out ``set_driving_cell`` and ``set_load``, because
 the timing model counts the clock port's driving cell into every arc and
-would make hold at the chip look better than flat timing shows (41 to 60 ps
-of hold margin at the fast corner with the full SDC). The driver and load of
+would make hold at the chip look better than flat timing shows. The size
+of that difference was not measured for release 1.3. The driver and load of
 section 4.4 are the chip's to time. ``make check-views`` holds each view to
 the final DEF: the LEF's size and pins, every port in each Liberty and
 netlist with its direction, ``clk`` and ``pclk`` as clocks, and every routed
-net in each SPEF. The chip's clock tree must allow for the latency
+net in each SPEF. The views of both revisions passed its 31 checks in the
+release run (release 1.3). The chip's clock tree must allow for the latency
 that the Liberty views give.
 
 8 Open items
 ============
 
-Both revisions passed every check of the sign-off command in the release
-run (``runs/2026-12-28-release-1.2-second-run.rst``), every target of the
-design's own was met, and ``signoff/pending`` holds no row. The weaknesses
-that no limit holds are listed below.
+Both revisions passed every check of the sign-off command that applies to
+them in the release run, and every own check of ``make signoff`` passed
+(run record "Closed-run flags: mend, test and flow trials", section 3.2).
+``signoff run --release`` then passed on Rev A's databases with 30 checks.
+Rev B's release run is not reported in this datasheet. ``signoff/pending`` holds no row of either
+revision. Every target of the design's own was met except the estimate
+against the extraction, which was not measured. The weak points of release
+1.3 are listed below.
 
 ====================  ============================================  ================================  ============
 Item                  Detail                                        Figure                            Run
 ====================  ============================================  ================================  ============
-clock latency         the head buffers and the ECO's balance on     the registers' mean arrival       release 1.2
-                      the extraction add delay to the trunk         0.141 ns over release 1.1's,
-                                                                    9 ps inside the 0.15 ns allowed
-route stage's         made after the antenna rounds, when the       given beside the judged figure    release 1.2
-estimate              global route lacks the routes of many pins    (-0.076 ns against -0.036 ns)
-broadcast             ``bypass_data`` reaches every tile over a     about 5 mm of repair buffers      release 1.2
-                      chain of repair buffers through all six
-                      channels
-data slew, Rev A      two pins are over the flow's own 0.8 ns;      0.825 ns at ``_059013_/A1``,      release 1.2
-                      Rev B repeats one net                         under Rev A's 1.2 ns
-Rev B's data slew     the worst pin against Rev B's 0.8 ns          0.738 ns at ``_060061_/A1``       release 1.2
+estimate against      not measured, since the script's own global   +0.562 ns estimated against       release 1.3
+extraction            route left no wire capacitance on most nets   -0.381 ns extracted, which says
+                      of the worst paths, for a cause not found     nothing of the flow's estimate
+broadcast             ``bypass_data`` and the tiles'                -0.381 ns before the ECO, at      release 1.3
+                      ``low_by_place`` and ``high_by_place``        ``g_slot[0].g_bank[2]``
+                      registers were the worst paths before the
+                      ECO. The broadcast stays a chain of repair
+                      buffers through all six channels, and three
+                      placements of its registers in the centre
+                      made it no faster.
+total power           1.36 mW under its limit of 118.2 mW. The      116.84 mW, of which 25.98 mW in   release 1.3
+                      clock network's power by class and the        the clock network
+                      costs of ``scripts/report_clock_costs.tcl``
+                      were not measured.
+Rev B's ECO           changed no cell and added one antenna         1 of 89,554 instances added       release 1.3
+                      diode, because Rev A's final database
+                      already meets Rev B's 0.8 ns slew and
+                      60 ps hold
+Liberty views         not compared with release 1.2's views by      not measured                      release 1.3
+                      ``scripts/compare_liberty.py``
+testbench             does not reach the saturation of the          99.2% of lines and 98.6% of       release 1.3
+                      store's 20-bit distance counters, and runs    branches covered
+                      no configuration with W = 3
+metal-only ECO        the stage and its trial (``eco/``) are        six ``barite_psr_trial`` rows in  641780a
+                      outside the build and CI. The trial on        ``signoff/pending``
+                      641780a's Rev B failed the command on six
+                      checks.
 ====================  ============================================  ================================  ============
 
-The flow's estimate of the routed database before the ECO read -0.036 ns
-of setup on a global route of its own, against -0.072 ns extracted
-(0.036 ns apart, target 0.15 ns, ``scripts/compare_parasitics.tcl``); the
-first run of release 1.2 had missed it at 0.211 ns by the same method
-(``runs/2026-12-28-estimate-attempts.rst``).
+The route stage's extraction read -0.381 ns of setup, 0.343 ns below the
+global-route stage's end (-0.038 ns), and the ECO's two passes brought it to
++0.004 ns and then +0.110 ns on their own extractions (run record, sections
+3.1 and 3.3).
 
-9 Changes from release 1.1
+9 Changes from release 1.2
 ==========================
 
-Release 1.2 changes the clock trees' cells and balance, the clock trunk's
-head buffers, the flow's wire estimates and the ECO stage, and takes the RTL, netlist, floorplan and
-placement of releases 1.0 and 1.1. The outline, the pins and their order,
-the macros, the power grid and the port budgets are those of release 1.1:
-``scripts/compare_def.py`` finds the die area, every pin, the special nets
-and every macro placement of the two final DEFs equal. The chip sees the
-differences below.
+Release 1.3 holds seven mends of the sequencer, the candidate store and the
+register block (commits 5b155da, 1fff739 and 3a47eb4), each with a test of
+its own in the bench. Frame-end slots no longer stop once the next frame has
+begun, a full queue of closed runs or slot numbers compared modulo 4,096 no
+longer stop or misplace lists, ``SET_BUSY`` reads 1 in the first accesses
+after ``rst_n``, and a closed run's flags no longer mark an entry that was
+already judged. The ID register's revision field now comes from tie cells
+and reads the same value (0x0150_5352). The base layers also gain the spare
+islands of section 1.3, and the floorplan, clock-tree, routing and ECO
+stages of the flow were changed to close the mended RTL.
+
+The outline, the pins and their order, the macros, the power grid and the
+port budgets are those of release 1.2. ``scripts/compare_def.py`` finds the
+die area, the 315 pins, the two special nets and the 14 macros of release
+1.3's final DEF equal to those of release 1.2's grid-stage DEF, which was
+rebuilt from 403b1c1 for the comparison because no final DEF of release 1.2
+was at hand. The chip sees the differences below.
 
 =================================  ==================  ==================
-Figure                             Release 1.1         Release 1.2
+Figure                             Release 1.2         Release 1.3
 =================================  ==================  ==================
-mean arrival of ``clk``, slow      2.066 ns            2.207 ns
-mean arrival of ``pclk``, slow     0.672 ns            0.725 ns
-power at ``workload``              128.3 mW            113.0 mW
-clock network, same activity       39.6 mW             24.3 mW
-setup slack, Rev A, slow           +0.202 ns           +0.212 ns
-setup slack, Rev B, slow           +0.179 ns           +0.210 ns
-hold slack, Rev A, fast            +0.047 ns           +0.056 ns
+mean arrival of ``clk``, slow      2.207 ns            2.186 ns
+mean arrival of ``pclk``, slow     0.725 ns            0.734 ns
+power at ``workload``              113.0 mW            116.84 mW
+clock network, same activity       24.3 mW             25.98 mW
+setup slack, Rev A, slow           +0.212 ns           +0.110 ns
+setup slack, Rev B, slow           +0.210 ns           +0.115 ns
+hold slack, Rev A, fast            +0.056 ns           +0.048 ns
+hold slack, Rev B, fast            +0.036 ns           +0.029 ns
+scan chains 0 to 6 (``clk``)       1,060 or 1,061      1,093 or 1,094
+scan chain 7 (``pclk``)            322                 330
+logic cells                        58,241              59,969
+standard cells placed              84,354              89,540
 =================================  ==================  ==================
 
-The registers' mean arrival moves by 0.141 ns on ``clk`` and 0.053 ns on
-``pclk``, inside the 0.15 ns that release 1.2 allows against 1.1, with 9 ps
-to spare on ``clk``. The views' clock-tree path of ``clk`` moves by up to
-0.171 ns, so a chip balanced to the views of 1.1 should check its clock
-skew to the block again. The views' own arcs differ as below (``scripts/compare_liberty.py``
-on the slow views of Rev A; the change is release 1.2's value less release
-1.1's, in ns, over every arc of its kind).
-
-==========  ==========================  ==========  ==========  ===============
-Clock       Arc                         Mean        Largest     At
-==========  ==========================  ==========  ==========  ===============
-``clk``     clock tree path, late       +0.147      +0.171      ``clk``
-``clk``     setup at the inputs         -0.161      -0.422      ``hist_valid``
-``clk``     hold at the inputs          +0.156      -0.395      ``cand_data[24]``
-``clk``     clock to output             +0.215      +0.333      ``res_data[57]``
-``pclk``    clock tree path, late       +0.072      +0.093      ``pclk``
-``pclk``    setup at the inputs         -0.143      -0.235      ``apb_pstrb[0]``
-``pclk``    hold at the inputs          +0.149      +0.267      ``apb_pwdata[0]``
-``pclk``    clock to output             +0.149      +0.191      ``apb_prdata[8]``
-==========  ==========================  ==========  ==========  ===============
-
-The later clock makes each input's setup requirement smaller and its hold
-requirement larger, and each output later, by about the change in the
-registers' arrival; the chip's timing must use the views of 1.2. The clock
-pins' input capacitance falls from 102.1 to 88.3 fF (``clk``) and from
-90.8 to 60.4 fF (``pclk``), since the first stages of both trees changed.
-At the fast corner the same arcs move by at most 0.173 ns.
+The registers' mean arrival moves by -0.021 ns on ``clk`` and +0.009 ns on
+``pclk``. It stands 0.120 ns and 0.062 ns over release 1.1's (2.066 ns and
+0.672 ns), inside the 0.15 ns that the design allows. The standard cells
+placed include the 1,960 spares. The Liberty views of release 1.3 were not
+compared with those of release 1.2 by ``scripts/compare_liberty.py``,
+because release 1.2's hand-off views are not at hand. The chip's timing must
+use the views of release 1.3.

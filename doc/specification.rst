@@ -790,9 +790,16 @@ which the counts at every W meet.
 7.1 Outline
 -----------
 
-The outline follows from the synthesised area, which ``flow/floorplan.tcl``
-reads from the netlist. The standard cells of the netlist are grown by
-14.5 um2 for each flop (the scan flop is larger) and then by 15% for the clock
+The outline was sized from the synthesised area at RTL freeze and is
+frozen since then at 450 row heights (``frozen_rows`` in
+``flow/settings.tcl``). ``flow/floorplan.tcl`` still computes the sizing
+below from the netlist and writes it to ``reports/floorplan_sizing.txt``,
+but sets the die from the frozen row count. For release 1.3's netlist
+(896,776 um2 of standard cells with 7,854 flops) the sizing gives 455 rows,
+which are not used.
+
+In the sizing, the standard cells of the netlist are grown by 14.5 um2 for
+each flop (the scan flop is larger) and then by 15% for the clock
 tree and repair. With the macros, 12 x 784.48 x 118.78 + 2 x 784.48 x 64.36
 um2 or 1.22 mm2, the sum at 52% utilisation gives the core area. The die
 height h then solves (1.6 h - 2 m_x)(h - 2 m_y) = core area, with margins m_x
@@ -967,8 +974,8 @@ total                                                                     88
 The 88 islands hold 1,960 cells and 25,184 um2 (64 full islands and 24
 channel islands). That is 2.1% of release 1.2's 1,195,056 um2 of standard
 cells, inside the 1.5% to 3% of the final standard-cell area that the spares
-are sized to, and it lifts the utilisation of the core by about 0.6 points. The outline does not change,
-because it is set from the synthesised area (section 7.1).
+are sized to, and it lifts the utilisation of the core by about 0.6 points. The outline does
+not change, because it is frozen (section 7.1).
 
 Every input of a spare gate is tied. A tie cell drives at most eight inputs,
 the kit's fanout limit, so each full island has four tie-low cells and one
@@ -1100,10 +1107,14 @@ none to the RTL, and coverage was 98.8% of lines and branches. From here on
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit message.
 
-Release 1.3 changes the RTL once, for design review finding E1: the ID
-register's revision field comes from the tie cells of ``psr_const_bit``
-(section 7.6) instead of a constant that synthesis folded into the read
-multiplexer. The value read is the same, 0x0150_5352.
+Release 1.3 changes the RTL for design review finding E1 and for seven
+faults that a failing test showed. For E1 the ID register's revision field
+comes from the tie cells of ``psr_const_bit`` (section 7.6) instead of a
+constant that synthesis folded into the read multiplexer, and the value
+read is the same, 0x0150_5352. The seven mends are in the sequencer, the
+candidate store and the register block (commits 5b155da, 1fff739 and
+3a47eb4), and the interface specification gives the behaviour they
+restore.
 
 8.5 Wire estimates
 ------------------

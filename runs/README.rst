@@ -84,6 +84,11 @@ groute rows are the first global route of f1aa6b4 without the channel
 islands, and with channel islands of one row of gates. The row of 8d2959c is
 the global-route stage of an unfinished ``make signoff`` of that commit, on
 global-route estimates.
+The rows of 2026-12-31 are release 1.3's run: the run of 8f63fc0 went on
+from its ECO stage in the same clone brought to 67f2318 (the look-up of
+b96c642), and the command ran at 4e3bd74, whose pending list lost the two
+rows that no longer failed. Its ECO row is the second pass's extraction,
+and its Rev B ECO row the flow's final report of Rev B.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -221,4 +226,8 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-30  8f63fc0   CTS         -0.003    -0.003    +0.031   --        --     2,463,994    2026-12-30-closed-run-flags.rst
 2026-12-30  8f63fc0   groute      -0.038    -0.234    -0.033   0         --     2,481,118    2026-12-30-closed-run-flags.rst
 2026-12-30  8f63fc0   route       -0.381    -1.009    -0.086   --        --     --           2026-12-30-closed-run-flags.rst
+2026-12-31  67f2318   ECO         +0.110    0.000     +0.029   --        0      2,484,257    2026-12-30-closed-run-flags.rst
+2026-12-31  4e3bd74   sign-off    +0.110    0.000     +0.048   --        0      2,484,257    2026-12-30-closed-run-flags.rst
+2026-12-31  4e3bd74   Rev B ECO   +0.115    0.000     +0.042   --        0      2,484,262    2026-12-30-closed-run-flags.rst
+2026-12-31  4e3bd74   Rev B s-o   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
