@@ -15,7 +15,7 @@ list of its own read the old word. 3a47eb4 flags from ``flag_low``, the
 later of ``run_low`` and ``judge``. This record gives the test, the
 function checks, the flow changes tried for c04d756's two remaining
 failures (``runs/2026-12-30-frozen-outline.rst``, section 4.1), and the
-state of the run of the changed flow. Figures are at the slow corner in mode
+run of the changed flow that signed off both revisions as release 1.3. Figures are at the slow corner in mode
 ``func`` unless noted.
 
 1 Test and function checks
@@ -135,9 +135,118 @@ The ECO stage stopped at once, in its first ``long_net_split``::
 
 The timer prints the instance names without the database's escapes of
 ``[`` and ``]``, and the trial of section 2.1 had met only names without
-brackets. b96c642 adds the escaped form to the look-up. Neither the fix nor the ECO stage has run since, so this run has
-no final database, no GDS and no command run. Its route-stage layout is
-``doc/images/barite_psr_8f63fc0_route.png`` (``flow/layout_image.py`` on
-``7_route.def``, written by the flow), and short excerpts of its reports
-and of c04d756's command runs are in
+brackets. b96c642 adds the escaped form to the look-up.
+
+3.1 The ECO
+-----------
+
+The clone was brought to 67f2318, which differs from 8f63fc0 only in that
+look-up (``flow/eco.tcl``) and in records, and the same command ran again
+from 03:22 on 2026-12-31. The stamps are content hashes, so it began at the
+ECO stage. The first pass split one net (``net28799``, 384 um to its
+farthest load), mended 22 slew misses, resized 48 cells for setup on 58
+endpoints, added 10 hold buffers, and put ten trunk delay buffers in front of
+the earlier clock regions and three more for the clock's mean arrival. The second pass changed 18 cells. Both passes are
+timed on the flow's own extraction, which gave c04d756's sign-off slack
+exactly (-0.041 ns):
+
+=========================  ===============  ==========  ======================
+Extraction                 setup (TNS)      hold, fast  pins over 0.8 ns slew
+=========================  ===============  ==========  ======================
+route stage                -0.381 (-1.009)  -0.086      10, worst 0.93 ns
+ECO pass 1                 +0.004 (0.000)   +0.022      none
+ECO pass 2                 +0.110 (0.000)   +0.029      none
+=========================  ===============  ==========  ======================
+
+The second pass ended clean (``eco: pass 2 ends clean on its
+extraction``), its worst path into ``read_word[16]`` of the candidate
+store. The registers' mean arrival of ``clk`` read 2.1858 ns and that of
+``pclk`` 0.7336 ns at slow. The finish stage wrote the final database at
+04:28 with 55.0% of the core in cells and macros and the worst hold slack
+at a macro input 95 ps over sign-off's 40 ps (``A_DIN[47]`` of
+``g_slot[0].g_bank[2]``, ``reports/8_final.macro_hold.txt``). Before the
+command's run began, 4e3bd74 removed the pending rows of Rev A's slack and
+slew, since the final extraction missed neither.
+
+3.2 Sign-off
+------------
+
+The command's run on Rev A began at 04:31 and ended at 06:15::
+
+    SIGNOFF PASS barite_psr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Rev B's ECO changed no cell in its pass and added one antenna diode, and
+its command run began at 05:09 and ended at 06:47, when ``make signoff``
+ended with every check passed::
+
+    SIGNOFF PASS barite_psr_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff: every check passed
+
+Rev B's setup was +0.115 ns and its hold +0.029 ns at fast under its 60 ps
+uncertainty. Its worst data slew is 0.775 ns against its limit of 0.8 ns.
+The figures below are Rev A's.
+
+===============================  ===========================  ===========================
+Figure (the command's)           c04d756                      this run
+===============================  ===========================  ===========================
+setup, slow, ``func``            -0.041 ns                    +0.110 ns
+hold, fast                       +0.053 ns                    +0.048 ns
+worst data slew, slow            1.251 ns (two pins over)     0.775 ns (``pinbuf_829/A``)
+``clk`` mean arrival, slow       2.245 ns                     2.186 ns
+``pclk`` mean arrival, slow      0.793 ns                     0.734 ns
+power at ``workload``            115.58 mW                    116.84 mW
+clock network                    24.85 mW                     25.98 mW
+static IR drop, VDD              0.61%                        0.61%
+utilisation                      54.81%                       55.05%
+logic cells                      59,590                       59,969
+===============================  ===========================  ===========================
+
+Rev A's worst setup path is now a candidate SRAM's read (``A_DOUT[16]``
+of ``g_half[0]``, 5.46 ns from its clock) into ``read_word[16]``. The
+``bypass_data`` paths of c04d756's run have +0.160 ns and more. Every own
+check of ``make signoff`` passed on both revisions: scan shift (eight
+chains), the four-state simulation after reset, the clock tree (``clk``
+spread 0.319 ns, mean insertion 2.282 ns over the free registers),
+utilisation (54.99%), the GDS layers, the feed points, the four proofs, the
+hand-off views (31 checks each), the spare islands, and Rev B's budget (one
+antenna diode added, no cell moved).
+
+``scripts/compare_def.py`` found the final DEF's die area, 315 pins, two
+special nets and 14 macros equal to those of release 1.2's grid-stage DEF,
+which ``make pdn`` rebuilt from 403b1c1 in a clone of its own for this
+comparison (no final DEF of 1.1 or 1.2 was at hand).
+
+3.3 Estimate against extraction
+-------------------------------
+
+``scripts/compare_parasitics.tcl`` on the route stage's database first
+stopped (STA-0511) where a worst path starts at ``A_DOUT[25]`` of a
+candidate SRAM, since it escaped the bus index of the macro's pin. c422ebb
+leaves the pin name as it is. The script then ran to its end, but after
+its own global route it estimated no wire capacitance on most nets of the
+worst paths (``net31557``: 437.1 fF extracted, 0.0 estimated), and read
++0.562 ns against the extraction's -0.381 ns. The figure says nothing of
+the flow's estimate, and its cause was not found. The route stage's
+extraction lay 0.343 ns below the global-route stage's end.
+
+3.4 Release
+-----------
+
+``signoff run --release`` ran in the same clone on each revision, with its
+own ``--out``, once ``runs/signoff.csv`` held the figures of the runs above
+(a27b2b5 for Rev A, 950092e for Rev B). Rev A's ran from 06:22 to 06:51::
+
+    SIGNOFF PASS barite_psr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Rev B's ran from 06:54 to 07:27::
+
+    SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff/pending`` held no row of either revision, so nothing was open.
+
+The final layout is ``doc/images/barite_psr_final.png`` (Rev A) and
+``doc/images/barite_psr_revb_final.png`` (Rev B), drawn by
+``flow/layout_image.py`` in this run. The route-stage picture is
+``doc/images/barite_psr_8f63fc0_route.png``. Short excerpts of the reports
+and of the command's runs are in
 ``runs/2026-12-30-closed-run-flags.excerpts.txt``.

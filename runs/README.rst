@@ -88,7 +88,9 @@ The rows of 2026-12-31 are release 1.3's run: the run of 8f63fc0 went on
 from its ECO stage in the same clone brought to 67f2318 (the look-up of
 b96c642), and the command ran at 4e3bd74, whose pending list lost the two
 rows that no longer failed. Its ECO row is the second pass's extraction,
-and its Rev B ECO row the flow's final report of Rev B.
+and its Rev B ECO row the flow's final report of Rev B. Its ``release``
+and ``Rev B rel`` rows ran in the same clone once ``signoff.csv`` held
+the figures of each revision.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -230,4 +232,6 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-31  4e3bd74   sign-off    +0.110    0.000     +0.048   --        0      2,484,257    2026-12-30-closed-run-flags.rst
 2026-12-31  4e3bd74   Rev B ECO   +0.115    0.000     +0.042   --        0      2,484,262    2026-12-30-closed-run-flags.rst
 2026-12-31  4e3bd74   Rev B s-o   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
+2026-12-31  a27b2b5   release     +0.110    0.000     +0.048   --        0      2,484,257    2026-12-30-closed-run-flags.rst
+2026-12-31  950092e   Rev B rel   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
