@@ -540,15 +540,14 @@ them in the release run, and every own check of ``make signoff`` passed
 ``signoff run --release`` then passed on Rev A's databases with 30 checks
 and on Rev B's with 31. ``signoff/pending`` holds no row of either
 revision. Every target of the design's own was met except the estimate
-against the extraction, which was not measured. The weak points of release
+against the extraction, which was missed. The weak points of release
 1.3 are listed below.
 
 ====================  ============================================  ================================  ============
 Item                  Detail                                        Figure                            Run
 ====================  ============================================  ================================  ============
-estimate against      not measured, since the script's own global   +0.562 ns estimated against       release 1.3
-extraction            route left no wire capacitance on most nets   -0.381 ns extracted, which says
-                      of the worst paths, for a cause not found     nothing of the flow's estimate
+estimate against      missed: 0.681 ns between the global-route     -1.062 ns estimated against       release 1.3
+extraction            estimate and the extraction, against 0.15 ns  -0.381 ns extracted
 broadcast             ``bypass_data`` and the tiles'                -0.381 ns before the ECO, at      release 1.3
                       ``low_by_place`` and ``high_by_place``        ``g_slot[0].g_bank[2]``
                       registers were the worst paths before the

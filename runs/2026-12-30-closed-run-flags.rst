@@ -222,12 +222,24 @@ comparison (no final DEF of 1.1 or 1.2 was at hand).
 ``scripts/compare_parasitics.tcl`` on the route stage's database first
 stopped (STA-0511) where a worst path starts at ``A_DOUT[25]`` of a
 candidate SRAM, since it escaped the bus index of the macro's pin. c422ebb
-leaves the pin name as it is. The script then ran to its end, but after
-its own global route it estimated no wire capacitance on most nets of the
-worst paths (``net31557``: 437.1 fF extracted, 0.0 estimated), and read
-+0.562 ns against the extraction's -0.381 ns. The figure says nothing of
-the flow's estimate, and its cause was not found. The route stage's
-extraction lay 0.343 ns below the global-route stage's end.
+leaves the pin name as it is. The script then ran to its end, but its own
+global route routed no net (``GRT-0014 Routed nets: 0``), because every
+net still had its detailed wire, so the estimate read no wire capacitance
+on 52,778 of 88,764 nets (``net31557``: 437.1 fF extracted, 0.0
+estimated). The script now drops the wires in its own session before the
+global route (the database file is not written), which then routed 88,718
+nets with an overflow of 6::
+
+    worst setup slack at slow: extraction -0.381 ns, estimate -1.062 ns, gap -0.681 ns
+      #  extract estimate     gap  launch   cells   wires capture  endpoint
+      1   -0.381    0.157   0.538  -0.229   0.145   0.324   0.298  g_slot[0].g_bank[2].u_tile.low_by_place[70]$_DFF_P_/D
+
+The flow's own target, 0.15 ns between the two, is missed by 0.531 ns. On
+the worst extracted path the estimate is 0.538 ns optimistic, mostly in
+its wires and capture clock. The script's global route does not use the
+flow's layer adjustments. No change was tried, and the route stage's
+extraction, 0.343 ns below the global-route stage's end, was closed by the
+ECO.
 
 3.4 Release
 -----------

@@ -219,6 +219,14 @@ foreach name $clock_nets {
 # Estimates
 # ------------------------------------------------------------------
 
+# The global router routes no net that still has its detailed wire, and the
+# estimate then reads no wire capacitance. The wires are dropped in this
+# session only; the database file is not written.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 global_route -congestion_iterations 50 -allow_congestion
 
 # Time each recorded path again through its own pins

@@ -72,7 +72,7 @@ hand-off views of both revisions pass `check-views` (31 checks each).
 | clock tree: insertion | register tree's mean at most 2.5 ns at slow | 2.282 ns over the free registers, 2.295 ns over all sinks (`check-clock-tree`) | 2.282 ns, 2.295 ns | closed |
 | clock slew | 0.45 ns at every tree pin at slow (sign-off 0.5 ns); 150 ps at every register clock pin at typical | 0.204 ns worst tree pin, `clkbuf_4_11__f_clktap_north_C_net/A` (`check-clock-tree`); 114.0 ps worst register clock pin | 0.204 ns worst tree pin; 114.0 ps | closed |
 | port-register arrival | within 0.15 ns of release 1.1's mean arrival at slow (2.066 ns `clk`, 0.672 ns `pclk`) | 2.186 ns (+0.120), 0.734 ns (+0.062) | 2.185 ns, 0.734 ns | closed |
-| estimate against extraction | on the routed database before the ECO, worst setup at slow within 0.15 ns between the global-route estimate and the extraction | not measured: `scripts/compare_parasitics.tcl` on the route stage's database read -0.381 ns extracted and +0.562 ns estimated, with no wire capacitance estimated on the worst paths' nets (section 3.2 of the run record) | -- | open |
+| estimate against extraction | on the routed database before the ECO, worst setup at slow within 0.15 ns between the global-route estimate and the extraction | -0.381 ns extracted and -1.062 ns estimated, 0.681 ns apart (`scripts/compare_parasitics.tcl` on the route stage's database, its own global route after dropping the detailed wires in its session); on the worst extracted path the estimate reads +0.157 ns (section 3.3 of the run record) | -- | open: missed |
 | APB clock | 50 MHz | met at every corner (+4.216 ns at slow on the flow's final extraction) | met at every corner | closed |
 | data slew | 1.2 ns (Rev A), 0.8 ns (Rev B) | worst 0.775 ns at slow, `pinbuf_829/A` | worst 0.775 ns at slow, `pinbuf_829/A` | closed |
 | macro pin limits | the kit's Liberty slew and load | no pin over a limit | no pin over a limit | closed |
@@ -120,20 +120,22 @@ buffers into the store's read register. The register's clock arrives
 ## Status
 
 Release 1.3 (the design and flow of 4e3bd74) is the release to use. It
-signs off Rev A and Rev B with every target above met but the estimate
-against the extraction, which was not measured. Releases 1.2 (403b1c1), 1.1
+signs off Rev A and Rev B with every target above met but the flow's own
+estimate against the extraction, which was missed. Releases 1.2 (403b1c1), 1.1
 (5a39145) and 1.0 (2872303) stay buildable from their commits; their
 figures are in their run records.
 
 What is open or weak in release 1.3 (figures from its run unless named):
 
-- **The estimate against the extraction was not measured.** On the route
-  stage's database `scripts/compare_parasitics.tcl` estimated no wire
-  capacitance on most nets of the worst paths after its own global route,
-  so its +0.562 ns against the extraction's -0.381 ns says nothing of the
-  flow's estimate. The cause was not found. The route stage's extraction
-  lay 0.343 ns below the global-route stage's end (-0.038 ns), and the
-  ECO's two passes closed it.
+- **The estimate against the extraction is missed.** On the route stage's
+  database `scripts/compare_parasitics.tcl` read -1.062 ns on its own
+  global route against -0.381 ns extracted, 0.681 ns apart (limit
+  0.15 ns). On the worst extracted paths, into `low_by_place` of
+  `g_slot[0].g_bank[2]`, the estimate was 0.54 ns optimistic, mostly in
+  wires and the capture clock. The route stage's extraction lay 0.343 ns
+  below the global-route stage's end (-0.038 ns), and the ECO's two passes
+  closed it. The script's global route does not use the flow's layer
+  adjustments, and no change was tried.
 - **`bypass_data` and the tiles' `low_by_place` and `high_by_place`
   registers** were the worst paths before the ECO (`g_slot[0].g_bank[2]`,
   -0.381 ns on the route extraction). The broadcast stays a chain of repair
