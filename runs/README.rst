@@ -90,7 +90,9 @@ b96c642), and the command ran at 4e3bd74, whose pending list lost the two
 rows that no longer failed. Its ECO row is the second pass's extraction,
 and its Rev B ECO row the flow's final report of Rev B. Its ``release``
 and ``Rev B rel`` rows ran in the same clone once ``signoff.csv`` held
-the figures of each revision.
+the figures of each revision. The ``route est.`` row is
+``scripts/compare_parasitics.tcl``'s own global route on the route
+stage's database of that run (its extraction read -0.381 ns).
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -234,4 +236,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-31  4e3bd74   Rev B s-o   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
 2026-12-31  a27b2b5   release     +0.110    0.000     +0.048   --        0      2,484,257    2026-12-30-closed-run-flags.rst
 2026-12-31  950092e   Rev B rel   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
+2026-12-31  21bfb40   route est.  -1.062    --        --       6         --     --           2026-12-30-closed-run-flags.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -55,8 +55,9 @@ SIGNOFF PASS barite_psr: 30 passed; not applicable: frozen, rebuilt, levels, fau
 SIGNOFF PASS barite_psr_revb: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-At release 1.3, `signoff/pending` holds no row of either revision; its
-rows are those of the metal-only ECO trial (`barite_psr_trial`). The
+At release 1.3, `signoff/pending` holds no row of either revision's
+checks. Its rows are the project's own missed target `estimate_extraction`
+and those of the metal-only ECO trial (`barite_psr_trial`). The
 hand-off views of both revisions pass `check-views` (31 checks each).
 
 | Target | Specification | Rev A | Rev B | State |
@@ -96,9 +97,14 @@ hand-off views of both revisions pass `check-views` (31 checks each).
 | RTL freeze | declared after the first full pass | declared on the RTL of 9d53a8e (specification, section 8.4, commit 462ecf7); changed since for the ID register's revision field (f1aa6b4, design review E1) and by the seven mends, each with a failing test | the same RTL | closed |
 | Rev B changes | at most 4% of instances added or resized, hold buffers under 10% of the cell area, no cell moved but beside a new one | -- | 1 of 89,554 instances (0.00%), an antenna diode; no hold buffer added, hold buffers 0.25% of the standard-cell area, all Rev A's; no unchanged cell moved (`check-revb`); the command's `frozen` check finds no change to ports, logic, clock tree, pins, outline or TopMetal1 | closed |
 
-Every figure in the table is from release 1.3's run: the command's run on
-each revision unless a report or check is named. "closed" means met in that
-run.
+Every figure in the table is from release 1.3's run, `make signoff
+SIGNOFF_FLAGS=--record` with the command at 4e3bd74
+(`runs/2026-12-30-closed-run-flags.rst`, section 3): the command's run on
+each revision unless a report or check is named. The estimate against the
+extraction is `scripts/compare_parasitics.tcl` of 21bfb40 on that run's
+route-stage database, and the outline row `scripts/compare_def.py` on its
+final DEF. "closed" means met in that run, and "open" a miss that stands
+as a row of `signoff/pending`.
 
 Worst setup path of Rev A, `func` at the slow corner
 (`build/signoff/barite_psr/timing/func/slow_1p08V_125C/setup.rpt`): a read
