@@ -1295,7 +1295,11 @@ Run                 Content
                     accesses during it and an access in the first cycle after
                     it, from a random power-up state (seed 1), and
                     ``SET_BUSY`` read back to back after ``rst_n`` pulses of
-                    100, 150 and 200 ns
+                    100, 150 and 200 ns. Then ``rst_n`` asserted in each of
+                    the 14 cycles in which a result is in flight, from the
+                    edge that accepts the last beat of pixel p+65 to the
+                    cycle before pixel p's result is due: no beat may follow
+                    and every counter must read 0
 ``reset_apb``       ``presetn`` alone in mid-traffic, with an access in the
                     first cycle after it, from a random power-up state (seed 4)
 ``reset_both``      both resets, in either order, at a random point of random

@@ -1838,6 +1838,70 @@ module psr_tb;
     // STATUS right after rst_n alone, with no write pending
     for (int i = 0; i < 3; i++)
       check_set_busy_after_core_reset(RESET_PS + longint'(i) * 50000);
+
+    // rst_n in each cycle in which a result is in flight
+    load_case("random");
+    for (int d = 0; d < LATENCY; d++)
+      reset_in_flight(d);
+  endtask
+
+  // A result is in flight from the edge t that accepts the last beat of
+  // pixel p+65 until edge t+14, where res_valid for pixel p is first
+  // sampled high (interface 4.2). rst_n is asserted in the cycle after
+  // edge t+d; the first pixel whose cycle t+d has a reset moment clear of
+  // both clocks is taken. Results in flight are lost (interface 4.2 and
+  // 7.1): no beat may be offered once rst_n is asserted, until traffic
+  // resumes, and every counter must read 0, since rst_n clears them and
+  // nothing is judged after it.
+  task automatic reset_in_flight(input int d);
+    longint start;
+    longint edge_ps;
+    longint target;
+    int     first;
+    int     judged;
+    int     pixel;
+    int     results_before;
+    if (d < 0 || d >= LATENCY)
+      fatal($sformatf("reset_in_flight: cycle %0d is not inside the %0d-cycle latency", d, LATENCY));
+    fork
+      run_segment(0, case_frames, 1'b1);
+      begin
+        wait (traffic_active);
+        first  = judge_end.size();
+        judged = first;
+        start  = -1;
+        while (start < 0) begin
+          wait (judge_end.size() > judged || !traffic_active);
+          if (!traffic_active)
+            fatal($sformatf("case %s: no pixel judged with a reset moment in cycle t+%0d", case_name, d));
+          target = judge_end[judged] + longint'(d);
+          wait (clk_edges >= target);
+          if (clk_edges == target) begin
+            edge_ps = now_ps();
+            start   = reset_start_after(edge_ps);
+            if (start >= edge_ps + 2 * clk_half_ps)
+              start = -1;
+          end
+          judged++;
+        end
+        pixel          = judged - 1 - first;
+        results_before = results_taken;
+        if (result_index - seg_result_first != pixel)
+          fatal($sformatf("case %s: %0d results taken before the reset in cycle t+%0d, expected %0d, so pixel %0d is not the one in flight",
+                          case_name, result_index - seg_result_first, d, pixel, pixel));
+        pulse_core_reset(start);
+      end
+    join
+    core_steps(2 * LATENCY);
+    if (results_taken != results_before)
+      fail($sformatf("case %s: %0d result beats taken after rst_n asserted in cycle t+%0d of judged pixel %0d, expected none",
+                     case_name, results_taken - results_before, d, pixel));
+    #(SNAPSHOT_NS);
+    read_counters();
+    for (int i = 0; i < 7; i++)
+      if (counter_values[i] !== 32'h0)
+        fail($sformatf("case %s: %s reads %0d after rst_n asserted in cycle t+%0d of judged pixel %0d, expected 0",
+                       case_name, counter_name(i), counter_values[i], d, pixel));
   endtask
 
   // APB reset in mid-traffic; the core keeps its set for the frame
