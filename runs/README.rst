@@ -93,6 +93,8 @@ and ``Rev B rel`` rows ran in the same clone once ``signoff.csv`` held
 the figures of each revision. The ``route est.`` row is
 ``scripts/compare_parasitics.tcl``'s own global route on the route
 stage's database of that run (its extraction read -0.381 ns).
+The ``function`` row of cfdce9b is ``make test`` and a ``reset_core`` run on
+a copy of the RTL with a fault in the core reset; no flow stage ran.
 
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================
 Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    Area (um2)   Record
@@ -237,4 +239,5 @@ Date        Commit    Stage       WNS       TNS       Hold     Overflow  DRC    
 2026-12-31  a27b2b5   release     +0.110    0.000     +0.048   --        0      2,484,257    2026-12-30-closed-run-flags.rst
 2026-12-31  950092e   Rev B rel   +0.115    0.000     +0.029   --        0      2,484,262    2026-12-30-closed-run-flags.rst
 2026-12-31  21bfb40   route est.  -1.062    --        --       6         --     --           2026-12-30-closed-run-flags.rst
+2026-12-31  cfdce9b   function    --        --        --       --        --     --           2026-12-31-reset-in-flight.rst
 ==========  ========  ==========  ========  ========  =======  ========  =====  ===========  =======================================

@@ -22,7 +22,10 @@ mends of the sequencer, the candidate store and the register block
 next frame began, a full queue of closed runs and slot compares modulo
 4,096 stopped or misplaced lists, `SET_BUSY` read 0 just after `rst_n`, and
 a closed run's flags could mark an entry already judged. The testbench has
-a test for each (8613a18, 7383577, adf4146). The earlier runs towards
+a test for each (8613a18, 7383577, adf4146). The testbench of cfdce9b also asserts `rst_n` in each
+cycle in which a result is in flight. That commit changed no RTL or flow
+input. `make test` on it gave the same bench, coverage and mutant figures
+as the table (`runs/2026-12-31-reset-in-flight.rst`). The earlier runs towards
 release 1.3, of f1aa6b4 and 641780a, were not releases
 (`runs/2026-12-28-release-1.3-first-run.rst` and
 `runs/2026-12-28-release-1.3-second-run.rst`).
